@@ -1,0 +1,268 @@
+Trough-CPC design review
+========================
+
+The implementation plan was reviewed before any design work by reviewers who
+had only the block implementation specification and the plan. They worked
+concrete cases through it and recomputed its budgets, and every finding below
+comes with the case that fails. A second review then worked five further cases
+through the design. The tables give each finding as we understand it, the fix
+as built (Trough-CPC design specification and Trough-CPC interface), and the
+test or run that covers it. Bench runs are ``test=NAME`` of the top-level
+testbench, and the Murphi models run with ``make model``. The result column is
+filled in as the runs are made.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - DR-1
+     - The first queue depth assumed independent events. Every event of a
+       transaction goes to one bank, so a burst of requests on a bank comes
+       back as snoops, responses and data headers 6, 26 and 40 cycles later.
+       At 16 banks and depth 12 that loses about 1,400 events in 4 million on
+       legal traffic, and ``lost_events`` = 0 fails.
+     - high
+     - ``NUM_BANKS`` and ``QUEUE_DEPTH`` are set together from million-cycle
+       runs of a model of whole transactions, which is also the testbench's
+       traffic generator. A queue entry is the 64-bit event, in a clock-gated
+       flop array written through a rotator.
+     - queue sizing run (model/cpc_model.py, runs/queue_sizing.rst),
+       ``test=workload``, ``test=capacity``, cell count at trial synthesis
+       (runs/)
+     - pending
+   * - DR-2
+     - Forwarding was keyed on the line, but the stale read belongs to the
+       entry. Lines A and B share entry 0x25 of bank 3. A allocates at edge 7
+       and writes at edge 8, while B reads the entry at edge 7 and finds it
+       free. The tags differ, so nothing is forwarded, and B allocates and
+       overwrites A at edge 10.
+     - high
+     - The check stage takes the previous operation's write register when the
+       entry indices are equal, and the tag compare is made on the forwarded
+       words.
+     - model/pipeline.m (two lines on one entry), ``test=forward``
+     - pending
+   * - DR-3
+     - Lost history gave false faults. A request on an entry held by another
+       line was dropped as a conflict, and its data header later found a free
+       entry and was reported as unexpected. About 1% of requests conflict at
+       full load. A dropped event, a main reset alone and a second request on
+       one line did the same.
+     - high
+     - Each entry follows one transaction, with a pending bit per cluster and
+       the held-request table. Conflicts, drops, held-request overflows and
+       the end of a main reset set a lost-track mark on the entry or the bank
+       for one timeout interval. Events under a mark are counted in
+       ``EVENTS_MARKED`` and never raise ``fault_pulse``. The message model
+       decides the same-line races, and the interface states each outcome.
+     - model/message.m, ``test=capacity``, ``test=held``,
+       ``test=reset_main``, ``test=workload`` (no fault on legal traffic)
+     - pending
+   * - DR-4
+     - Each asynchronous FIFO was reset from one side only. After a main
+       reset alone, the report FIFO's write pointer went from 21 to 0 while
+       its read pointer stayed at 18, and the link side sent 14 stale words
+       out of frame. A link reset alone fed 25 stale words into the
+       configuration registers.
+     - high
+     - Each FIFO side has its own reset synchronizer on both resets, so it is
+       in reset while either reset is low and leaves it only after both are
+       high. ``link_rx_ready`` and ``link_tx_valid`` stay low for new packets
+       until both domains are out of reset. The framers are reset by the link
+       reset only (see SR-3).
+     - ``test=reset_main``, ``test=reset_link``, ``test=reset_both``,
+       ``test=link``
+     - pending
+   * - DR-5
+     - The sweeper bypassed forwarding. A sweep timed out entry 0x40 at edge 7
+       and wrote at edge 8, but a late response had read the entry at edge 7,
+       saw the transaction open and overwrote the timeout, so one stall gave
+       two faults. A sweep just after a completion could also time out a
+       finished transaction.
+     - medium
+     - Sweeps take a read slot and go through the same check and forwarding
+       stage as events, and their write-back is an in-flight update like any
+       other.
+     - model/pipeline.m, ``test=sweep``, ``test=forward``
+     - pending
+   * - DR-6
+     - Nothing bounded how often the sweeper visited an entry. A bank with 0.5
+       events a cycle has no idle read slot, so a stall with a 100,000-cycle
+       timeout was reported 3.6 times late or never, and a 12-bit stamp could
+       alias.
+     - medium
+     - A sweep is forced after 31 slots without one, so a pass takes at most
+       16,384 cycles. The 15-bit stamp in units of 64 cycles reads true ages
+       up to 32,767 units, and the largest age a sweep reads is T + 256 =
+       16,639. The interface states the timeout bound.
+     - ``test=sweep``
+     - pending
+   * - DR-7
+     - Records came faster than the store could take them. A hot line
+       dropping 3.5 events a cycle raised 3,500 records in 1,000 cycles. With
+       writes always first, no report was read, and a real fault in another
+       bank was lost or overwritten.
+     - medium
+     - Fault and timeout records go ahead of capacity records. Each bank
+       merges its drops and conflicts into one counted record per episode,
+       lost records are counted by class, and one store cycle in eight is
+       kept for report reads.
+     - ``test=storm``
+     - pending
+   * - DR-8
+     - The throughput goal failed on a correct design. 40,000 events over a
+       10,000-cycle run that takes 10,025 cycles leave 25 cycles for fill,
+       pipeline and drain, and runs of legal transactions fell below 3.99.
+     - medium
+     - ``events_per_cycle`` counts completions over a steady window of 10,000
+       cycles that starts 1,000 cycles after the first event, in a run of at
+       least 12,000 cycles. ``lost_events`` covers the whole run.
+     - ``test=workload``
+     - pending
+   * - DR-9
+     - The floorplan's width budget left 0.24 um. A 40 um strip, eight
+       columns of 16.72 um and four 35 um channels filled the 314 um core,
+       with no room for keep-outs on the nine macro edges that face cells, and
+       the channels were 57% to 65% cells.
+     - high
+     - The width budget counts a 2 um keep-out on each of the nine edges. The
+       strip is 26 um with its two macros stacked, and the channels are 39 um.
+       The floorplan script reports each channel's density, and the outline
+       comes from trial synthesis.
+     - floorplan check (flow/check_floorplan.py), cell count at trial
+       synthesis (runs/)
+     - pending
+   * - DR-10
+     - The IR budget counted only the 3.5 mW per SRAM. Sign-off adds that to
+       the Liberty power, about 3.1 mW at one access a cycle, so the grid sees
+       about 7 mW a macro, 230 mW in all rather than 119 mW.
+     - medium
+     - The grid is sized for about 7 mW a macro. The locked figure stays
+       3.5 mW added, since the placeholder Liberty can't stand in for the
+       specification's figure.
+     - IR drop of sign-off (``signoff run``, check ir)
+     - pending
+   * - DR-11
+     - Cells added after synthesis had no budget, and the 110,000-cell test
+       was applied to the final netlist. About 2,500 SRAM inputs need 50 ps of
+       hold at FF, two to five buffers each, so 80,000 synthesized cells end
+       at 95,000 to 110,000.
+     - medium
+     - The 110,000-cell test is made on the synthesized count at trial
+       synthesis. Hold and clock buffers are their own lines, with their area
+       at the macro pin edges.
+     - cell count at trial synthesis (runs/)
+     - pending
+   * - DR-12
+     - The 380 ps insertion limit left about 50 ps over an ideal tree. From
+       the south-edge root to the far corners of the first outline is 353 um,
+       and at SS a BUFx12 trunk, a branch buffer and a clock gate take about
+       310 to 330 ps. An LVT tree on M5 and M6 can't be counted on to hold the
+       limit.
+     - medium
+     - The trunk runs on M7 and M6 at double width with SLVT buffers,
+       ``set_wire_rc -clock`` names the trunk layer, clock gates sit near
+       their leaves, and the macro clock pins hang on the register tree.
+     - trial clock tree run (runs/)
+     - pending
+
+The review also recomputed the port and internal budgets and found them to
+close. Trough-CPC design specification, section Port timing budgets, gives
+them again. One no longer holds as the review stated it. The review counted 8
+cycles of latency, or 9 with a register at each channel's mouth, but the wait
+for the read slot now takes the ninth cycle, so the crossbar must close in one
+cycle without a mouth register.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - SR-1
+     - A capacity conflict hid the faults and stalls of the line that holds
+       the entry. Line X holds an entry and stalls. At one request a cycle
+       over 16 x 256 entries, other lines' requests meet that entry about
+       every 4,096 cycles. If each conflict marked the entry for every event,
+       X's illegal response would be ignored and its stall hidden far beyond
+       the stated bound, and one shared stamp would be restarted by every
+       conflict.
+     - high
+     - A conflict mark covers only events of other lines (mark_full = 0). The
+       holding line is still judged and timed with its own stamp in table A,
+       and the mark has its own stamp in table B. A would-be fault of another
+       line under a conflict mark restarts the mark without widening it.
+     - ``test=capacity``, ``test=cases``, model/pipeline.m
+     - pending
+   * - SR-2
+     - Transactions that started under a mark gave false faults when it
+       ended. After a main reset every bank is marked for one interval. If
+       events under a mark left the table alone, the transactions open when
+       the mark ends would meet a table without them. If they update it,
+       responses left over from before the reset could be credited to a new
+       transaction.
+     - high
+     - Tables keep allocating and updating under a mark, with judgement off.
+       An event that would be a fault under a mark restarts the entry's mark
+       for a full interval with mark_full = 1, so a leftover response
+       restarts the mark rather than being credited.
+     - ``test=reset_main``, ``test=cases``
+     - pending
+   * - SR-3
+     - A main reset alone in mid-packet put the link out of step. The island
+       has taken two words of a report when ``rst_n`` alone falls. If the
+       framers and the output word were reset with the main domain, the
+       island would misframe every later report, and a restarted receive
+       framer would read the next configuration word as a header.
+     - high
+     - The serializer and deserializer are in the link domain and are reset
+       only by ``link_rst_n``. A report that has started is sent whole, and a
+       configuration packet whose first word was taken is completed after
+       the main reset and applied. Only the FIFOs between the domains are
+       flushed.
+     - ``test=reset_main``, ``test=reset_both``, ``test=link``
+     - pending
+   * - SR-4
+     - One pending bit per cluster lost the request that must be checked
+       next. Cluster 0's read is open on line L, and ReadUnique from cluster 1
+       and ReadShared from cluster 2 are held. Table A has room for one
+       transaction, so when the home node serves cluster 1 with a sharing
+       snoop, the checker no longer knows that cluster 1 asked for a unique
+       copy.
+     - high
+     - Each bank has a held-request table of 4 slots (entry, cluster, txn_id,
+       opcode, arrival stamp). A held request is loaded into its entry at its
+       first snoop or completion. A full table is a held-request overflow
+       (capacity code 3), which marks the entry, and an awaiting entry times
+       out with timeout code 2.
+     - ``test=held``, model/message.m
+     - pending
+   * - SR-5
+     - The queue depth was accepted on a run too short to show its losses. A
+       12,000-cycle run at 16 banks and depth 24 loses 0.6 events on average,
+       so ``lost_events`` = 0 passes while the block loses about 57,000 events
+       a second at 1.15 GHz.
+     - medium
+     - The bank count and depth are chosen by million-cycle runs of the
+       reference model over several seeds, at 16 to 20 banks and depths up
+       to 64, and the loss rate at the chosen pair is stated. The short bench
+       run stays as a regression.
+     - queue sizing run (model/cpc_model.py, runs/queue_sizing.rst),
+       ``test=workload``
+     - pending

@@ -1,0 +1,388 @@
+Trough-CPC interface
+====================
+
+Trough-CPC watches the four channels of one home node and reports coherence
+protocol faults. This document gives everything that can be seen at its ports
+and through its registers: the flit formats it reads, the rules it checks, the
+records and packets it sends, and its resets. The testbench and the reference
+model are written from it. Where two requests can meet on one line, entry,
+queue or register, the outcome is stated here, or it is stated that the order
+is free.
+
+Ports
+-----
+
+All ports are on ``trough_cpc``. Tap inputs are sampled on the rising edge of
+``clk``, link ports on the rising edge of ``link_clk``.
+
+===================  =====  =====  ==========  ============================================
+port                 dir    width  clock       use
+===================  =====  =====  ==========  ============================================
+clk                  in     1                  main clock, 869.5 ps
+rst_n                in     1      async       main reset, active low
+tap_req_valid        in     1      clk         REQ flit valid
+tap_req_flit         in     128    clk         REQ flit
+tap_snp_valid        in     1      clk         SNP flit valid
+tap_snp_flit         in     96     clk         SNP flit
+tap_rsp_valid        in     1      clk         RSP flit valid
+tap_rsp_flit         in     64     clk         RSP flit
+tap_dat_valid        in     1      clk         DAT header valid
+tap_dat_hdr          in     64     clk         DAT header (no payload)
+fault_pulse          out    1      clk         high for one cycle for each cycle with a fault
+link_clk             in     1                  safety-link clock, 2.5 ns, asynchronous to clk
+link_rst_n           in     1      async       link reset, active low
+link_rx_valid        in     1      link_clk    configuration word valid
+link_rx_data         in     32     link_clk    configuration word
+link_rx_ready        out    1      link_clk    configuration word accepted
+link_tx_valid        out    1      link_clk    report word valid
+link_tx_data         out    32     link_clk    report word
+link_tx_ready        in     1      link_clk    report word accepted
+scan_en              in     1      static      scan shift enable
+scan_in              in     K      clk, link   scan chain inputs
+scan_out             out    K      clk, link   scan chain outputs
+===================  =====  =====  ==========  ============================================
+
+K is the top parameter ``SCAN_CHAINS``. Chain 0 is on ``link_clk`` and chains
+1 to K-1 on ``clk``. In functional mode ``scan_en`` is 0, and ``scan_out`` is
+driven low until the chains are stitched in the layout.
+
+The taps have no backpressure. A flit is taken whenever its valid is high at a
+rising edge of ``clk`` and the main domain is out of reset.
+
+Flit formats
+------------
+
+Every flit carries even parity: the XOR of all its bits, the parity bit
+included, is 0. Fields marked "ignored" may hold any value, and count only in
+the parity. A line address is bits [45:6] of the 46-bit physical address, 40
+bits in all. Clusters are numbered 0 to 7, and the SoC uses 0 to 3.
+
+The same fields stand at the same places in all four formats:
+
+=========  ==========================  =============================================
+bits       field                       note
+=========  ==========================  =============================================
+[3:0]      opcode                      per channel, below
+[6:4]      cluster                     SNP: snooped cluster. RSP: responding cluster (SnpResp), ignored (Comp). REQ, DAT: ignored
+[7]        flag                        RSP: PassDirty. Others: ignored
+[10:8]     requester                   the cluster that sent the transaction's request
+[18:11]    txn_id                      the requester's transaction ID
+[21:19]    state                       RSP, DAT: cache state. REQ, SNP: ignored
+[61:22]    line address                40 bits
+[W-2:62]   ignored                     W is the flit width
+[W-1]      parity                      even parity over the whole flit
+=========  ==========================  =============================================
+
+Opcodes:
+
+=======  ======  ===============  ===========================================
+channel  value   name             meaning
+=======  ======  ===============  ===========================================
+REQ      0       ReadShared       read, shared copy wanted
+REQ      1       ReadUnique       read, unique copy wanted
+REQ      2       CleanUnique      upgrade to unique, no data
+REQ      3       WriteBack        write back a dirty or clean unique copy
+REQ      4       Evict            drop a clean copy, no data
+SNP      0       SnpShared        snooped cluster may keep a shared copy
+SNP      1       SnpUnique        snooped cluster must invalidate
+RSP      0       SnpResp          snoop response, state is the snooped cluster's final state
+RSP      1       Comp             completion of CleanUnique or Evict
+DAT      0       CompData         read data to the requester, state is the granted state
+DAT      1       CopyBackData     write-back data from the requester, state is the state it held
+=======  ======  ===============  ===========================================
+
+Every other opcode value is undefined. Cache states are I (0), SC (1), UC (2),
+UD (3) and SD (4). Values 5 to 7 are undefined.
+
+A flit with a parity error, an undefined opcode or an undefined state in a
+state field that its opcode reads is malformed (see Faults).
+
+Line placement
+--------------
+
+Each line address L (40 bits) selects one bank and one entry of that bank's
+line table. With ``rev16`` the reversal of a 16-bit value's bit order, and
+``^`` the XOR:
+
+.. code-block:: text
+
+   tag   = L[39:8]
+   entry = L[7:0] ^ L[15:8] ^ L[23:16] ^ L[31:24] ^ L[39:32]
+   hash  = rev16(L[15:0]) ^ L[31:16] ^ {L[39:32], L[39:32]}
+   bank  = (hash * NUM_BANKS) >> 16
+
+The bank is therefore spread evenly for any ``NUM_BANKS`` from 10 to 20, and
+consecutive lines fall in different banks. The line is recovered from a record
+as ``L = {tag, entry ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ tag[31:24]}``.
+
+Protocol rules
+--------------
+
+The checker follows one transaction on each line at a time, as the home node
+serializes transactions on a line. A transaction starts with its request and
+ends with its completion:
+
+===============  ====================  ==================  ============================
+request          snoops allowed        completion          legal completion state
+===============  ====================  ==================  ============================
+ReadShared       SnpShared             CompData            SC, or UC if no snooped cluster kept SC
+ReadUnique       SnpUnique             CompData            UC or UD
+CleanUnique      SnpUnique             Comp                (none read)
+WriteBack        none                  CopyBackData        UC, UD or SD
+Evict            none                  Comp                (none read)
+===============  ====================  ==================  ============================
+
+Every snoop of the transaction is to a cluster other than the requester, at
+most once per cluster, and is answered by exactly one SnpResp from that
+cluster. A SnpResp to SnpUnique must give state I. A SnpResp to SnpShared must
+give I or SC. The completion must come after the last snoop response. For
+ReadUnique and CleanUnique every snooped cluster must have answered I.
+
+A second request on a line from a cluster other than the requester, while a
+transaction is open, is held by the home node, which is legal. It becomes the
+line's transaction when the open one completes and the home node sends the
+held request's first snoop or its completion. A second request from the same
+cluster on a line where it has a request open or held is a race fault.
+
+Events carry the requester and txn_id of their transaction, and an event whose
+requester and txn_id don't match the line's open transaction is judged against
+that transaction (a race fault), unless it belongs to a held request (above).
+
+Faults
+------
+
+A fault is a judged event that breaks a rule. Each fault raises
+``fault_pulse`` and writes one fault record. When an event breaks several
+rules, the record gives the first class in this order: malformed, race,
+consistency, legality, unexpected.
+
+=====  ===========  ====  ===================================================
+class  name         code  case
+=====  ===========  ====  ===================================================
+1      consistency  1     SnpResp from a cluster that was not snooped
+1      consistency  2     second SnpResp from one cluster
+1      consistency  3     completion before every snoop was answered
+1      consistency  4     second snoop to one cluster
+2      legality     1     SnpResp state not allowed for the snoop kind
+2      legality     2     completion state not allowed for the request
+2      legality     3     unique completion while a snooped cluster kept SC
+2      legality     4     snoop kind not allowed for the request
+2      legality     5     completion kind not allowed for the request
+3      race         1     second request from one cluster on one line
+3      race         2     snoop to the requester of the open transaction
+3      race         3     event whose requester or txn_id is not the open transaction's
+4      timeout      1     open transaction older than the timeout interval
+4      timeout      2     held request not served within the timeout interval after its line became free
+5      unexpected   1     snoop, response or data header on a line with no transaction
+6      malformed    1     parity error
+6      malformed    2     undefined opcode or state
+=====  ===========  ====  ===================================================
+
+After a judged fault of classes 1 to 5 on an entry, the entry is freed and
+given a lost-track mark (below), so that one broken transaction raises one
+fault. A malformed flit changes no table.
+
+Lost tracking
+-------------
+
+The checker never reports a fault that it can't prove. Where it may have lost
+an event, the entry or the bank carries a lost-track mark for one timeout
+interval, and events it would judge there are counted in ``EVENTS_MARKED``
+instead, with no record and no fault. Tables are still updated under a mark.
+
+- Capacity conflict: a request whose entry holds another line. It is counted
+  in ``CONFLICTS`` and in a capacity record, and marks the entry. The mark
+  covers only events of lines other than the one that holds the entry. Events
+  of the holding line are judged as usual, and its time stamp is kept.
+- Dropped event: an event that finds its bank queue full. It is counted in
+  ``EVENTS_DROPPED`` and in a capacity record, and marks the whole bank.
+- Held-request overflow: a legal held request that finds the bank's held-request
+  table full. It is counted in ``CONFLICTS`` and in a capacity record, and marks
+  the entry.
+- Main reset: the end of every main reset marks every bank.
+- An event that would be judged a fault under a mark restarts that entry's
+  mark for a full interval. If the event is of another line than the one that
+  holds the entry, the restarted mark still covers only other lines.
+- Malformed flits are judged whatever the marks, since they need no history.
+
+A mark ends one timeout interval after it was last set. Timeouts found under
+a bank mark free the entry with no fault.
+
+Timing of events
+----------------
+
+Events from the four taps in one cycle enter their banks in the fixed order
+REQ, SNP, RSP, DAT, so same-line events of one cycle are judged in that order.
+Events on one line from different cycles are judged in arrival order. Each
+bank takes one table operation every two cycles. A flit valid at a tap in
+cycle 0 raises ``fault_pulse`` in cycle 8 when its bank is idle, and in cycle 9
+when it must wait for the bank's read slot. This bound of 9 holds whenever the
+bank queue is empty when the event arrives and the bank is not taking a forced
+sweep (below). A forced sweep comes only after 31 read slots in a row went to
+events, which is bank contention, and then adds two cycles. An update is always seen by the
+next operation on the same entry, including a sweep.
+
+Each bank has a queue of ``QUEUE_DEPTH`` events. A queue that is full drops
+the events that don't fit, the later taps' events first in the order above.
+
+Each bank has a sweeper that visits its 256 entries in turn. It takes a read
+slot when the queue is empty, and after 31 read slots without a sweep it takes
+the next slot anyway, so a whole pass takes at most 16,384 cycles. An open
+transaction or a held request is timed out by the first sweep that finds its
+age, in units of 64 cycles, above the TIMEOUT value ``T``. The timeout fault is
+therefore raised at least ``64·T + 1`` cycles and at most
+``64·(T + 1) + 16,384 + 1`` cycles after the request was checked. For a held
+request the age counts from the completion that left it waiting, so a held
+request that the home node keeps passing over in favour of other held requests
+is not timed out (a known limit).
+Its entry is then freed and marked. A mark is in force while its age in units
+of 64 cycles is at most ``T``.
+
+Records
+-------
+
+Every record is 128 bits.
+
+==========  ============  =====================================================
+bits        field         content
+==========  ============  =====================================================
+[31:0]      time          ``clk`` cycle count of the check (see Resets)
+[63:32]     tag           line address bits [39:8]
+[71:64]     entry         entry index
+[76:72]     bank          bank index
+[79:77]     requester     from the event, or from the table for a timeout
+[82:80]     cluster       the event's cluster field
+[90:83]     txn_id        from the event, or from the table for a timeout
+[93:91]     opcode        the event's opcode (the request's for a timeout)
+[95:94]     channel       0 REQ, 1 SNP, 2 RSP, 3 DAT
+[98:96]     state         the event's state field
+[103:99]    reserved      0
+[111:104]   count         capacity records: events merged, saturating at 255. Others 1
+[117:112]   code          from the fault table, or the capacity code
+[121:118]   class         1 to 6 for faults, 8 for capacity
+[127:122]   reserved      0
+==========  ============  =====================================================
+
+Capacity records have class 8 and code 1 (conflict), 2 (dropped event) or 3
+(held-request overflow). Each bank keeps at most one capacity record waiting.
+Further capacity events of that bank add to its count until the record is
+written to the store, so a storm gives one record per bank per episode.
+
+Fault and timeout records have priority over capacity records on their way to
+the store. Each bank can hold one fault record waiting. A fault record that
+finds it full is lost and counted in ``RECORDS_LOST``. The store keeps the last
+128 records. Every record written is also reported on the link in the order
+written. A record overwritten before it was reported is counted in
+``REPORTS_LOST``. One store cycle in eight is kept for report reads, so reports
+keep flowing during a record storm.
+
+Link packets
+------------
+
+A word moves on the link at a rising edge of ``link_clk`` where valid and
+ready are both high. Once ``link_tx_valid`` is high it stays high with the
+same word until it is taken. The safety island may hold ``link_tx_ready`` low
+for any time.
+
+Configuration packets (island to block) have two words:
+
+=====  =====================================================
+word   content
+=====  =====================================================
+0      [31:28] type: 1 write, 2 read. [27:8] 0. [7:0] register address
+1      write data, or ignored for a read
+=====  =====================================================
+
+A packet of another type, or a write to a read-only register, is discarded and
+counted in ``RX_ERRORS``. A read is answered by a register packet.
+
+Report packets (block to island) have five words:
+
+=====  =====================================================
+word   content
+=====  =====================================================
+0      [31:28] type: 5 record, 6 register. [27:24] sequence number.
+       [23:16] register address (register packets), else 0.
+       [15:0] XOR of the 16-bit halves of words 1 to 4
+1      record [31:0], or the register value
+2      record [63:32], or 0
+3      record [95:64], or 0
+4      record [127:96], or 0
+=====  =====================================================
+
+The sequence number counts packets from 0 after a link reset, modulo 16.
+Register packets are sent ahead of records that wait. Packets are assembled and
+sent in the link domain, so a packet that has started is always sent whole.
+
+Registers
+---------
+
+=======  ===============  ======  ==========  ==================================================================================================
+address  name             access  reset       content
+=======  ===============  ======  ==========  ==================================================================================================
+0x00     CTRL             rw      0x7         [0] check enable. [1] timeout enable. [2] capacity records enable. [3] snapshot (write 1, reads 0)
+0x01     TIMEOUT          rw      320         [13:0] timeout interval T in units of 64 cycles
+0x02     STATUS           ro      0           [0] a bank mark is in force. [1] a record was lost
+0x03     ID               ro      0x43504301  design identifier
+0x04     CONFIG           ro                  [4:0] NUM_BANKS. [15:8] QUEUE_DEPTH. [23:16] SCAN_CHAINS
+0x10     SNAP_CYCLE       ro      0           ``clk`` cycle count at the last snapshot
+0x11     EVENTS_DONE      ro      0           events checked by the banks (sweeps not counted)
+0x12     EVENTS_DROPPED   ro      0           events dropped at a full queue
+0x13     EVENTS_MARKED    ro      0           events not judged because of a mark
+0x14     CONFLICTS        ro      0           capacity conflicts and held-request overflows
+0x15     FAULTS           ro      0           judged faults of classes 1 to 3, 5 and 6
+0x16     TIMEOUTS         ro      0           timeout faults
+0x17     RECORDS_LOST     ro      0           fault records lost before the store
+0x18     REPORTS_LOST     ro      0           records overwritten, or lost on the link, before they were reported
+0x19     RECORDS_WRITTEN  ro      0           records written to the store
+0x1A     RX_ERRORS        ro      0           configuration packets discarded
+=======  ===============  ======  ==========  ==================================================================================================
+
+Counters 0x10 to 0x1A are 32 bits and wrap. They count from 0 after a main
+reset. A read returns the value captured at the last snapshot, which copies
+every counter in the same ``clk`` cycle. The snapshot takes effect a few cycles
+after the write's last word is accepted, and SNAP_CYCLE tells exactly when.
+Any other address reads 0 and a write to it is discarded.
+
+A configuration write takes effect in the main domain within 12 ``clk``
+cycles after its last word is taken. A TIMEOUT change applies at once to every
+open transaction and mark.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized into
+both clock domains. Both clocks must run while either reset is low. Each
+reset's minimum length is 4 ``link_clk`` cycles (10 ns).
+
+Main reset (``rst_n``). Let E be the first rising edge of ``clk`` at which
+``rst_n`` is sampled high. The main domain clears both line tables of every
+bank, one entry a cycle, and a tap flit is taken from edge E + 260 on. Flits
+before that are ignored and not counted. At the end of the main reset every
+bank is marked. Cycle n is the clock period that starts at edge E + n, and the
+cycle count reads n in cycle n. A fault whose ``fault_pulse`` is high in cycle
+c has the time c - 1 in its record, and so do all faults of that cycle. A
+capacity record has the time of the check of its first event. The configuration registers take their reset values and the
+counters restart from 0. The record store is emptied.
+
+Link reset (``link_rst_n``). The link domain's framers, the sequence number
+and both link outputs are reset. ``link_rx_ready`` and ``link_tx_valid`` are
+low while the link domain is in reset.
+
+Each asynchronous FIFO between the domains is held in reset while either reset
+is low, and each of its sides leaves reset only after both resets are high.
+``link_rx_ready`` and ``link_tx_valid`` stay low for new packets until both
+domains are out of reset. A reset of one domain alone has these effects on
+the other:
+
+- Main reset alone: the link domain keeps its state. A report packet that has
+  started is sent whole. A configuration packet whose first word was taken is
+  completed after the main domain leaves reset, and then applied. Records and
+  register answers that waited in the FIFO are lost. The island needs no
+  resynchronization.
+- Link reset alone: the main domain keeps its tables, configuration and
+  counters. Records that were in the FIFO are lost and counted in
+  ``REPORTS_LOST``, and reporting resumes with the next record in the store. A
+  configuration packet cut by the reset is discarded.
+
+In shift mode (``scan_en`` high) the SRAMs are disabled.

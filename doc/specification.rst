@@ -1,0 +1,728 @@
+Trough-CPC design specification
+===============================
+
+Trough-CPC checks the coherence protocol of one home node and reports faults
+to the safety island. It is one flat block, ``trough_cpc``, closed on ASAP7
+with M8 and M9 removed, at 869.5 ps (1.15 GHz) at SS. It has about 80,000
+cells (an estimate until trial synthesis) and 34 SRAM macros. Everything seen
+at its ports and registers is given in Trough-CPC interface, and the findings
+that shaped the design are kept in Trough-CPC design review. Here we describe
+how the block is built inside, with the sizes and margins that follow from it.
+
+Four taps feed a capture and decode band along the south edge. Each event is
+folded into a bank and an entry index and carried by a crossbar to one of
+``NUM_BANKS`` bank pipelines. Each bank keeps a direct-mapped line table of
+256 entries in two macros and does one read-modify-write on it every two
+cycles. Faults are ORed into ``fault_pulse`` on the west edge, and records go
+to the error unit, which stores the last 128 and reports them over the safety
+link.
+
+Units
+-----
+
+Every module takes its sizes from the package ``cpc_pkg`` (``NUM_BANKS`` = 16,
+``QUEUE_DEPTH`` = 32 until the queue sizing run sets it, ``HELD_DEPTH`` = 4,
+``SCAN_CHAINS`` = 48). The top passes no parameter that the package gives.
+Cell counts by unit come from trial synthesis: see the README and runs/.
+
+===================  =========================  ===========  ===================================================
+unit                 module                     placed in    contents
+===================  =========================  ===========  ===================================================
+tap capture          ``cpc_tap_capture``        south band   one register of valid and flit behind each tap
+decode               ``cpc_decode``             south band   parity, opcode and state checks, entry and bank fold
+dispatch             ``cpc_dispatch``           south band   one-hot bank select, four lane buses to all banks
+bank queue           ``cpc_bank_queue``         channel      ``QUEUE_DEPTH`` events, inside each bank
+bank pipeline        ``cpc_bank``               channel      issue, read, check and write on tables A and B
+sweeper              ``cpc_sweeper``            channel      timeout sweep, inside each bank
+fault collection     ``cpc_fault_collect``      west strip   ``fault_pulse``, per-bank fault registers, counters
+error unit           ``cpc_error_unit``         west strip   record store, registers, report reads
+link                 ``cpc_link``               west strip   framers and both asynchronous FIFOs
+top                  ``trough_cpc``             centre       reset synchronizer, clear controller, cycle counter
+wrappers             ``cpc_sram_256x64``,       with users   macros, clock gate, synchronizers
+                     ``cpc_sram_128x64``,
+                     ``cpc_clock_gate``,
+                     ``cpc_sync``,
+                     ``cpc_reset_sync``
+===================  =========================  ===========  ===================================================
+
+Pipeline
+--------
+
+A flit valid at a tap in cycle 0 is taken at edge 1, and cycle n is the period
+after edge n. The table gives the register that each edge loads for an event
+whose bank is idle. Issue edges come every other edge (the global ``phase``),
+so an event that arrives in the wrong phase issues at edge 5 and every later
+stage moves by one, as shown in parentheses.
+
+======  =========  ===========================  =======================================================
+edge    stage      unit                         register loaded
+======  =========  ===========================  =======================================================
+1       capture    ``cpc_tap_capture``          valid and whole flit of each tap
+2       decode     ``cpc_decode``               64-bit event, bank index and valid of each lane
+3       queue      ``cpc_dispatch``, queue      up to four events into each bank queue, in lane order
+4 (5)   issue      ``cpc_bank``                 issue register, from the queue head or a sweep
+5 (6)   read       ``cpc_bank``                 both macros sample the entry, op fields to the read stage
+6 (7)   read data  ``cpc_bank``                 macro outputs, forward-hit bit, held-table lookup
+7 (8)   check      ``cpc_bank``                 new words A and B, write enable, fault record, counters
+8 (9)   report     ``cpc_fault_collect``        ``fault_pulse``, the OR of every bank's fault valid
+8 (9)   write      ``cpc_bank``                 both macros write the write register
+======  =========  ===========================  =======================================================
+
+The parity, opcode and state checks, the entry fold and the bank product
+(``(hash * NUM_BANKS) >> 16``) all fit in cycle 1. The crossbar wires cross the
+die in cycle 2. The event written into the queue at edge 3 is the queue head in
+cycle 3, so it can issue at edge 4.
+
+Counting from the tap, the pulse is high in cycle 8 when the event issues at
+edge 4 and in cycle 9 when it waits for the next issue edge. The block
+implementation specification allows 9 cycles without bank contention, so the
+pipeline has no spare cycle. The implementation plan kept one in reserve for a
+register at the mouth of each channel, but the wait for the issue edge now
+uses it. The crossbar must therefore reach the farthest bank queue within
+cycle 2, since a mouth register would give 10 cycles. Each operation ahead of
+the event in its queue adds two cycles, and so does a forced sweep (see
+Sweeper).
+
+Read and write slots
+--------------------
+
+Each bank owns two single-port macros, table A and table B, both addressed by
+the entry index. Edges alternate between read slots, in which both macros
+sample the issue register's entry, and write slots, in which they write the
+write register. A bank thus completes one table operation every two cycles,
+and a read and a write never meet on one macro port. The macro address comes
+from the issue register before a read edge and from the write register before
+a write edge.
+
+An operation writes its entry three edges after it reads it, and the next
+operation reads one edge before that write. Take op X issued at edge 4. It reads at
+5, loads its new words into the write register at 7 and writes them at 8. Op Y
+issued at edge 6 reads at 7, one edge before X's write lands. If both are on
+the same entry, Y has read stale words. Op Z issued at edge 8 reads at 9,
+after X's write, so only the operation just before ever needs forwarding.
+
+Y therefore compares its entry index with the entry in X's write register.
+The compare is made in Y's read cycle and registered as the forward-hit bit at
+Y's read-data edge. In Y's check cycle, X's write register still holds X's
+words, and Y takes them in place of the macro words when the bit is set. The
+tag compare (hit, free or conflict) is then made on the selected words.
+
+Forwarding must be by entry index and not by line, because the stale read
+belongs to the entry and two lines can share one. Take lines A and B in bank
+3, both on entry 0x25. A's request is checked at edge 7, finds the entry free,
+allocates and writes at edge 8. B's request read the entry at edge 7 and saw
+it free. With a compare on the tag nothing is forwarded, so B also allocates
+and overwrites A's transaction at edge 10, and A's later snoops and data
+header are reported as unexpected. Forwarded by index, B sees A's word, the tag
+compare finds another line, and B's request is a capacity conflict, counted
+and marked, with A's transaction kept.
+
+The held-request table and the bank mark need no forwarding. X updates them at
+its check edge 7, which is Y's read edge, so Y's lookup in its read cycle
+already sees the update. Sweeps take a read slot and pass through the same
+stages, and their write-back is an in-flight update like any other.
+
+The check stage is the one-cycle forwarding path: a 128-bit select between the
+macro words and the write register, the 32-bit tag compare, the rule update
+and the fault priority. All its inputs are registered, and it must close at
+869.5 ps at SS with 5% OCV.
+
+Line table
+----------
+
+Each entry follows one transaction on its line, and the bits of the requests
+that the home node holds behind it. Table A holds the open transaction and
+table B its snoops, held requests and lost-track mark.
+
+Table A:
+
+=========  ===========  =========================================================
+bits       field        content
+=========  ===========  =========================================================
+[0]        valid        a transaction is open
+[32:1]     tag          line address bits [39:8]
+[35:33]    requester    cluster of the open request
+[43:36]    txn_id       transaction ID of the open request
+[46:44]    opcode       request opcode, low 3 bits
+[61:47]    stamp        check time of the request, or of the last completion
+                        while awaiting, in units of 64 cycles
+[63:62]    0
+=========  ===========  =========================================================
+
+Table B:
+
+=========  ===========  =========================================================
+bits       field        content
+=========  ===========  =========================================================
+[7:0]      snooped      one bit per cluster snooped
+[15:8]     answered     one bit per cluster that answered
+[31:16]    states       2 bits per cluster: 0 none, 1 I, 2 SC, 3 other
+[39:32]    pending      one bit per cluster with a held request
+[40]       mark         lost-track mark
+[55:41]    mark stamp   time the mark was last set, in units of 64 cycles
+[56]       mark_full    the mark covers the holding line too
+[63:57]    0
+=========  ===========  =========================================================
+
+Time stamps are ``now_coarse`` = cycle count bits [20:6]. An entry is free when
+A.valid = 0 and B.pending = 0, awaiting when A.valid = 0 and B.pending is not
+0 (the tag is kept), and open when A.valid = 1. An event is of the holding line
+when the entry is open or awaiting and its tag matches.
+
+An event is judged when the check enable is set, the bank mark is not in force
+and no entry mark covers it. A mark is in force while its age is at most T,
+the age being (``now_coarse`` minus stamp) mod 2\ :sup:`15`. An entry mark with mark_full = 1
+covers every event of the entry, and one with mark_full = 0 covers only events
+of other lines. A malformed flit is judged whenever the check enable is set,
+because its fault doesn't depend on any history.
+
+The check stage acts as follows. The fault codes and the rules of each
+request are those of Trough-CPC interface, sections Protocol rules and
+Faults.
+
+===============  ==============================  ==========================================================
+event            entry                           action
+===============  ==============================  ==========================================================
+REQ              free                            allocate: A gets the request with stamp now, B is cleared
+                                                 except its mark fields
+REQ              holding line, same cluster      race 1 (the cluster's request is open or pending)
+                 open or pending
+REQ              holding line, other cluster     hold: set the pending bit and insert the request in the
+                                                 held-request table. A full table is a held-request
+                                                 overflow (capacity code 3), which marks the entry with
+                                                 mark_full = 1
+REQ              another line                    capacity conflict (code 1): mark the entry and leave
+                                                 mark_full as it was. The holding line is not touched
+SNP, RSP, DAT    awaiting, requester pending     promote the held request (its txn_id must match, else
+                                                 race 3): A gets its fields and arrival stamp, the pending
+                                                 bit and the held slot are cleared, then the event is
+                                                 judged as on an open entry
+SNP, RSP, DAT    awaiting, pending bit set but   not judged, counted as marked, and the mark restarted
+                 no held-table hit
+SNP, RSP, DAT    open, holding line              the rules of the open request. A completion frees the
+                                                 entry if pending is 0, else makes it awaiting with stamp
+                                                 now
+SNP, RSP, DAT    free, or another line           unexpected 1
+any              after a judged fault of         free the entry with its pending bits and held slots, and
+                 classes 1 to 5                  mark it with mark_full = 1
+malformed        any                             class 6 fault, no table change
+===============  ==============================  ==========================================================
+
+An event that is not judged still makes the update that a legal event would
+make, where one is defined (snoop bit, answer and state, completion). It
+changes nothing on a free entry, on another line's entry or with mismatched
+IDs. It is counted in ``EVENTS_MARKED`` when the check enable is set. If it
+would have been a fault, it restarts the entry's mark (mark = 1, stamp now).
+The restart sets mark_full, except for an event of another line under a
+conflict mark, which leaves mark_full at 0 so that the holding line is still
+judged.
+
+Only one record comes from one event: a fault record or a contribution to the
+bank's capacity record.
+
+Held-request table
+------------------
+
+Table A has room for one transaction a line, but the kind of each held request
+is needed to judge its snoops when the home node serves it. Each bank keeps
+``HELD_DEPTH`` = 4 held requests in flops:
+
+=========  ===========  ==============================================
+width      field        content
+=========  ===========  ==============================================
+1          valid        slot in use
+8          entry        entry index
+3          cluster      requester of the held request
+8          txn_id       its transaction ID
+3          opcode       its request opcode
+15         stamp        arrival time, in units of 64 cycles
+=========  ===========  ==============================================
+
+That is 38 bits a slot and 152 flops a bank. The lookup on {entry, requester}
+is made in the read cycle and registered with the read data. Inserts, frees
+and clears are made at the check edge. A fault or timeout on an entry clears
+every slot of that entry.
+
+The SoC uses clusters 0 to 3, so one line has at most three requests held, but
+the four slots are shared by all 256 entries of the bank. Held requests need
+two clusters on one line at once, which is rare at uniform addresses. A full
+table costs coverage (the entry is marked), never a false fault.
+
+A held request is timed out through its entry. While the line is open, only
+the open transaction is timed out, and its timeout clears the held slots. An
+awaiting entry is timed out (code 2) when its stamp, set at the last
+completion, is older than T. The slot stamps are not swept. A promoted request
+starts with its arrival stamp, so its age counts from the time it was held.
+
+Lost tracking
+-------------
+
+A fault from this block goes to the safety island, which must act on it,
+typically by taking the home node or the SoC to a safe state. A checker that
+reports a fault it can't prove costs availability and teaches the system to
+discount it. So wherever the checker may have lost part of a line's history, it
+counts the events there instead of judging them. The observable rules are in
+Trough-CPC interface, section Lost tracking. Inside, the marks are:
+
+=============================  ========================================  ==========================
+cause                          mark set                                  covers
+=============================  ========================================  ==========================
+capacity conflict              entry mark, mark_full left as it was      other lines only
+held-request overflow          entry mark, mark_full = 1                 every event of the entry
+judged fault, classes 1 to 5   entry mark, mark_full = 1                 every event of the entry
+timeout                        entry mark, mark_full = 1                 every event of the entry
+would-be fault under a mark    entry mark restarted, mark_full = 1       every event of the entry
+                               (left at 0 for another line's event
+                               under a conflict mark)
+dropped event                  bank mark                                 every event of the bank
+end of a main reset            bank mark in every bank (``mark_all``)    every event of the bank
+=============================  ========================================  ==========================
+
+A mark lasts one timeout interval. Every legal transaction completes within T,
+or it is a timeout itself, so T after the moment the history was lost every
+transaction that was open then has ended or been timed out. A would-be fault
+under a mark shows that the history is still incomplete, for example a
+response left over from before a reset, so it restarts the mark rather than
+being credited to a new transaction. Tables keep allocating and updating under
+a mark, so that transactions that started during it are known when it ends.
+
+A capacity conflict leaves the holding line judged. At one request a cycle
+over 16 x 256 entries, an entry meets another line's request about every
+4,096 cycles. If each conflict covered the holding line, a stalled or broken
+transaction would never be judged, and a shared stamp would be restarted by
+every conflict. The holding line keeps its own stamp in table A, and the mark
+has its own in table B.
+
+A dropped event marks the whole bank because it never reaches the table and
+the full queue has no slot in which to write an entry mark. The bank mark is
+one register with its own 15-bit stamp, set in the cycle of the drop. A sweep
+that finds the bank mark's age above T clears it, so that its stamp can never
+wrap back into force.
+
+Sweeper
+-------
+
+Each bank's sweeper holds a pointer over the 256 entries and a count of issue
+slots since its last sweep. At each issue edge the bank issues a sweep when
+the queue is empty, or when 31 slots have passed without one. The pointer
+advances on each sweep. When the timeout enable is set, a sweep times out an
+open entry older than T (code 1) or an awaiting one (code 2), or frees it
+silently under a bank mark. It also clears an entry mark whose age is above T,
+and it writes its words back like any operation.
+
+A sweep is taken at least once in 32 slots, or 64 cycles, so a pass over 256
+entries takes at most 256 x 64 = 16,384 cycles. Events get at least 31 slots in
+32, a service rate of 0.5 x 31/32 = 0.484 events a cycle for each bank.
+
+The stamp has 15 bits in units of 64 cycles, so it wraps every 2\ :sup:`21` =
+2,097,152 cycles (1.82 ms). The age (``now_coarse`` minus stamp) mod 2\ :sup:`15`
+is the true age as long as that is below 32,768 units. TIMEOUT has 14 bits, so T
+is at most 16,383 units (1,048,512 cycles, 0.91 ms). Every entry is visited at
+least every 256 units and is acted on at the first visit that finds its age
+above T, so the largest age that a sweep ever reads from table A or from an
+entry mark is T + 256 = 16,639 units. That is half the stamp's range, with a
+margin of 16,129 units (1.03 million cycles).
+
+A held request's stamp is read only when the request is promoted. It stays
+below the wrap as long as the request waited less than 32,511 units (32,768
+less one pass). An open or awaiting interval lasts at most T + 256 units, so at
+the reset value T = 320 the request can wait behind more than 50 of them. At T
+of 16,000 units or more, one full open interval and one full awaiting interval
+can exceed it, and the promoted request then reads young.
+
+The timeout bounds are given in Trough-CPC interface, section Timing of
+events. They follow from the stamp, taken at the request's check: the age
+first exceeds T between 64T + 1 and 64(T + 1) cycles after the check, the
+next visit comes within 16,384 cycles, and the sweep's pulse follows its check
+by one edge.
+
+A forced sweep can delay an event that finds its queue empty. When the last 31
+slots all went to events and the last of these emptied the queue, an event
+arriving at edge 3 meets a forced sweep at edge 4. It issues at edge 6 and the
+pulse comes in cycle 10. This needs 62 cycles of continuous traffic on the
+bank just before. In a steady stream of one event every two cycles, every
+event finds the queue empty, so no rule that sweeps at least once in 32 slots
+can avoid delaying one of them.
+
+Bank queue
+----------
+
+Each bank has a queue of ``QUEUE_DEPTH`` events. Up to four events are
+written a cycle, compacted in lane order (REQ, SNP, RSP, DAT) and rotated by
+the write pointer onto four buses, so each entry is loaded from one bus with
+no input mux, through its own clock gates of at most 32 flops. One event is
+popped a slot. When the queue is full, the events that don't fit are dropped,
+later lanes first, and the count (0 to 4) goes to the bank as capacity
+events. The taps can't be stalled, so a drop is counted, recorded and marks
+the bank.
+
+A queue entry holds the event word:
+
+=========  ===============  ==========================================
+bits       field            content
+=========  ===============  ==========================================
+[1:0]      channel          0 REQ, 1 SNP, 2 RSP, 3 DAT
+[4:2]      opcode           low 3 bits
+[5]        malformed        the flit is malformed
+[6]        malformed code   0 parity, 1 opcode or state
+[9:7]      cluster          cluster field
+[12:10]    requester        requester field
+[20:13]    txn_id           transaction ID
+[23:21]    state            state field
+[31:24]    entry            entry index
+[63:32]    tag              line address bits [39:8]
+=========  ===============  ==========================================
+
+Four events a cycle at uniform addresses give each bank 4 / ``NUM_BANKS``
+events a cycle: 0.25 at 16 banks, 0.2 at 20 and 0.4 at 10, against the 0.484
+that it serves. Every event of a transaction goes to its line's bank, so a bank
+that receives a burst of requests receives it again as snoops, responses and
+data headers. The losses come from these rare repeated bursts and fall slowly
+with depth. The depth is therefore set by a model of whole transactions, which
+is also the testbench's traffic generator: one request a cycle, with its
+snoop, response and data header 6, 26 and 40 cycles later, run for a million
+cycles over several seeds at 16 to 20 banks and depths up to 64.
+``NUM_BANKS`` and ``QUEUE_DEPTH`` are chosen together as the pair nearest
+80,000 cells that loses no event in the sustained workload and whose long-run
+loss is stated below.
+
+``QUEUE_DEPTH`` and its loss rate are set by the queue sizing run, see runs.
+
+=========  ===========  =========================  ===========================
+banks      depth        events lost per 4 million  lost per second at 4.6 G/s
+=========  ===========  =========================  ===========================
+16         24           queue sizing run           queue sizing run
+16         32           queue sizing run           queue sizing run
+16         48           queue sizing run           queue sizing run
+16         64           queue sizing run           queue sizing run
+20         32           queue sizing run           queue sizing run
+20         64           queue sizing run           queue sizing run
+=========  ===========  =========================  ===========================
+
+A short bench run can't show these rates. At 16 banks and depth 24, a
+12,000-cycle run loses 0.6 events on average, so it passes with zero losses
+while the block loses about 57,000 events a second. Each drop also marks its
+bank for one interval (20,480 cycles, 17.8 us at the reset value of T). Drops
+come in bursts and a burst marks once, so the fraction of time a bank is blind
+is at most its drops per second times 17.8 us.
+
+The storage per entry is 64 bits, which is 64 scan flops (about 23.3 um\ :sup:`2`
+of SDFHx1) and two clock gates (0.5 um\ :sup:`2`). The head select adds about
+one two-input AND-OR cell for each entry bit, about 8 um\ :sup:`2`. That gives
+about 32 um\ :sup:`2` and 100 to 130 cells an entry (estimate). At depth 32 the
+512 entries of 16 banks hold 32,768 flops, about 40% of the planned 80,000
+cells before any select logic, and take about 16,000 um\ :sup:`2`. After
+``NUM_BANKS`` the depth is therefore the largest lever on the cell count.
+
+Memories
+--------
+
+===================  ==================  =====  ====================  ===================================
+macro                size (um)           count  wrapper               contents
+===================  ==================  =====  ====================  ===================================
+``fakeram_256x64``   16.72 x 42.0        32     ``cpc_sram_256x64``   table A or table B of one bank
+``fakeram7_128x64``  16.72 x 21.6        2      ``cpc_sram_128x64``   record bits [63:0] (``u_store_lo``)
+                                                                      and [127:64] (``u_store_hi``)
+===================  ==================  =====  ====================  ===================================
+
+Both are single-port, with signal pins on the left edge in M4 and supply
+stripes on M4 across the macro. The kit gives them only a typical timing view,
+so sign-off derates them by 10%, and every figure below that rests on that
+view is an estimate. Read data are valid 218 ps after the clock, 240 ps with
+the derate. Inputs need 50 ps of setup and 50 ps of hold. The read data are
+registered at the next edge beside the macro, which leaves about 550 ps of the
+cycle unused.
+
+Each ``fakeram_256x64`` has 74 inputs (ce, we, 8 address and 64 data bits) and
+each ``fakeram7_128x64`` 73, which makes 2,514 inputs. At FF their 50 ps of
+hold takes two to five buffers each, so 5,000 to 12,600 hold buffers
+(estimate). They are placed along the macro pin edges in the channels and are
+counted as their own line beside the synthesized cells. The Liberty power is
+about 3.1 mW a macro at one access a cycle (1.345 pJ on each clock
+transition), and every bank macro is accessed every cycle.
+
+The kit's simulation model of ``fakeram_256x64`` ORs the write data into the
+old word, and it has only a black box for ``fakeram7_128x64``. We write both
+models in models/: read before write, a plain write, and ``rd_out`` held when
+``ce_in`` is low, with ports as in the kit's LEF. The wrappers drive
+``ce_in = ce & ~scan_en``, so the macros are disabled in shift mode.
+
+The macros power up with random contents. A random valid, pending or mark bit
+would give false faults or hide a line, so the main reset clears both tables
+of every bank by a write sweep. After the synchronized main reset is released,
+the clear controller in the top (a 9-bit counter) raises ``clearing`` for 256
+cycles and steps ``clear_index`` through every entry, and each bank writes zero
+words into both tables every cycle and issues nothing. At the end it pulses
+``mark_all`` and raises ``main_ready``. Tap flits are taken from edge E + 260,
+which leaves the two synchronizer edges and the sweep behind (Trough-CPC
+interface, section Resets). The sweep runs after the reset, so the reset's
+minimum length need not cover it. Keeping each entry's valid, pending and
+mark bits in flops instead would take 10 flops an entry, 2,560 a bank, to save
+223 ns after a reset.
+
+Records and the link
+--------------------
+
+The records and packets are given in Trough-CPC interface, sections Records
+and Link packets. Each bank registers its fault record at the check edge, and
+holds one capacity record waiting, which later capacity events add to until
+fault collection takes it. Fault collection ORs the banks' fault valids into
+``fault_pulse``, holds one fault record a bank, adds the time (the cycle count
+of the check), and passes fault and timeout records to the store ahead of
+capacity records. The order between banks is free. A fault record that finds
+its bank's register full is lost and counted.
+
+The store is a ring of 128 records in the two ``fakeram7_128x64`` macros. It
+takes writes in seven cycles of eight and keeps the eighth for a report read,
+so the store can read one record every 8 cycles. A report packet of five
+words takes 12.5 ns on the link, 14.4 ``clk`` cycles, so the reserved cycle is
+more than the link can use, and reports keep flowing in a record storm while
+the store writes up to 0.875 records a cycle.
+
+Both asynchronous FIFOs have depth 4, Gray pointers and ``cpc_sync``
+synchronizers. The report FIFO holds whole packets ({type, address, payload},
+140 bits), and the configuration FIFO holds {type, address, data} of 44 bits.
+The serializer and the deserializer are in the link domain. The serializer
+loads a whole packet before it sends the first word, so a packet that has
+started doesn't depend on the FIFO. Register answers go into the report FIFO
+ahead of waiting records.
+
+Resets
+------
+
+Both resets are asynchronous inputs. The logic uses synchronous resets only,
+since the kit has no scan flop with an asynchronous reset. Each reset reaches
+the logic through ``cpc_reset_sync`` (asynchronous assertion, release on the
+second edge of its clock):
+
+======================  ============================  ============  =============================================
+synchronizer            input                         clock         resets
+======================  ============================  ============  =============================================
+main                    ``rst_n``                     ``clk``       the main domain, then the clear sweep
+link                    ``link_rst_n``                ``link_clk``  framers, sequence number, link outputs
+FIFO, main side         ``rst_n`` AND ``link_rst_n``  ``clk``       main side of both asynchronous FIFOs
+FIFO, link side         ``rst_n`` AND ``link_rst_n``  ``link_clk``  link side of both asynchronous FIFOs
+======================  ============================  ============  =============================================
+
+Each FIFO side thus asserts its reset as soon as either input goes low, and
+releases it two edges of its own clock after both are high. ``main_ready``
+(out of reset and past the clear sweep) crosses to the link domain through
+``cpc_sync``. Until it is high, the link takes no new configuration packet
+and starts no new report packet.
+
+Each reset's minimum length is 4 ``link_clk`` periods (10 ns), which is 11.5
+``clk`` periods. A reset that falls just before an edge may miss it, so 10 ns
+gives the link domain at least three clean edges while the input is low, and
+the main domain at least ten, and each synchronizer adds two more as it
+releases. That covers every synchronous reset, including a registered stage in
+the reset fan-out, the link outputs and the FIFO pointers on both sides. The
+synchronizers alone would catch a much shorter pulse. The margin makes sure
+that a pulse on one input reaches every synchronizer it feeds as one event, so
+that a FIFO can't be reset on one side only. Both clocks must run while either
+reset is low, because the synchronous resets and the release need their
+edges.
+
+What each domain sees when the other is reset alone is given in Trough-CPC
+interface, section Resets. Inside, a main reset alone resets the main domain
+and both FIFOs, and the link domain goes on. A report packet in the serializer
+is sent whole, and a configuration packet whose first word was taken waits in
+the deserializer with ``link_rx_ready`` low until ``main_ready``, and is then
+completed and applied. A link reset alone resets the framers and both FIFOs.
+The main side counts the report packets that were in the FIFO
+(``tx_flushed``) into ``REPORTS_LOST``, and the error unit goes on with the
+next record in the store.
+
+Modes and scan
+--------------
+
+The SDC modes are ``func`` and ``shift``, and the clock names are the port
+names in both.
+
+==========  ==============  ==============  ==============================================
+mode        ``clk``         ``link_clk``    settings
+==========  ==============  ==============  ==============================================
+func        869.5 ps        2.5 ns, async   ``scan_en`` = 0
+shift       10 ns           10 ns           ``scan_en`` = 1 by case analysis, macros off
+==========  ==============  ==============  ==============================================
+
+Every logic flop is a scan flop. Each chain stays in one clock domain. Chain 0
+is on ``link_clk`` and chains 1 to K-1 on ``clk``, with K = ``SCAN_CHAINS``.
+Every clock gate is ``cpc_clock_gate`` on ICGx1 with its test enable on
+``scan_en``, so every gated flop shifts. The flops of the reset synchronizers
+have an asynchronous reset and stay off the chains. ``scan_out`` is tied low
+in the RTL and the chains are stitched in the layout.
+
+We expect about 50,000 flops at 16 banks and depth 32 (estimate), about 500
+of them on ``link_clk``. With K = 48, the 47 ``clk`` chains hold about 1,060
+flops each, under the limit of about 1,100, and a shift of the longest chain
+takes 11 us at 100 MHz. K follows the flop count of trial synthesis.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.6:1 at a starting utilization of 62%, macros
+included. The 34 macros take 23,200 um\ :sup:`2`. The implementation plan
+estimates 20,000 um\ :sup:`2` of cells after scan, hold and clock buffers,
+which gives a core of about 70,000 um\ :sup:`2`, or 334 x 209 um. The queue
+flops alone take about 11,900 um\ :sup:`2` at depth 32, so we expect the outline
+from trial synthesis to be larger. The structure below scales with it. The
+outline, channel densities and placed figures are in the README and runs/.
+
+- The south band, about 25 um tall, holds the tap capture and decode
+  registers right behind the 358 south pins (356 tap pins, ``clk`` and
+  ``rst_n``), about 0.88 um apart. Dispatch sits at its centre.
+- The 32 table macros stand in eight columns of four. Columns face each other
+  in pairs, and the west column of each pair is mirrored (MY), so both
+  columns' pins face the channel between them. Each channel holds the logic of
+  the four banks whose macros line it, each bank beside its own two macros.
+  Columns of neighbouring pairs stand back to back.
+- The west strip holds the error unit with its two macros stacked, the link,
+  both FIFOs, fault collection and the ``fault_pulse`` register. Link, fault
+  and scan pins are on the west edge, 72 + 2K pins, 168 at K = 48, about 1.2 um
+  apart.
+- Four macros make a column 168 um tall, which leaves 16 um of the 184 um above
+  the band for keep-outs and spacing.
+
+The width budget counts the keep-outs. A keep-out of about 2 um is needed on
+each macro edge that faces cells: the eight pin edges on the channels and the
+west edge of the first column against the strip. Back-to-back edges and the
+east edge of the last column face no cells.
+
+==============================  ==============
+item                            width (um)
+==============================  ==============
+west strip                      26
+eight columns of 16.72          133.8
+nine keep-outs of 2             18
+four channels of 39             156
+total                           333.8
+==============================  ==============
+
+The floorplan script reports each channel's cell density, and the floorplan
+check holds the placed design to the utilization, keep-outs, pin sides and
+macro orientation.
+
+Each lane bus (64 bits) goes to every bank, so about 290 wires (four buses and
+the bank valids of one half) run east and west from the centre along the south
+band on the horizontal layers M4 and M6, and about 270 (four buses and four
+banks' valids) turn north into each channel on M5 and M7. At the estimated
+outline, the band has about 310 M6 tracks after the grid and 520 M4 tracks, and
+a channel about 810 M5 tracks and 430 M7 tracks after the grid, so the
+crossbar uses about a third of the band's tracks and a fifth of a channel's.
+The fault OR and the other long wires also take M5 to M7 between the straps.
+
+Power grid
+----------
+
+Signals and the grid share M1 to M7, and the block's supply pins are its M7
+straps over the whole outline.
+
+=====  ==============  =============================================  ===================================
+layer  direction       use                                            share of tracks
+=====  ==============  =============================================  ===================================
+M1/M2  rails           standard cell rails                            as the rows need
+M5     vertical        straps over the logic, and over every macro    as the IR budget needs
+                       across its M4 supply stripes
+M6     horizontal      straps                                         at most 20% (653 of 3,265 tracks)
+M7     vertical        straps, the block's supply pins                at most 30% (1,565 of 5,218 tracks)
+=====  ==============  =============================================  ===================================
+
+The track counts are those of the estimated 334 x 209 um core and scale with
+the outline. The rest of M6 and M7 is kept for the crossbar.
+
+The static IR limit is 3% a rail, 18.9 mV at 0.63 V. The block is flat, so
+the whole budget is its own, measured from its M7 pins. If the bank were
+hardened as a partition, the limit would be shared out between the levels,
+since their drops add. Sign-off adds 3.5 mW to each macro's Liberty power,
+which is already about 3.1 mW at one access a cycle. The grid is therefore
+sized for about 7 mW a macro, about 230 mW for the 34 macros, or 365 mA at
+0.63 V (estimate). The locked figure stays 3.5 mW added. A column of four
+macros draws about 44 mA over 2,800 um\ :sup:`2`, the densest load in the block,
+so every macro has M5 straps across all its supply stripes. The power of the
+logic comes from the sustained workload's activity, and the IR drop is that of
+sign-off (see runs/).
+
+Clock tree
+----------
+
+The ``clk`` root is at the centre of the south edge. On the estimated 334 x
+209 um core the far corners are 167 + 209 = 376 um away. (The implementation
+plan's 353 um is the distance on its first 314 um core, 157 + 196.) An ideal
+repeated trunk of BUFx12 at SS costs about 0.47 ps/um on M6 and 0.57 ps/um on
+M5, which is 177 to 214 ps over 376 um. The plan's own figures leave about 130
+to 145 ps for the branch buffer, the clock gate and the leaf net. Insertion is
+then 320 to 345 ps against the 380 ps limit (estimate), which leaves 35 to 60
+ps for detours around the macro columns and for balancing. An LVT tree on M5
+and M6 can't be counted on to hold the limit.
+
+The trunk therefore runs on M7 and M6 at double width with SLVT buffers, and
+``set_wire_rc -clock`` names the trunk layer so that placement and the tree
+builder estimate it as built. Double width halves the trunk's resistance for a
+modest rise in capacitance, which brings a repeated wire to about 0.36 ps/um,
+the trunk to about 135 ps and the insertion to about 265 to 280 ps, before the
+gain of the SLVT buffers (estimate). Clock gates sit near their leaves with
+at most about 32 flops each, and there are about 1,000 in the queues alone at
+depth 32.
+
+Skew must stay within 60 ps across every flop, the 34 macro clock pins and the
+clock gates. The macro clock pins are given to the tree builder as sinks of
+the register tree, since it otherwise builds a separate macro tree whose skew
+to the registers is not balanced. The ``link_clk`` tree is small and rooted at
+the west edge. Insertion and skew are measured on the trial placement: see the
+README and runs/.
+
+Port timing budgets
+-------------------
+
+Port budgets are measured from the mean clock arrival at the port registers,
+and the minimum input and output delays are 0. A scan flop at SS has a clock
+to output of about 60 to 90 ps and a setup of about 25 ps. The table
+recomputes the closing budgets of the plan review, in ps.
+
+==============================  =======================================  =========  =====================================
+path                            budget                                   available  needed (estimate)
+==============================  =======================================  =========  =====================================
+tap pin to capture register     869.5 less 350 input delay, 26           about 450  a short wire behind the pin
+                                uncertainty, setup and OCV
+``fault_pulse`` register to     869.5 less 390 output delay and 26       453        clock to output and a short wire
+pin                             uncertainty
+link pin to register, or        2,500 less 1,250 delay and 75            1,175      a short wire behind the pin
+register to link pin            uncertainty
+crossbar, decode register to    869.5 less 26, clock to output and       about 675  330 um of repeated wire (about 165),
+farthest bank queue             setup, up to 60 skew and OCV                        the 16-way fan-out and the queue
+                                                                                    compaction and rotator
+fault OR, farthest bank to      as the crossbar                          about 675  about 450 for 330 um and four levels
+``fault_pulse`` register                                                            of OR
+macro read to read-data         869.5 less 26, 240 derated read and      about 550  a wire of a few um
+register                        setup
+==============================  =======================================  =========  =====================================
+
+The port registers sit right behind their pins, so the port paths are short
+wires with a large margin. The internal paths that set the floorplan are the
+crossbar and the fault OR, whose registers are across the die from each other.
+The latency is 8 of 9 cycles, or 9 with a wait for the read slot, as above.
+
+Vt mix
+------
+
+SLVT cells may be at most 28% of the cells, and LVT and RVT are free. The
+synthesized netlist is LVT, and SLVT goes where timing needs it: the clock
+trunk, the check stage, the crossbar repeaters and the fault OR. Hold buffers
+are LVT or RVT, so they add to the count without using the SLVT share. The Vt
+mix is measured at every stage of the flow (see runs/).
+
+Protocol models
+---------------
+
+The protocol is model-checked in Murphi before the bank RTL is written, and
+``make model`` runs the models outside CI. Each counterexample becomes a
+testbench case (``test=cases``).
+
+==================  ===============================================================  ==========
+model               contents                                                         result
+==================  ===============================================================  ==========
+model/message.m     the messages of the protocol rules on one line, where a          pending
+                    message that a state doesn't expect is an error
+model/pipeline.m    one bank cycle by cycle with both tables, the held-request       pending
+                    table, forwarding, the sweeper and two lines on one entry
+==================  ===============================================================  ==========

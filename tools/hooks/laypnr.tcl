@@ -1,0 +1,13 @@
+# Settings of laypnr's own, sourced by each stage after its constraints
+
+# Steps and reports foretell sign-off's extracted timing, so that placed
+# slack is read as the sign-off run will read it.
+set_signoff_aim
+
+# Options that laypnr adds to OpenROAD's commands; the stages append them.
+# The tree builder spends skew on timing unless -max_skew bounds it, and
+# repair leaves nets under case analysis (scan_en) unbuffered without
+# -case_ports.
+set ::flow_options(global_placement) {-virtual_cts}
+set ::flow_options(repair_design) {-case_ports}
+set ::flow_options(clock_tree_synthesis) {-max_skew 40}

@@ -2,9 +2,9 @@ package cpc_pkg;
 
   // sizing
   localparam int NUM_BANKS = 16;
-  localparam int QUEUE_DEPTH = 32;
+  localparam int QUEUE_DEPTH = 36;
   localparam int HELD_DEPTH = 4;
-  localparam int SCAN_CHAINS = 48;
+  localparam int SCAN_CHAINS = 56;
   localparam int BANK_BITS = 5;
 
   // tap widths

@@ -37,3 +37,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# drivers and loads at every port, as constraints/boundary.sdc sets them
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tap_*"
+modes = ["shift"]
+input_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = "fault_pulse"
+modes = ["shift"]
+output_ns = [0.0, 0.39]
+
+[[timing.port]]
+name = "link_rx_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "link_tx_*"
+modes = ["shift"]
+input_ns = [0.0, 1.25]
+output_ns = [0.0, 1.25]
+
+# scan ports: 40% of the 10 ns shift period each way, on the chain's own clock
+[[timing.port]]
+name = "scan_in*"
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0.0, 40.0]

@@ -5,7 +5,8 @@ The implementation plan was reviewed before any design work by reviewers who
 had only the block implementation specification and the plan. They worked
 concrete cases through it and recomputed its budgets, and every finding below
 comes with the case that fails. A second review then worked five further cases
-through the design. The tables give each finding as we understand it, the fix
+through the design, and the protocol models found four more in the rules as
+first written. The tables give each finding as we understand it, the fix
 as built (Trough-CPC design specification and Trough-CPC interface), and the
 test or run that covers it. Bench runs are ``test=NAME`` of the top-level
 testbench, and the Murphi models run with ``make model``. The result column is
@@ -33,9 +34,11 @@ Plan review
      - high
      - ``NUM_BANKS`` and ``QUEUE_DEPTH`` are set together from million-cycle
        runs of a model of whole transactions, which is also the testbench's
-       traffic generator. A queue entry is the 64-bit event, in a clock-gated
-       flop array written through a rotator.
-     - queue sizing run (model/cpc_model.py, runs/queue_sizing.rst),
+       traffic generator. The runs chose 16 banks with depth 40, which lost
+       nothing over eight seeds of a million cycles (largest occupancy 37).
+       A queue entry is the 64-bit event, in a clock-gated flop array written
+       through a rotator.
+     - run record Queue sizing with whole transactions (model/cpc_model.py),
        ``test=workload``, ``test=capacity``, cell count at trial synthesis
        (runs/)
      - pending
@@ -59,11 +62,13 @@ Plan review
        one line did the same.
      - high
      - Each entry follows one transaction, with a pending bit per cluster and
-       the held-request table. Conflicts, drops, held-request overflows and
-       the end of a main reset set a lost-track mark on the entry or the bank
-       for one timeout interval. Events under a mark are counted in
-       ``EVENTS_MARKED`` and never raise ``fault_pulse``. The message model
-       decides the same-line races, and the interface states each outcome.
+       the held-request table. Conflicts and held-request overflows set a
+       lost-track mark on the entry for one timeout interval. Drops and the
+       end of a main reset mark the bank for T + 258 units, so that the
+       sweeper frees what they left open (MC-1). Events under a mark are
+       counted in ``EVENTS_MARKED`` and never raise ``fault_pulse``. The
+       message model decides the same-line races, and the interface states
+       each outcome.
      - model/message.m, ``test=capacity``, ``test=held``,
        ``test=reset_main``, ``test=workload`` (no fault on legal traffic)
      - pending
@@ -208,6 +213,8 @@ Second review
        holding line is still judged and timed with its own stamp in table A,
        and the mark has its own stamp in table B. A would-be fault of another
        line under a conflict mark restarts the mark without widening it.
+       Since MC-4, only events of the holding line that match its open
+       transaction or a held request are judged under a conflict mark.
      - ``test=capacity``, ``test=cases``, model/pipeline.m
      - pending
    * - SR-2
@@ -249,8 +256,9 @@ Second review
      - Each bank has a held-request table of 4 slots (entry, cluster, txn_id,
        opcode, arrival stamp). A held request is loaded into its entry at its
        first snoop or completion. A full table is a held-request overflow
-       (capacity code 3), which marks the entry, and an awaiting entry times
-       out with timeout code 2.
+       (capacity code 3), which marks the entry. A held request older than
+       the timeout interval, counted from its own arrival, times out with
+       code 2, and the served overflow is handled as in MC-3.
      - ``test=held``, model/message.m
      - pending
    * - SR-5
@@ -261,8 +269,91 @@ Second review
      - medium
      - The bank count and depth are chosen by million-cycle runs of the
        reference model over several seeds, at 16 to 20 banks and depths up
-       to 64, and the loss rate at the chosen pair is stated. The short bench
-       run stays as a regression.
-     - queue sizing run (model/cpc_model.py, runs/queue_sizing.rst),
+       to 64, and the loss rate at the chosen pair is stated. The runs
+       measured 6.3 events lost in a million at 16 banks and depth 24, about
+       29,000 a second, and none at depth 40. The short bench run stays as a
+       regression.
+     - run record Queue sizing with whole transactions (model/cpc_model.py),
        ``test=workload``
+     - pending
+
+Model findings
+--------------
+
+The Murphi models found four faults on legal traffic in the rules as first
+written (Trough-CPC protocol models). Each is a design switch in its model,
+whose variant fails, and a directed case written by the transaction model.
+The case index calls them P-1 and M-1 to M-3. The models check the fix in the
+form they gave it, and the column of the fix gives the rule as built where
+the two differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - MC-1
+     - A dropped completion left its entry open. Line B opens entry 0, and its
+       response and CompData are dropped at a full queue, which marks the
+       bank. The bank mark ended one interval after the drop, and the sweeper
+       reached B's entry later, up to one pass of 16,384 cycles, and raised
+       timeout 1 for a finished transaction.
+     - high
+     - Bank marks from a drop and from the end of a main reset last T + 258
+       units (one interval, one sweeper pass and two units of queue and
+       pipeline wait), so the sweeper frees every entry that was open at the
+       drop with no fault. The model marks each transaction open at the drop
+       instead of holding the whole bank mark.
+     - model/pipeline.m (``DROP_COVERS_OPEN``), case dropped_completion
+     - pending
+   * - MC-2
+     - A WriteBack crossed a snoop. Cluster 1 holds the line UC, cluster 0's
+       ReadShared opens it and cluster 1's WriteBack is held. Cluster 1 is
+       snooped, answers I and passes its data. When the WriteBack is served,
+       its CopyBackData can only carry I, which legality 2 rejected.
+     - high
+     - CopyBackData may carry any defined state, and legality 2 no longer
+       applies to WriteBack. Once a WriteBack is promoted the entry no longer
+       knows that its requester was snooped, so this is a known limit. The
+       model keeps a snooped bit in the held slot and allows any state only
+       then.
+     - model/message.m (``COPY_BACK_AFTER_SNOOP``), case
+       write_back_after_snoop
+     - pending
+   * - MC-3
+     - A served overflowed request was never cleared. Cluster 1's ReadShared
+       is open and cluster 0's is held while the held-request table is full,
+       so cluster 0 has a pending bit and no slot. The home node serves it
+       after cluster 1 completes, its CompData is not judged, and the pending
+       bit stays, so the sweeper raised timeout 2 once the line was quiet.
+     - high
+     - The events of a pending bit with no slot are not judged and restart
+       the entry's mark, and its completion clears the pending bit, freeing
+       the entry or leaving it awaiting. An awaiting entry with no slot that
+       passes the timeout is freed silently. The model instead promotes the
+       request on its first event as a transaction of unknown opcode.
+     - model/message.m (``HELD_OVERFLOW_PROMOTES``), case
+       held_overflow_served
+     - pending
+   * - MC-4
+     - A request lost to a conflict was judged later. Line O holds the entry
+       and cluster 0's ReadShared on line L conflicts. O completes, and
+       cluster 1's ReadShared on L, which the home node holds behind cluster
+       0's, finds the entry free and is allocated. Cluster 0's CompData was
+       then a race 3, and with three clusters a snoop of the lost request on
+       an awaiting entry was unexpected 1.
+     - high
+     - Under an entry mark, an event is judged only if the mark is a conflict
+       mark and the event is of the holding line and matches its open
+       transaction or a held request. A would-be fault under a mark restarts
+       it, and widens it to the holding line only for an event of that line
+       or an entry with no line. The model also closes the open transaction
+       as lost when a held requester's event comes under a mark, which the
+       design doesn't do.
+     - model/message.m (``MARK_COVERS_MISMATCH``), case conflict_lost_request
      - pending

@@ -41,8 +41,9 @@ The setup uncertainty is 26 ps on ``clk`` and 75 ps on ``link_clk``, and the
 hold uncertainty 8 ps on both. The block's ``clk`` insertion delay is at most
 380 ps with a skew within 60 ps, to match the home node and the interconnect
 that drive the taps. In functional mode ``scan_en`` must be held at 0. In
-shift mode it is 1, the SRAMs are disabled, and the K = ``SCAN_CHAINS`` chains
-shift from ``scan_in`` to ``scan_out``. Chain 0 is on ``link_clk`` and the
+shift mode it is 1, the SRAMs are disabled, and the K = 56 chains
+(``SCAN_CHAINS``, which CONFIG reports) shift from ``scan_in`` to
+``scan_out``. Chain 0 is on ``link_clk`` and the
 others on ``clk``.
 
 Port budgets
@@ -67,16 +68,19 @@ Resets
 
 ``rst_n`` and ``link_rst_n`` are asynchronous and active low. Each must be low
 for at least 10 ns (4 ``link_clk`` periods), and both clocks must run while
-either is low. After the main reset ends, tap flits are ignored for 260
-``clk`` cycles while the line tables are cleared. Every bank is then marked
-for one timeout interval, so that no fault is raised from history lost in the
-reset.
+either is low. After the main reset ends, tap flits are ignored while the
+line tables are cleared, and the first flit is taken at the 260th ``clk``
+edge after ``rst_n`` is sampled high. Every bank is then marked for T + 258
+units of 64 cycles (about 37,000 cycles at the reset value of TIMEOUT), so
+that no fault is raised from history lost in the reset.
 
-A main reset alone leaves the link in step: a report that has started is sent
+A main reset alone leaves the link in step. A report that has started is sent
 whole, and the island needs no resynchronization. A link reset alone restarts
 the packet sequence number, and a configuration packet cut by it is
-discarded, so the island must send it again. The details are in Trough-CPC
-interface, section Resets.
+discarded. Either reset also loses configuration packets that were taken but
+not yet applied, and register answers not yet sent, none of which is counted.
+The island must therefore send again any configuration or read that was in
+flight at a reset. The details are in Trough-CPC interface, section Resets.
 
 Power and metal stack
 ---------------------

@@ -42,8 +42,8 @@ scan_in              in     K      clk, link   scan chain inputs
 scan_out             out    K      clk, link   scan chain outputs
 ===================  =====  =====  ==========  ============================================
 
-K is the top parameter ``SCAN_CHAINS``. Chain 0 is on ``link_clk`` and chains
-1 to K-1 on ``clk``. In functional mode ``scan_en`` is 0, and ``scan_out`` is
+K is ``SCAN_CHAINS`` = 56, a constant of the design package that CONFIG
+reports. Chain 0 is on ``link_clk`` and chains 1 to K-1 on ``clk``. In functional mode ``scan_en`` is 0, and ``scan_out`` is
 driven low until the chains are stitched in the layout.
 
 The taps have no backpressure. A flit is taken whenever its valid is high at a
@@ -94,8 +94,12 @@ DAT      1       CopyBackData     write-back data from the requester, state is t
 Every other opcode value is undefined. Cache states are I (0), SC (1), UC (2),
 UD (3) and SD (4). Values 5 to 7 are undefined.
 
-A flit with a parity error, an undefined opcode or an undefined state in a
-state field that its opcode reads is malformed (see Faults).
+A flit is malformed when its parity is wrong, when its opcode (all four bits)
+is undefined for its channel, or when it has an undefined state and its opcode
+reads the state (SnpResp, CompData and CopyBackData). A parity error gives
+malformed code 1 even when the opcode or state is undefined too. A malformed
+flit still goes to the bank that its line field selects and takes a queue
+place there like any other event.
 
 Line placement
 --------------
@@ -112,8 +116,9 @@ line table. With ``rev16`` the reversal of a 16-bit value's bit order, and
    bank  = (hash * NUM_BANKS) >> 16
 
 The bank is therefore spread evenly for any ``NUM_BANKS`` from 10 to 20, and
-consecutive lines fall in different banks. The line is recovered from a record
-as ``L = {tag, entry ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^ tag[31:24]}``.
+neighbouring lines mostly fall in different banks. The line is recovered from
+a record as ``L = {tag, entry ^ tag[7:0] ^ tag[15:8] ^ tag[23:16] ^
+tag[31:24]}``.
 
 Protocol rules
 --------------
@@ -125,10 +130,10 @@ ends with its completion:
 ===============  ====================  ==================  ============================
 request          snoops allowed        completion          legal completion state
 ===============  ====================  ==================  ============================
-ReadShared       SnpShared             CompData            SC, or UC if no snooped cluster kept SC
+ReadShared       SnpShared             CompData            SC, or UC if every snooped cluster answered I
 ReadUnique       SnpUnique             CompData            UC or UD
 CleanUnique      SnpUnique             Comp                (none read)
-WriteBack        none                  CopyBackData        UC, UD or SD
+WriteBack        none                  CopyBackData        any defined state
 Evict            none                  Comp                (none read)
 ===============  ====================  ==================  ============================
 
@@ -137,6 +142,12 @@ most once per cluster, and is answered by exactly one SnpResp from that
 cluster. A SnpResp to SnpUnique must give state I. A SnpResp to SnpShared must
 give I or SC. The completion must come after the last snoop response. For
 ReadUnique and CleanUnique every snooped cluster must have answered I.
+
+CopyBackData is not checked against the state that the writer held. A cluster
+whose WriteBack is held can be snooped by the open transaction meanwhile and
+then write back with I or SC, and once the WriteBack is promoted the checker
+no longer knows that its requester was snooped. Legality 2 therefore doesn't
+apply to WriteBack, which is a known limit.
 
 A second request on a line from a cluster other than the requester, while a
 transaction is open, is held by the home node, which is legal. It becomes the
@@ -147,14 +158,27 @@ cluster on a line where it has a request open or held is a race fault.
 Events carry the requester and txn_id of their transaction, and an event whose
 requester and txn_id don't match the line's open transaction is judged against
 that transaction (a race fault), unless it belongs to a held request (above).
+While the line waits for a held request to be served, an event from a cluster
+with no request held is unexpected.
 
 Faults
 ------
 
 A fault is a judged event that breaks a rule. Each fault raises
 ``fault_pulse`` and writes one fault record. When an event breaks several
-rules, the record gives the first class in this order: malformed, race,
-consistency, legality, unexpected.
+rules, the record gives the first class in the order malformed, race,
+consistency, legality, unexpected, and within a class the first code in this
+order:
+
+===========  ==============
+class        code order
+===========  ==============
+race         1, 3, 2
+consistency  1, 2, 3, 4
+legality     1, 5, 2, 3, 4
+===========  ==============
+
+A ReadShared granted UD, for example, is legality 2 and not legality 3.
 
 =====  ===========  ====  ===================================================
 class  name         code  case
@@ -165,48 +189,75 @@ class  name         code  case
 1      consistency  4     second snoop to one cluster
 2      legality     1     SnpResp state not allowed for the snoop kind
 2      legality     2     completion state not allowed for the request
-2      legality     3     unique completion while a snooped cluster kept SC
+2      legality     3     unique completion while a snooped cluster answered other than I
 2      legality     4     snoop kind not allowed for the request
 2      legality     5     completion kind not allowed for the request
 3      race         1     second request from one cluster on one line
 3      race         2     snoop to the requester of the open transaction
 3      race         3     event whose requester or txn_id is not the open transaction's
 4      timeout      1     open transaction older than the timeout interval
-4      timeout      2     held request not served within the timeout interval after its line became free
-5      unexpected   1     snoop, response or data header on a line with no transaction
+4      timeout      2     held request older than the timeout interval
+5      unexpected   1     snoop, response or data header on a line with no transaction, or from a cluster with no request held on a line that waits for a held request
 6      malformed    1     parity error
 6      malformed    2     undefined opcode or state
 =====  ===========  ====  ===================================================
 
-After a judged fault of classes 1 to 5 on an entry, the entry is freed and
-given a lost-track mark (below), so that one broken transaction raises one
-fault. A malformed flit changes no table.
+Legality 3 applies to a ReadShared granted UC or UD and to every completion of
+ReadUnique and CleanUnique. After a judged fault of classes 1 to 5 on an
+entry, the entry is freed with its held requests and given a lost-track mark
+that covers its line (below), so that one broken transaction raises one fault.
+A malformed flit changes no table.
 
 Lost tracking
 -------------
 
 The checker never reports a fault that it can't prove. Where it may have lost
-an event, the entry or the bank carries a lost-track mark for one timeout
-interval, and events it would judge there are counted in ``EVENTS_MARKED``
-instead, with no record and no fault. Tables are still updated under a mark.
+an event, the entry or the bank carries a lost-track mark for a while, and
+events it would judge there are counted in ``EVENTS_MARKED`` instead, with no
+record and no fault. The marks are set as follows.
 
 - Capacity conflict: a request whose entry holds another line. It is counted
-  in ``CONFLICTS`` and in a capacity record, and marks the entry. The mark
-  covers only events of lines other than the one that holds the entry. Events
-  of the holding line are judged as usual, and its time stamp is kept.
+  in ``CONFLICTS`` and in a capacity record, and marks the entry with a
+  conflict mark, which leaves part of the holding line judged (below).
+- Held-request overflow: a legal held request that finds the bank's
+  held-request table full. It is counted in ``CONFLICTS`` and in a capacity
+  record, and marks the entry for every event.
 - Dropped event: an event that finds its bank queue full. It is counted in
   ``EVENTS_DROPPED`` and in a capacity record, and marks the whole bank.
-- Held-request overflow: a legal held request that finds the bank's held-request
-  table full. It is counted in ``CONFLICTS`` and in a capacity record, and marks
-  the entry.
 - Main reset: the end of every main reset marks every bank.
-- An event that would be judged a fault under a mark restarts that entry's
-  mark for a full interval. If the event is of another line than the one that
-  holds the entry, the restarted mark still covers only other lines.
-- Malformed flits are judged whatever the marks, since they need no history.
+- A judged fault of classes 1 to 3 or 5, and every timeout free, marks its
+  entry for every event.
 
-A mark ends one timeout interval after it was last set. Timeouts found under
-a bank mark free the entry with no fault.
+Capacity events are handled whatever the marks and the check enable. They
+are counted, recorded if capacity records are enabled, and set their mark,
+and under a mark they also count in ``EVENTS_MARKED``. Malformed flits are
+judged whatever the marks, since they need no history.
+
+Under an entry mark, an event is judged only when the mark is a conflict mark,
+the event is of the line that holds the entry, and its requester and txn_id
+match the open transaction or one of the line's held requests. Every other
+event under the mark may belong to a request lost to the conflict, so it is
+not judged. An event that would be a fault under a mark restarts the entry's
+mark for a full interval. The restarted mark covers the holding line too when
+the event is of that line or the entry holds no line, and otherwise keeps its
+cover.
+
+The tables are updated under a mark as usual. Requests allocate and are held,
+held requests are promoted, and an event whose requester and txn_id match
+applies its update (snoop, answer and state, completion) even when it breaks a
+rule, so a completion that is not judged still completes its transaction.
+
+A held request that overflowed has a pending bit but no place in the table.
+Its events are not judged and restart the entry's mark, and its completion
+clears the pending bit, which frees the entry or leaves it waiting for the
+next held request.
+
+An entry mark is in force while its age in units of 64 cycles is at most the
+TIMEOUT value ``T``. A bank mark lasts ``T`` + 258 units, which is one
+interval, one sweeper pass of 256 units and two units of queue and pipeline
+wait. That is long enough for the sweeper to free, silently, every entry that
+was open when the mark was set, because a dropped completion would otherwise
+leave a stale open entry that times out falsely.
 
 Timing of events
 ----------------
@@ -214,29 +265,42 @@ Timing of events
 Events from the four taps in one cycle enter their banks in the fixed order
 REQ, SNP, RSP, DAT, so same-line events of one cycle are judged in that order.
 Events on one line from different cycles are judged in arrival order. Each
-bank takes one table operation every two cycles. A flit valid at a tap in
-cycle 0 raises ``fault_pulse`` in cycle 8 when its bank is idle, and in cycle 9
-when it must wait for the bank's read slot. This bound of 9 holds whenever the
-bank queue is empty when the event arrives and the bank is not taking a forced
-sweep (below). A forced sweep comes only after 31 read slots in a row went to
-events, which is bank contention, and then adds two cycles. An update is always seen by the
+bank issues one table operation every two cycles, at the edges E + 2k
+(cycles as in Resets). A flit valid at a tap in an even cycle c raises
+``fault_pulse`` in cycle c + 8 when its bank is idle, and one valid in an odd
+cycle in c + 9. This bound of 9 cycles holds whenever the event finds its
+bank queue empty and no forced sweep is due. An update is always seen by the
 next operation on the same entry, including a sweep.
 
-Each bank has a queue of ``QUEUE_DEPTH`` events. A queue that is full drops
-the events that don't fit, the later taps' events first in the order above.
+Each bank has a queue of ``QUEUE_DEPTH`` events. A place freed by an issue
+takes a new event at the same edge. A queue that is full drops the events
+that don't fit, the later taps' events first in the order above.
 
-Each bank has a sweeper that visits its 256 entries in turn. It takes a read
-slot when the queue is empty, and after 31 read slots without a sweep it takes
-the next slot anyway, so a whole pass takes at most 16,384 cycles. An open
-transaction or a held request is timed out by the first sweep that finds its
-age, in units of 64 cycles, above the TIMEOUT value ``T``. The timeout fault is
-therefore raised at least ``64·T + 1`` cycles and at most
-``64·(T + 1) + 16,384 + 1`` cycles after the request was checked. For a held
-request the age counts from the completion that left it waiting, so a held
-request that the home node keeps passing over in favour of other held requests
-is not timed out (a known limit).
-Its entry is then freed and marked. A mark is in force while its age in units
-of 64 cycles is at most ``T``.
+Each bank has a sweeper that visits its 256 entries in turn. It takes an issue
+slot when the queue is empty, and after 31 slots without a sweep it takes the
+next slot anyway, so a whole pass takes at most 16,384 cycles. A forced sweep
+comes only after 31 slots in a row went to events, which is bank contention.
+It can delay an event that found the queue empty by one slot, so that its
+pulse comes up to cycle c + 11. The reference model sees about 550 such events
+per million cycles at 16 banks.
+
+A sweep acts on an entry as follows when the timeout enable is set. Timeouts
+depend on that enable only, not on the check enable, and entry marks don't
+suppress them.
+
+- An open transaction whose age is above ``T`` is timed out with code 1.
+- Otherwise a held request of the entry whose age is above ``T`` is timed out
+  with code 2, the one in the lowest-numbered place of the held-request table
+  if several are. This can happen on an open entry, when an older held request
+  waits behind a younger one that the home node served first.
+- A waiting entry whose only held requests overflowed is freed silently once
+  its age, counted from the completion that left it waiting, is above ``T``.
+- Under a bank mark a timeout frees the entry with no fault.
+
+Ages are in units of 64 cycles and count from the check of the request, also for a
+held request and for a held request that became the open transaction. A
+timeout fault is therefore raised at least 64·T + 1 cycles and at most
+64·(T + 1) + 16,384 + 1 cycles after that check.
 
 Records
 -------
@@ -246,14 +310,14 @@ Every record is 128 bits.
 ==========  ============  =====================================================
 bits        field         content
 ==========  ============  =====================================================
-[31:0]      time          ``clk`` cycle count of the check (see Resets)
+[31:0]      time          ``clk`` cycle count, below
 [63:32]     tag           line address bits [39:8]
 [71:64]     entry         entry index
 [76:72]     bank          bank index
-[79:77]     requester     from the event, or from the table for a timeout
+[79:77]     requester     the event's requester field
 [82:80]     cluster       the event's cluster field
-[90:83]     txn_id        from the event, or from the table for a timeout
-[93:91]     opcode        the event's opcode (the request's for a timeout)
+[90:83]     txn_id        the event's txn_id
+[93:91]     opcode        the event's opcode, low 3 bits
 [95:94]     channel       0 REQ, 1 SNP, 2 RSP, 3 DAT
 [98:96]     state         the event's state field
 [103:99]    reserved      0
@@ -263,25 +327,36 @@ bits        field         content
 [127:122]   reserved      0
 ==========  ============  =====================================================
 
+A timeout record takes its requester, txn_id and opcode from the open
+transaction (timeout 1) or from the held request that timed out (timeout 2),
+and its cluster, channel and state are 0.
+
 Capacity records have class 8 and code 1 (conflict), 2 (dropped event) or 3
 (held-request overflow). Each bank keeps at most one capacity record waiting.
 Further capacity events of that bank add to its count until the record is
 written to the store, so a storm gives one record per bank per episode.
 
-Fault and timeout records have priority over capacity records on their way to
-the store. Each bank can hold one fault record waiting. A fault record that
-finds it full is lost and counted in ``RECORDS_LOST``. The store keeps the last
-128 records. Every record written is also reported on the link in the order
-written. A record overwritten before it was reported is counted in
-``REPORTS_LOST``. One store cycle in eight is kept for report reads, so reports
-keep flowing during a record storm.
+The time of a fault or timeout record is the cycle of its check, which is the
+cycle before its ``fault_pulse``. A capacity record has the cycle in which its
+bank first shows it. For a conflict or a held-request overflow that is the
+cycle of the check, and for a dropped event the tap cycle + 4.
+
+Fault and timeout records go to the store ahead of capacity records, each
+kind taken round-robin over the banks, starting at bank 0 after a main reset.
+Each bank holds one fault record waiting. A fault record that finds it taken
+is lost (the older is kept) and counted in ``RECORDS_LOST``. The store keeps
+the last 128 records. Every record written is also reported on the link in
+the order written, and it counts as reported when the last word of its packet
+is taken. A record overwritten before it was reported is counted in
+``REPORTS_LOST``. One store cycle in eight is kept for report reads, so
+reports keep flowing during a record storm.
 
 Link packets
 ------------
 
 A word moves on the link at a rising edge of ``link_clk`` where valid and
 ready are both high. Once ``link_tx_valid`` is high it stays high with the
-same word until it is taken. The safety island may hold ``link_tx_ready`` low
+same word until it is taken or a link reset comes. The safety island may hold ``link_tx_ready`` low
 for any time.
 
 Configuration packets (island to block) have two words:
@@ -289,12 +364,16 @@ Configuration packets (island to block) have two words:
 =====  =====================================================
 word   content
 =====  =====================================================
-0      [31:28] type: 1 write, 2 read. [27:8] 0. [7:0] register address
+0      [31:28] type: 1 write, 2 read. [27:8] ignored. [7:0] register address
 1      write data, or ignored for a read
 =====  =====================================================
 
-A packet of another type, or a write to a read-only register, is discarded and
-counted in ``RX_ERRORS``. A read is answered by a register packet.
+A packet of another type, or a write to any address but 0x00 and 0x01, is
+discarded and counted in ``RX_ERRORS``. Reads are never errors, and each is
+answered by a register packet. Only one read can wait for its answer. The
+second word of a read is not taken until the previous read's register packet
+has been sent whole, so with ``link_tx_ready`` held low ``link_rx_ready`` can
+stay low for as long.
 
 Report packets (block to island) have five words:
 
@@ -310,9 +389,12 @@ word   content
 4      record [127:96], or 0
 =====  =====================================================
 
-The sequence number counts packets from 0 after a link reset, modulo 16.
-Register packets are sent ahead of records that wait. Packets are assembled and
+The sequence number counts packets from 0 after a link reset, modulo 16. A
+register packet goes ahead of the records still in the store, but behind up to
+three record packets already queued for the link. Packets are assembled and
 sent in the link domain, so a packet that has started is always sent whole.
+One idle link cycle follows each packet, so a packet takes 6 link cycles
+(15 ns), about 17 ``clk`` cycles.
 
 Registers
 ---------
@@ -322,13 +404,13 @@ address  name             access  reset       content
 =======  ===============  ======  ==========  ==================================================================================================
 0x00     CTRL             rw      0x7         [0] check enable. [1] timeout enable. [2] capacity records enable. [3] snapshot (write 1, reads 0)
 0x01     TIMEOUT          rw      320         [13:0] timeout interval T in units of 64 cycles
-0x02     STATUS           ro      0           [0] a bank mark is in force. [1] a record was lost
+0x02     STATUS           ro      0           [0] a bank mark is in force (live). [1] a record was lost (sticky)
 0x03     ID               ro      0x43504301  design identifier
 0x04     CONFIG           ro                  [4:0] NUM_BANKS. [15:8] QUEUE_DEPTH. [23:16] SCAN_CHAINS
-0x10     SNAP_CYCLE       ro      0           ``clk`` cycle count at the last snapshot
-0x11     EVENTS_DONE      ro      0           events checked by the banks (sweeps not counted)
+0x10     SNAP_CYCLE       ro      0           the ``clk`` cycle whose counter values the last snapshot copied
+0x11     EVENTS_DONE      ro      0           events checked by the banks, malformed ones and those with checking disabled included (sweeps not counted)
 0x12     EVENTS_DROPPED   ro      0           events dropped at a full queue
-0x13     EVENTS_MARKED    ro      0           events not judged because of a mark
+0x13     EVENTS_MARKED    ro      0           events not judged because of a mark, while the check enable is set
 0x14     CONFLICTS        ro      0           capacity conflicts and held-request overflows
 0x15     FAULTS           ro      0           judged faults of classes 1 to 3, 5 and 6
 0x16     TIMEOUTS         ro      0           timeout faults
@@ -338,15 +420,18 @@ address  name             access  reset       content
 0x1A     RX_ERRORS        ro      0           configuration packets discarded
 =======  ===============  ======  ==========  ==================================================================================================
 
-Counters 0x10 to 0x1A are 32 bits and wrap. They count from 0 after a main
-reset. A read returns the value captured at the last snapshot, which copies
-every counter in the same ``clk`` cycle. The snapshot takes effect a few cycles
-after the write's last word is accepted, and SNAP_CYCLE tells exactly when.
-Any other address reads 0 and a write to it is discarded.
+Registers 0x10 to 0x1A are 32 bits. The counters 0x11 to 0x1A wrap, and they
+count from 0 after a main reset. A read of 0x10 to 0x1A returns the value
+copied by the last snapshot, which copies every counter in the same ``clk``
+cycle. The copy holds exactly the bank events whose record time is at most
+SNAP_CYCLE - 3. Any other address reads 0. STATUS bit 1 is set by any increment of ``RECORDS_LOST`` or ``REPORTS_LOST``
+and cleared only by a main reset.
 
-A configuration write takes effect in the main domain within 12 ``clk``
-cycles after its last word is taken. A TIMEOUT change applies at once to every
-open transaction and mark.
+A configuration write takes effect at the fourth or fifth rising edge of
+``clk`` after the ``link_clk`` edge that took its last word, and a snapshot is
+taken at that edge. A TIMEOUT change applies at once to every open
+transaction, held request and mark. A mark that already ended because its age
+passed the limit is not revived by a later increase.
 
 Resets
 ------
@@ -356,33 +441,35 @@ both clock domains. Both clocks must run while either reset is low. Each
 reset's minimum length is 4 ``link_clk`` cycles (10 ns).
 
 Main reset (``rst_n``). Let E be the first rising edge of ``clk`` at which
-``rst_n`` is sampled high. The main domain clears both line tables of every
-bank, one entry a cycle, and a tap flit is taken from edge E + 260 on. Flits
-before that are ignored and not counted. At the end of the main reset every
-bank is marked. Cycle n is the clock period that starts at edge E + n, and the
-cycle count reads n in cycle n. A fault whose ``fault_pulse`` is high in cycle
-c has the time c - 1 in its record, and so do all faults of that cycle. A
-capacity record has the time of the check of its first event. The configuration registers take their reset values and the
-counters restart from 0. The record store is emptied.
+``rst_n`` is sampled high. Cycle n is the clock period that starts at edge
+E + n, and the cycle count reads n in cycle n. The reset synchronizer releases
+at edge E + 1. Both line tables of every bank are cleared in cycles 1 to 256,
+the internal reset is low from cycle 259, and every bank is marked in cycle
+259. The first flit taken is one valid in cycle 259, at edge E + 260. Flits
+before it are ignored and not counted. The configuration registers take their
+reset values, the counters restart from 0 and the record store is emptied.
 
 Link reset (``link_rst_n``). The link domain's framers, the sequence number
-and both link outputs are reset. ``link_rx_ready`` and ``link_tx_valid`` are
-low while the link domain is in reset.
+and both link outputs are reset.
 
 Each asynchronous FIFO between the domains is held in reset while either reset
 is low, and each of its sides leaves reset only after both resets are high.
-``link_rx_ready`` and ``link_tx_valid`` stay low for new packets until both
-domains are out of reset. A reset of one domain alone has these effects on
-the other:
+``link_rx_ready`` falls as soon as either reset is asserted, and
+``link_tx_valid`` as soon as ``link_rst_n`` is. Neither goes high for a new
+packet until both domains are out of reset. Either reset loses a register
+answer that waits or is queued for the link, and the complete configuration
+packets that wait to be applied (up to four, not counted). A reset of one
+domain alone has these effects on the other:
 
 - Main reset alone: the link domain keeps its state. A report packet that has
   started is sent whole. A configuration packet whose first word was taken is
-  completed after the main domain leaves reset, and then applied. Records and
-  register answers that waited in the FIFO are lost. The island needs no
-  resynchronization.
+  completed after the main domain leaves reset, and then applied. Records
+  queued for the link are lost. The island needs no resynchronization.
 - Link reset alone: the main domain keeps its tables, configuration and
-  counters. Records that were in the FIFO are lost and counted in
-  ``REPORTS_LOST``, and reporting resumes with the next record in the store. A
-  configuration packet cut by the reset is discarded.
+  counters. Every record queued for the link or being sent counts in
+  ``REPORTS_LOST``, exactly. A record already read from the store for
+  reporting is not lost and is the first sent after the reset. A
+  configuration packet cut by the reset is discarded and not counted in
+  ``RX_ERRORS``.
 
 In shift mode (``scan_en`` high) the SRAMs are disabled.

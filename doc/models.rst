@@ -89,26 +89,32 @@ the bench.
 
 The model found three faults on legal traffic in the rules as first written.
 Each needed a change to the Trough-CPC interface or to the bank rules, and each
-stands as a switch in the model.
+stands as a switch in the model. The design took a different form of each fix
+in the end, given below and in Trough-CPC design review (MC-2 to MC-4), so the
+model's pass covers its own form of these rules.
 
 *A WriteBack that crosses a snoop* (``COPY_BACK_AFTER_SNOOP``). Cluster 1 holds
 the line UC. Cluster 0's ReadShared opens the line and cluster 1's WriteBack is
 held behind it. The home node snoops cluster 1 with SnpShared, and cluster 1
 answers I and passes its data. Cluster 0 gets CompData SC. The home node then
 serves the WriteBack, and cluster 1 can only send CopyBackData with state I,
-which the rules table rejects (legality 2). We made a held WriteBack whose
-requester was snooped by the open transaction legal with any state. The held
-slot keeps a bit, set at hold time from B.snooped and by each later snoop to that
-cluster, and the promotion copies it into the entry.
+which the rules table rejects (legality 2). In the model a held WriteBack whose
+requester was snooped by the open transaction is legal with any state. The
+held slot keeps a bit, set at hold time from B.snooped and by each later snoop
+to that cluster, and the promotion copies it into the entry. The design keeps
+no such bit, so CopyBackData may carry any defined state and legality 2 no
+longer applies to WriteBack.
 
 *A held request that overflows* (``HELD_OVERFLOW_PROMOTES``). Cluster 1's
 ReadShared is open, and cluster 0's is held while the held table is full.
 Cluster 0's pending bit is set with no slot. After cluster 1 completes, the
 home node serves cluster 0. Its CompData is not judged, as the bank rules say,
 but nothing clears the pending bit, so the entry stays awaiting and the sweeper
-raises timeout 2 once the line is quiet. We now promote such a request on its
-first event, as a transaction of unknown opcode (A.opcode = 7) under a full
-mark, and its first completion completes it.
+raises timeout 2 once the line is quiet. The model promotes such a request on
+its first event, as a transaction of unknown opcode under a full mark, and its
+first completion completes it. The design promotes nothing. The events of a
+pending bit with no slot are not judged and restart the mark, and the
+completion clears the pending bit.
 
 *A request lost to a conflict* (``MARK_COVERS_MISMATCH``). Line O holds the
 entry. Cluster 0's ReadShared on our line is a conflict and is not tracked.
@@ -116,26 +122,20 @@ When O completes, cluster 1's ReadShared on our line, which the home node
 holds behind cluster 0's, finds the entry free and is allocated. A conflict
 mark leaves the holding line judged, so cluster 0's own CompData becomes a race
 3. With three clusters the same case gives unexpected 1, for a snoop of the lost
-request on an awaiting entry. Under an entry mark we now judge neither race 3
-nor unexpected 1. An event of a held requester on an open entry under a mark
-closes the open transaction as lost and promotes the held request.
+request on an awaiting entry. Under an entry mark the model judges neither race 3
+nor unexpected 1, and an event of a held requester on an open entry under a
+mark closes the open transaction as lost and promotes the held request. The
+design judges an event under a conflict mark only when it is of the holding
+line and matches the open transaction or a held request, and closes nothing
+as lost.
 
-We also had to decide several points that the interface leaves open:
-
-- A not-judged completion of the open transaction, whose requester and txn_id
-  match, completes it even when it would have been a fault. Otherwise the
-  entry stays open and times out later.
-- An event on an awaiting entry from a requester with no pending bit is
-  unexpected 1.
-- Within one class the codes are taken in this order: for a snoop race 2,
-  consistency 4, legality 4; for a response consistency 1, consistency 2,
-  legality 1; for a completion consistency 3, legality 5, legality 2,
-  legality 3.
-- A restarted mark keeps its cover when the event is of another line than
-  the one that holds the entry. Otherwise it covers the holding line as well.
-- Once the home node has completed a CleanUnique whose requester lost its
-  copy to a snoop, the requester stays in I, and the checker does not care.
-- A WriteBack from UC is allowed, and Evict is allowed from SC and UC.
+The other points that the model had to settle are now rules of the Trough-CPC
+interface: a completion that is not judged still completes, an event on an
+awaiting entry from a requester with no pending bit is unexpected 1, the order
+of codes within a class, and the cover of a restarted mark. Two more are the
+model's own. Once the home node has completed a CleanUnique whose requester
+lost its copy to a snoop, the requester stays in I, and the checker does not
+care. A WriteBack from UC is allowed, and Evict is allowed from SC and UC.
 
 Pipeline model
 --------------
@@ -191,18 +191,18 @@ fail within a second:
 The model also found one fault on legal traffic in the lost-tracking rules
 (``DROP_COVERS_OPEN``). Line B opens entry 0. Its response and CompData find
 the queue full and are dropped, which marks the bank. The home node has
-completed B, but the entry stays open. The bank mark ends one interval after
-the drop, and the sweeper reaches B's entry later, anything up to one pass of
+completed B, but the entry stays open. With the rules as first written the
+bank mark ends one interval after the drop, and the sweeper reaches B's entry later, anything up to one pass of
 16,384 cycles, and raises timeout 1 for a finished transaction. By the same
 rules a new request of B's requester on B's line after the mark would be race 1,
 and another cluster's would be held and then judged against the dead
-transaction. We now treat every transaction open in the bank at a drop,
-including one whose request was queued or in flight, as under the bank mark
-until it completes or the sweeper frees it, with no fault. In RTL this is the
-stamp of the last drop, live for T + 258 coarse units, with an entry counted as
-covered when its stamp is at most two units newer than the drop. Holding the
-whole bank mark that long also covers it, at the cost of judging nothing in
-the bank for one more pass.
+transaction. The model now treats every transaction open in the bank at a
+drop, including one whose request was queued or in flight, as under the bank
+mark until it completes or the sweeper frees it, with no fault. The design
+takes the simpler form. Its bank mark lasts T + 258 coarse units, one
+interval, one pass and two units for queue and pipeline wait, which covers the
+same transactions at the cost of judging nothing in the bank for one more
+pass.
 
 Transaction model
 -----------------
@@ -226,11 +226,12 @@ counted in arrival order, so a request in the same cycle as the holder's
 CompData still conflicts. Mark ages leave out queue waits, which are a few
 cycles against an interval of T units of 64 cycles.
 
-The sizing runs (``make model-sizing``, run record in ``runs/``) lose no event
-over eight seeds of a million cycles at 16 banks with 40 entries, at 18 banks
-with 32, and at 20 banks with 36. At 16 banks, 32 entries lost 6 events in 8
-runs, and 36 entries lost 1. About 0.97 % of requests are capacity conflicts
-at 16 banks.
+The sizing runs (``make model-sizing``, run record Queue sizing with whole
+transactions) lose no event over eight seeds of a million cycles at 16 banks
+with 40 entries, at 18 banks with 32, and at 20 banks with 36. At 16 banks, 32
+entries lost 6 events in 8 runs, and 36 entries lost 1. The design takes 16
+banks with 40 entries. About 0.97 % of requests are capacity conflicts at 16
+banks.
 
 The workload vectors (``make model-workload``) hold 12,100 transactions with
 seed 2024. At the package's sizes they drop nothing, and the largest queue
@@ -241,8 +242,8 @@ events under conflict marks, by the rule that a restarted mark keeps its cover.
 The model also checks the interface's claims on placement. The bank is spread
 evenly for every count from 10 to 20 (over any 2^16 consecutive lines the
 counts differ by at most one). A plain bit slice fails that test at 10 banks.
-Consecutive lines fall in different banks for even counts only. At 11 banks,
-lines 0x645e0007 and 0x645e0008 both fall in bank 5.
+Neighbouring lines mostly fall in different banks, but not always. At 11
+banks, lines 0x645e0007 and 0x645e0008 both fall in bank 5.
 
 Directed cases
 --------------
@@ -275,18 +276,17 @@ transaction model, with lines chosen for the package's ``NUM_BANKS``.
        no fault
      - yes
    * - held_overflow_served
-     - a served overflowed held request leaves nothing to time out
+     - MC-3: a served overflowed held request leaves nothing to time out
      - yes
    * - dropped_completion
-     - a transaction whose completion was dropped is freed with no fault
-     - after the interface adopts it
+     - MC-1: a transaction whose completion was dropped is freed with no fault
+     - after the RTL
    * - write_back_after_snoop
-     - CopyBackData I after the writer was snooped is legal
-     - after the interface adopts it
+     - MC-2: CopyBackData I after the writer was snooped is legal
+     - after the RTL
    * - conflict_lost_request
-     - the completion of a request lost to a conflict is not judged
-     - after the interface adopts it
+     - MC-4: the completion of a request lost to a conflict is not judged
+     - after the RTL
 
-The last three encode the rules that the models needed and that the Trough-CPC
-interface doesn't state yet. They stay commented out in ``index.txt`` until it
-does.
+The last three encode rules that the Trough-CPC interface now states. They
+stay commented out in ``index.txt`` until the bank RTL follows them.

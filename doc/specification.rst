@@ -21,8 +21,9 @@ Units
 -----
 
 Every module takes its sizes from the package ``cpc_pkg`` (``NUM_BANKS`` = 16,
-``QUEUE_DEPTH`` = 32 until the queue sizing run sets it, ``HELD_DEPTH`` = 4,
-``SCAN_CHAINS`` = 48). The top passes no parameter that the package gives.
+``QUEUE_DEPTH`` = 40, ``HELD_DEPTH`` = 4, ``SCAN_CHAINS`` = 56). None of them is
+a parameter of the top, including ``SCAN_CHAINS``, which sets the width of the
+scan ports.
 Cell counts by unit come from trial synthesis: see the README and runs/.
 
 ===================  =========================  ===========  ===================================================
@@ -50,9 +51,11 @@ Pipeline
 
 A flit valid at a tap in cycle 0 is taken at edge 1, and cycle n is the period
 after edge n. The table gives the register that each edge loads for an event
-whose bank is idle. Issue edges come every other edge (the global ``phase``),
-so an event that arrives in the wrong phase issues at edge 5 and every later
-stage moves by one, as shown in parentheses.
+whose bank is idle. The global ``phase`` is bit 0 of the cycle count, so issue
+edges are the even edges E + 2k after the main reset (Trough-CPC interface,
+section Resets), and cycle 0 here is an even cycle. A flit valid in an odd
+cycle issues at edge 5 and every later stage moves by one, as shown in
+parentheses.
 
 ======  =========  ===========================  =======================================================
 edge    stage      unit                         register loaded
@@ -170,10 +173,12 @@ A.valid = 0 and B.pending = 0, awaiting when A.valid = 0 and B.pending is not
 when the entry is open or awaiting and its tag matches.
 
 An event is judged when the check enable is set, the bank mark is not in force
-and no entry mark covers it. A mark is in force while its age is at most T,
-the age being (``now_coarse`` minus stamp) mod 2\ :sup:`15`. An entry mark with mark_full = 1
-covers every event of the entry, and one with mark_full = 0 covers only events
-of other lines. A malformed flit is judged whenever the check enable is set,
+and no entry mark covers it. An entry mark is in force while its age is at
+most T, the age being (``now_coarse`` minus stamp) mod 2\ :sup:`15`. An entry
+mark with mark_full = 1 covers every event of the entry. One with mark_full = 0
+is a conflict mark, and it leaves judged only the events of the holding line
+whose requester and txn_id match the open transaction or one of the line's
+held requests. A malformed flit is judged whenever the check enable is set,
 because its fault doesn't depend on any history.
 
 The check stage acts as follows. The fault codes and the rules of each
@@ -198,7 +203,10 @@ SNP, RSP, DAT    awaiting, requester pending     promote the held request (its t
                                                  bit and the held slot are cleared, then the event is
                                                  judged as on an open entry
 SNP, RSP, DAT    awaiting, pending bit set but   not judged, counted as marked, and the mark restarted
-                 no held-table hit
+                 no held-table hit (after an     with mark_full = 1. A completion clears the pending bit,
+                 overflow)                       and frees the entry or leaves it awaiting with stamp now
+SNP, RSP, DAT    awaiting, requester not         unexpected 1
+                 pending
 SNP, RSP, DAT    open, holding line              the rules of the open request. A completion frees the
                                                  entry if pending is 0, else makes it awaiting with stamp
                                                  now
@@ -209,13 +217,20 @@ malformed        any                             class 6 fault, no table change
 ===============  ==============================  ==========================================================
 
 An event that is not judged still makes the update that a legal event would
-make, where one is defined (snoop bit, answer and state, completion). It
-changes nothing on a free entry, on another line's entry or with mismatched
-IDs. It is counted in ``EVENTS_MARKED`` when the check enable is set. If it
+make, where one is defined (snoop bit, answer and state, completion), even
+when it breaks a rule. It changes nothing on a free entry, on another line's
+entry or with mismatched IDs. Held requests are promoted under a mark as well.
+The event is counted in ``EVENTS_MARKED`` when the check enable is set. If it
 would have been a fault, it restarts the entry's mark (mark = 1, stamp now).
-The restart sets mark_full, except for an event of another line under a
-conflict mark, which leaves mark_full at 0 so that the holding line is still
-judged.
+The restart sets mark_full when the event is of the holding line or the entry
+holds no line, and otherwise leaves mark_full as it was, so that a conflict
+mark stays a conflict mark.
+
+Capacity events don't depend on judgement. A conflict or held-request overflow
+is counted, recorded when capacity records are enabled and sets its mark
+whatever the marks and the check enable, and under a mark it also counts in
+``EVENTS_MARKED``. ``EVENTS_DONE`` counts every event that reaches the check
+stage.
 
 Only one record comes from one event: a fault record or a contribution to the
 bank's capacity record.
@@ -248,11 +263,15 @@ the four slots are shared by all 256 entries of the bank. Held requests need
 two clusters on one line at once, which is rare at uniform addresses. A full
 table costs coverage (the entry is marked), never a false fault.
 
-A held request is timed out through its entry. While the line is open, only
-the open transaction is timed out, and its timeout clears the held slots. An
-awaiting entry is timed out (code 2) when its stamp, set at the last
-completion, is older than T. The slot stamps are not swept. A promoted request
-starts with its arrival stamp, so its age counts from the time it was held.
+A held request is timed out from its own arrival stamp. The lookup of a sweep
+returns every slot of its entry, and the check stage compares each slot's
+stamp with T, so a held request that the home node keeps passing over is
+timed out too. When the open transaction has not expired but a slot has, the
+lowest-numbered expired slot gives timeout 2, also on an open entry. A
+promoted request keeps its arrival stamp in table A. An awaiting entry whose
+pending bits have no slot (after an overflow) has only the table A stamp of
+its last completion, and a sweep that finds it older than T frees it
+silently. Any timeout free clears every slot of the entry.
 
 Lost tracking
 -------------
@@ -267,37 +286,52 @@ Trough-CPC interface, section Lost tracking. Inside, the marks are:
 =============================  ========================================  ==========================
 cause                          mark set                                  covers
 =============================  ========================================  ==========================
-capacity conflict              entry mark, mark_full left as it was      other lines only
+capacity conflict              entry mark, mark_full left as it was      all but the holding line's
+                                                                         matching events
 held-request overflow          entry mark, mark_full = 1                 every event of the entry
-judged fault, classes 1 to 5   entry mark, mark_full = 1                 every event of the entry
-timeout                        entry mark, mark_full = 1                 every event of the entry
-would-be fault under a mark    entry mark restarted, mark_full = 1       every event of the entry
-                               (left at 0 for another line's event
-                               under a conflict mark)
-dropped event                  bank mark                                 every event of the bank
-end of a main reset            bank mark in every bank (``mark_all``)    every event of the bank
+judged fault except timeout    entry mark, mark_full = 1                 every event of the entry
+any timeout free               entry mark, mark_full = 1                 every event of the entry
+would-be fault under a mark    entry mark restarted, mark_full = 1 for   as set
+                               an event of the holding line or an
+                               entry with no line, else left as it was
+pending bit with no held slot  entry mark restarted, mark_full = 1       every event of the entry
+dropped event                  bank mark, for T + 258 units              every event of the bank
+end of a main reset            bank mark in every bank (``mark_all``),   every event of the bank
+                               for T + 258 units
 =============================  ========================================  ==========================
 
-A mark lasts one timeout interval. Every legal transaction completes within T,
-or it is a timeout itself, so T after the moment the history was lost every
-transaction that was open then has ended or been timed out. A would-be fault
-under a mark shows that the history is still incomplete, for example a
-response left over from before a reset, so it restarts the mark rather than
-being credited to a new transaction. Tables keep allocating and updating under
-a mark, so that transactions that started during it are known when it ends.
+An entry mark lasts one timeout interval. Every legal transaction completes
+within T, or it is a timeout itself, so T after the moment the history was
+lost every transaction that was open then has ended or been timed out. A bank
+mark must also outlast the sweeper's cleanup. A dropped completion leaves its
+entry open, and that entry is freed only by a sweep that finds it older than
+T, up to one pass of 256 units later. The bank mark therefore lasts T + 258
+units, two more for the events that were queued or in the pipeline at the
+drop, so that every such entry is freed silently rather than timed out.
+
+A would-be fault under a mark shows that the history is still incomplete, for
+example a response left over from before a reset, so it restarts the mark
+rather than being credited to a new transaction. Tables keep allocating and
+updating under a mark, so that transactions that started during it are known
+when it ends.
 
 A capacity conflict leaves the holding line judged. At one request a cycle
 over 16 x 256 entries, an entry meets another line's request about every
 4,096 cycles. If each conflict covered the holding line, a stalled or broken
 transaction would never be judged, and a shared stamp would be restarted by
 every conflict. The holding line keeps its own stamp in table A, and the mark
-has its own in table B.
+has its own in table B. The request that conflicted is lost, though, and the
+home node may serve it on the holding line once the holder completes. Its
+events then carry IDs that the entry doesn't know, so under a conflict mark
+only events that match the open transaction or a held request are judged.
 
 A dropped event marks the whole bank because it never reaches the table and
 the full queue has no slot in which to write an entry mark. The bank mark is
-one register with its own 15-bit stamp, set in the cycle of the drop. A sweep
-that finds the bank mark's age above T clears it, so that its stamp can never
-wrap back into force.
+one register a bank. A drop or ``mark_all`` sets it with a stamp 258 units
+ahead of ``now_coarse``, and a grace bit holds it in force until the time base
+reaches that stamp. From then on it ends as an entry mark does, when its age
+exceeds T, so a TIMEOUT change applies to it at once. The register clears
+itself in that cycle, so its 15-bit stamp can never wrap back into force.
 
 Sweeper
 -------
@@ -306,9 +340,12 @@ Each bank's sweeper holds a pointer over the 256 entries and a count of issue
 slots since its last sweep. At each issue edge the bank issues a sweep when
 the queue is empty, or when 31 slots have passed without one. The pointer
 advances on each sweep. When the timeout enable is set, a sweep times out an
-open entry older than T (code 1) or an awaiting one (code 2), or frees it
-silently under a bank mark. It also clears an entry mark whose age is above T,
-and it writes its words back like any operation.
+open entry older than T (code 1), or else an entry with a held slot older than
+T (code 2), as in the Held-request table above. Under a bank mark the same
+sweep frees the entry with no fault. Timeouts depend on the timeout enable
+alone, and entry marks don't suppress them. A sweep also clears an entry mark
+whose age is above T, which a later increase of T doesn't revive, and it
+writes its words back like any operation.
 
 A sweep is taken at least once in 32 slots, or 64 cycles, so a pass over 256
 entries takes at most 256 x 64 = 16,384 cycles. Events get at least 31 slots in
@@ -319,16 +356,10 @@ The stamp has 15 bits in units of 64 cycles, so it wraps every 2\ :sup:`21` =
 is the true age as long as that is below 32,768 units. TIMEOUT has 14 bits, so T
 is at most 16,383 units (1,048,512 cycles, 0.91 ms). Every entry is visited at
 least every 256 units and is acted on at the first visit that finds its age
-above T, so the largest age that a sweep ever reads from table A or from an
-entry mark is T + 256 = 16,639 units. That is half the stamp's range, with a
-margin of 16,129 units (1.03 million cycles).
-
-A held request's stamp is read only when the request is promoted. It stays
-below the wrap as long as the request waited less than 32,511 units (32,768
-less one pass). An open or awaiting interval lasts at most T + 256 units, so at
-the reset value T = 320 the request can wait behind more than 50 of them. At T
-of 16,000 units or more, one full open interval and one full awaiting interval
-can exceed it, and the promoted request then reads young.
+above T, so the largest age that a sweep ever reads from table A, a held slot
+or an entry mark is T + 256 = 16,639 units. That is half the stamp's range,
+with a margin of 16,129 units (1.03 million cycles). The bank mark is compared
+every cycle and reaches at most T + 258 units.
 
 The timeout bounds are given in Trough-CPC interface, section Timing of
 events. They follow from the stamp, taken at the request's check: the age
@@ -339,10 +370,11 @@ by one edge.
 A forced sweep can delay an event that finds its queue empty. When the last 31
 slots all went to events and the last of these emptied the queue, an event
 arriving at edge 3 meets a forced sweep at edge 4. It issues at edge 6 and the
-pulse comes in cycle 10. This needs 62 cycles of continuous traffic on the
-bank just before. In a steady stream of one event every two cycles, every
-event finds the queue empty, so no rule that sweeps at least once in 32 slots
-can avoid delaying one of them.
+pulse comes in cycle 10, or 11 for a flit of an odd cycle. This needs 62
+cycles of continuous traffic on the bank just before. In a steady stream of
+one event every two cycles, every event finds the queue empty, so no rule
+that sweeps at least once in 32 slots can avoid delaying one of them. The
+reference model counts about 550 such events per million cycles at 16 banks.
 
 Bank queue
 ----------
@@ -351,7 +383,8 @@ Each bank has a queue of ``QUEUE_DEPTH`` events. Up to four events are
 written a cycle, compacted in lane order (REQ, SNP, RSP, DAT) and rotated by
 the write pointer onto four buses, so each entry is loaded from one bus with
 no input mux, through its own clock gates of at most 32 flops. One event is
-popped a slot. When the queue is full, the events that don't fit are dropped,
+popped a slot, and the place it frees takes a write at the same edge. When the
+queue is full, the events that don't fit are dropped,
 later lanes first, and the count (0 to 4) goes to the bank as capacity
 events. The taps can't be stalled, so a drop is counted, recorded and marks
 the bank.
@@ -381,37 +414,40 @@ data headers. The losses come from these rare repeated bursts and fall slowly
 with depth. The depth is therefore set by a model of whole transactions, which
 is also the testbench's traffic generator: one request a cycle, with its
 snoop, response and data header 6, 26 and 40 cycles later, run for a million
-cycles over several seeds at 16 to 20 banks and depths up to 64.
-``NUM_BANKS`` and ``QUEUE_DEPTH`` are chosen together as the pair nearest
-80,000 cells that loses no event in the sustained workload and whose long-run
-loss is stated below.
+cycles over eight seeds at 16 to 20 banks and depths up to 64. The figures
+below come from the run record Queue sizing with whole transactions, at 4
+events a cycle, or 4.6 G events a second at 1.15 GHz.
 
-``QUEUE_DEPTH`` and its loss rate are set by the queue sizing run, see runs.
+=====  =====  ===================  ==================  ==============
+banks  depth  lost per M events    lost per second     largest occ.
+=====  =====  ===================  ==================  ==============
+16     24     6.28                 about 29,000        24
+16     32     0.19                 about 870           32
+16     36     0.03                 about 140           36
+16     40     none in 32 M         none seen           37
+18     32     none in 32 M         none seen           31
+20     36     none in 32 M         none seen           33
+=====  =====  ===================  ==================  ==============
 
-=========  ===========  =========================  ===========================
-banks      depth        events lost per 4 million  lost per second at 4.6 G/s
-=========  ===========  =========================  ===========================
-16         24           queue sizing run           queue sizing run
-16         32           queue sizing run           queue sizing run
-16         48           queue sizing run           queue sizing run
-16         64           queue sizing run           queue sizing run
-20         32           queue sizing run           queue sizing run
-20         64           queue sizing run           queue sizing run
-=========  ===========  =========================  ===========================
+We take 16 banks with depth 40, the smallest depth at 16 banks that lost
+nothing, with three places to spare. 18 banks with depth 32 holds fewer queue
+places (576 against 640) but has one place to spare and adds two banks of
+macros and logic. Eight seeds can't bound the loss at depth 40 below about one event in
+32 million.
 
-A short bench run can't show these rates. At 16 banks and depth 24, a
-12,000-cycle run loses 0.6 events on average, so it passes with zero losses
-while the block loses about 57,000 events a second. Each drop also marks its
-bank for one interval (20,480 cycles, 17.8 us at the reset value of T). Drops
-come in bursts and a burst marks once, so the fraction of time a bank is blind
-is at most its drops per second times 17.8 us.
+A short bench run can't show these rates. At 16 banks and depth 24 a
+12,000-cycle run loses 0.3 events on average, so it mostly passes with zero
+losses while the block loses about 29,000 events a second. Each drop also
+marks its bank for T + 258 units (36,992 cycles, 32.2 us at the reset value
+of T). Drops come in bursts and a burst marks once, so the fraction of time a
+bank is blind is at most its drops per second times 32.2 us.
 
 The storage per entry is 64 bits, which is 64 scan flops (about 23.3 um\ :sup:`2`
 of SDFHx1) and two clock gates (0.5 um\ :sup:`2`). The head select adds about
 one two-input AND-OR cell for each entry bit, about 8 um\ :sup:`2`. That gives
-about 32 um\ :sup:`2` and 100 to 130 cells an entry (estimate). At depth 32 the
-512 entries of 16 banks hold 32,768 flops, about 40% of the planned 80,000
-cells before any select logic, and take about 16,000 um\ :sup:`2`. After
+about 32 um\ :sup:`2` and 100 to 130 cells an entry (estimate). At depth 40 the
+640 entries of 16 banks hold 40,960 flops, about half the planned 80,000
+cells before any select logic, and take about 20,500 um\ :sup:`2`. After
 ``NUM_BANKS`` the depth is therefore the largest lever on the cell count.
 
 Memories
@@ -449,13 +485,13 @@ models in models/: read before write, a plain write, and ``rd_out`` held when
 
 The macros power up with random contents. A random valid, pending or mark bit
 would give false faults or hide a line, so the main reset clears both tables
-of every bank by a write sweep. After the synchronized main reset is released,
-the clear controller in the top (a 9-bit counter) raises ``clearing`` for 256
-cycles and steps ``clear_index`` through every entry, and each bank writes zero
-words into both tables every cycle and issues nothing. At the end it pulses
-``mark_all`` and raises ``main_ready``. Tap flits are taken from edge E + 260,
-which leaves the two synchronizer edges and the sweep behind (Trough-CPC
-interface, section Resets). The sweep runs after the reset, so the reset's
+of every bank by a write sweep. The synchronizer releases at edge E + 1, and
+the clear controller in the top (a 9-bit counter) then raises ``clearing`` in
+cycles 1 to 256 and steps ``clear_index`` through every entry. Each bank
+writes zero words into both tables every cycle and issues nothing. The
+internal reset stays high to cycle 258, and in cycle 259 ``mark_all`` is high
+and ``main_ready`` rises, so the first flit taken is one valid in cycle 259,
+captured at edge E + 260 (Trough-CPC interface, section Resets). The sweep runs after the reset, so the reset's
 minimum length need not cover it. Keeping each entry's valid, pending and
 mark bits in flops instead would take 10 flops an entry, 2,560 a bank, to save
 223 ns after a reset.
@@ -464,28 +500,46 @@ Records and the link
 --------------------
 
 The records and packets are given in Trough-CPC interface, sections Records
-and Link packets. Each bank registers its fault record at the check edge, and
-holds one capacity record waiting, which later capacity events add to until
-fault collection takes it. Fault collection ORs the banks' fault valids into
-``fault_pulse``, holds one fault record a bank, adds the time (the cycle count
-of the check), and passes fault and timeout records to the store ahead of
-capacity records. The order between banks is free. A fault record that finds
-its bank's register full is lost and counted.
+and Link packets. Each bank holds one fault record waiting, registered at the
+check edge with the low 5 bits of the check's cycle count, and one capacity
+record, which later capacity events add to until fault collection takes it.
+A fault that finds the bank's fault record still waiting is lost, and the
+bank counts it for ``RECORDS_LOST``. Fault collection ORs the banks' fault
+valids into ``fault_pulse`` and takes waiting fault records round-robin, and
+capacity records round-robin only when no fault record waits, both starting
+at bank 0 after a reset. It rebuilds a fault record's full time from the low
+bits and the current count, which is exact while the record waits fewer than
+32 cycles. A waiting bank sees at most one grant to each other bank, one
+capacity take in flight and one busy store cycle in eight, so at 20 banks it
+is taken within 24 cycles. A capacity record's time follows the cycle count
+in fault collection until its bank shows the record, and then holds.
+
+Fault collection registers the banks' counter pulses and then their sums, so
+an increment reaches the counters two cycles after its bank event. The
+snapshot copies the counters at the edge where a configuration write lands,
+so it holds the events whose record time is at most SNAP_CYCLE - 3.
 
 The store is a ring of 128 records in the two ``fakeram7_128x64`` macros. It
 takes writes in seven cycles of eight and keeps the eighth for a report read,
 so the store can read one record every 8 cycles. A report packet of five
-words takes 12.5 ns on the link, 14.4 ``clk`` cycles, so the reserved cycle is
-more than the link can use, and reports keep flowing in a record storm while
+words and one idle cycle takes 15 ns on the link, 17.25 ``clk`` cycles, so the
+reserved cycle is more than the link can use, and reports keep flowing in a record storm while
 the store writes up to 0.875 records a cycle.
 
 Both asynchronous FIFOs have depth 4, Gray pointers and ``cpc_sync``
 synchronizers. The report FIFO holds whole packets ({type, address, payload},
 140 bits), and the configuration FIFO holds {type, address, data} of 44 bits.
 The serializer and the deserializer are in the link domain. The serializer
-loads a whole packet before it sends the first word, so a packet that has
-started doesn't depend on the FIFO. Register answers go into the report FIFO
-ahead of waiting records.
+copies a whole packet before it sends the first word, so a packet that has
+started doesn't depend on the FIFO, but it releases the FIFO entry only when
+the last word is taken. Records may fill three of the report FIFO's four
+places, and the fourth is kept for a register answer, which goes ahead of the
+records still in the store. The deserializer holds one read at a time. It
+doesn't take the second word of a read until the previous read's register
+packet has been sent, so the error unit can always hand an answer on in the
+next cycle. A configuration packet crosses the FIFO and its synchronizers and
+takes effect at the fourth or fifth ``clk`` edge after the ``link_clk`` edge
+that took its last word.
 
 Resets
 ------
@@ -528,9 +582,17 @@ and both FIFOs, and the link domain goes on. A report packet in the serializer
 is sent whole, and a configuration packet whose first word was taken waits in
 the deserializer with ``link_rx_ready`` low until ``main_ready``, and is then
 completed and applied. A link reset alone resets the framers and both FIFOs.
-The main side counts the report packets that were in the FIFO
-(``tx_flushed``) into ``REPORTS_LOST``, and the error unit goes on with the
-next record in the store.
+The tx FIFO's read pointer is kept through the reset, and the main side
+flushes the FIFO once it has seen that pointer settle, counting the record
+packets left in it (``tx_flushed``) into ``REPORTS_LOST``. Since the
+serializer releases an entry only at the packet's last word, the packet cut
+by the reset is among them and the count is exact. The record in the error
+unit's report register was never in the FIFO, so it is the first sent after
+the reset.
+
+The resets drive the link outputs without waiting for an edge.
+``link_rx_ready`` is gated by both synchronized resets and ``link_tx_valid``
+by the link one, and the synchronizers assert at once.
 
 Modes and scan
 --------------
@@ -552,10 +614,10 @@ Every clock gate is ``cpc_clock_gate`` on ICGx1 with its test enable on
 have an asynchronous reset and stay off the chains. ``scan_out`` is tied low
 in the RTL and the chains are stitched in the layout.
 
-We expect about 50,000 flops at 16 banks and depth 32 (estimate), about 500
-of them on ``link_clk``. With K = 48, the 47 ``clk`` chains hold about 1,060
+We expect about 58,000 flops at 16 banks and depth 40 (estimate), about 500
+of them on ``link_clk``. With K = 56, the 55 ``clk`` chains hold about 1,050
 flops each, under the limit of about 1,100, and a shift of the longest chain
-takes 11 us at 100 MHz. K follows the flop count of trial synthesis.
+takes about 10.5 us at 100 MHz. K follows the flop count of trial synthesis.
 
 Floorplan
 ---------
@@ -564,7 +626,7 @@ The outline is a rectangle of 1.6:1 at a starting utilization of 62%, macros
 included. The 34 macros take 23,200 um\ :sup:`2`. The implementation plan
 estimates 20,000 um\ :sup:`2` of cells after scan, hold and clock buffers,
 which gives a core of about 70,000 um\ :sup:`2`, or 334 x 209 um. The queue
-flops alone take about 11,900 um\ :sup:`2` at depth 32, so we expect the outline
+flops alone take about 14,900 um\ :sup:`2` at depth 40, so we expect the outline
 from trial synthesis to be larger. The structure below scales with it. The
 outline, channel densities and placed figures are in the README and runs/.
 
@@ -578,7 +640,7 @@ outline, channel densities and placed figures are in the README and runs/.
   Columns of neighbouring pairs stand back to back.
 - The west strip holds the error unit with its two macros stacked, the link,
   both FIFOs, fault collection and the ``fault_pulse`` register. Link, fault
-  and scan pins are on the west edge, 72 + 2K pins, 168 at K = 48, about 1.2 um
+  and scan pins are on the west edge, 72 + 2K pins, 184 at K = 56, about 1.1 um
   apart.
 - Four macros make a column 168 um tall, which leaves 16 um of the 184 um above
   the band for keep-outs and spacing.
@@ -661,8 +723,8 @@ builder estimate it as built. Double width halves the trunk's resistance for a
 modest rise in capacitance, which brings a repeated wire to about 0.36 ps/um,
 the trunk to about 135 ps and the insertion to about 265 to 280 ps, before the
 gain of the SLVT buffers (estimate). Clock gates sit near their leaves with
-at most about 32 flops each, and there are about 1,000 in the queues alone at
-depth 32.
+at most about 32 flops each, and there are about 1,300 in the queues alone at
+depth 40.
 
 Skew must stay within 60 ps across every flop, the 34 macro clock pins and the
 clock gates. The macro clock pins are given to the tree builder as sinks of
@@ -714,15 +776,21 @@ mix is measured at every stage of the flow (see runs/).
 Protocol models
 ---------------
 
-The protocol is model-checked in Murphi before the bank RTL is written, and
-``make model`` runs the models outside CI. Each counterexample becomes a
-testbench case (``test=cases``).
+The protocol rules and the bank pipeline are model-checked in Murphi, and
+``make model`` runs the models outside CI. Trough-CPC protocol models gives
+their results, and each counterexample became a directed testbench case
+(``test=cases``).
 
-==================  ===============================================================  ==========
-model               contents                                                         result
-==================  ===============================================================  ==========
-model/message.m     the messages of the protocol rules on one line, where a          pending
-                    message that a state doesn't expect is an error
-model/pipeline.m    one bank cycle by cycle with both tables, the held-request       pending
-                    table, forwarding, the sweeper and two lines on one entry
-==================  ===============================================================  ==========
+==================  ===============================================================
+model               contents
+==================  ===============================================================
+model/message.m     the messages of one line, with the fields of tables A and B, a
+                    held slot per cluster and the entry mark
+model/pipeline.m    one bank edge by edge with both tables, forwarding, the sweeper,
+                    the bank mark and two lines on one entry, without the
+                    held-request table
+==================  ===============================================================
+
+The four rules that the models changed are checked there in the form the
+models gave them, which differs in detail from the rules as built (Trough-CPC
+design review, section Model findings).

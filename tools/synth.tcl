@@ -40,6 +40,11 @@ set_keep_hierarchy -all -across
 read_rtl -top $::env(SYNTH_TOP) {*}$::env(SYNTH_RTL)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Enables that the RTL leaves as multiplexers get the ICG cell, 32 flops
+# at most behind each. Their SE pins are tied low here; the floorplan's
+# scan swap moves them onto scan_en.
+set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -max_bits 32
+
 synthesize -effort $::env(SYNTH_EFFORT)
 
 report_results > $out_dir/results.rpt
@@ -47,3 +52,6 @@ report_estimate > $out_dir/estimate.rpt
 report_cell_usage > $out_dir/cell_usage.rpt
 report_self_check > $out_dir/self_check.rpt
 write_netlist -flat -paths $out_dir/$::env(SYNTH_TOP).synth.v
+
+# the inferred gates, for the equivalence check
+write_hints $out_dir/hints

@@ -11,3 +11,8 @@ set_signoff_aim
 set ::flow_options(global_placement) {-virtual_cts}
 set ::flow_options(repair_design) {-case_ports}
 set ::flow_options(clock_tree_synthesis) {-max_skew 40}
+
+# laypnr's check of the routed metal (opens, dead ends, rings), which the
+# final report counts as wiring faults
+set ::flow_commands(wiring_check) check_wiring
+

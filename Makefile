@@ -22,4 +22,4 @@ test:
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
 
-ci: test function flow early
+ci: test function flow equivalence early

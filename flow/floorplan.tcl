@@ -9,11 +9,16 @@ link_design trough_cpc
 read_constraints
 
 swap_scan_flops
+connect_gate_test_enables
 
 # floorplan targets
 set utilization 0.62
 set aspect 1.6
 set keepout 2.0
+# Macros that stand side by side or stacked are 0.48 um (ten M4 pitches)
+# apart: abutted, the pins at their edges broke M4 spacing to the next
+# macro's obstruction.
+set macro_gap 0.48
 set core_margin 1.08
 set column_rows 4
 set row_height 0.27
@@ -111,7 +116,7 @@ set core_height [expr {$core_width / $aspect}]
 # The columns must leave room for the tap band along the south edge, which
 # holds the capture and decode registers (some 25 um).
 set band_height 25.0
-set least_height [expr {$column_rows * $table_height + $keepout + $band_height}]
+set least_height [expr {$column_rows * $table_height + ($column_rows - 1) * $macro_gap + $keepout + $band_height}]
 set height_raised [expr {$core_height < $least_height}]
 if {$height_raised} {
     puts "floorplan: height raised from [format %.1f $core_height] to $least_height um for the macro columns"
@@ -122,10 +127,11 @@ set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 
 # Width budget: the west strip, the table columns in facing pairs with a
-# logic channel between each pair, and a keep-out on every macro edge that
-# faces cells (both sides of each channel, and the strip side).
+# logic channel between each pair, a keep-out on every macro edge that
+# faces cells (both sides of each channel, and the strip side), and the
+# gap between the columns that stand back to back.
 set macro_width [expr {2 * $pairs * $table_width}]
-set logic_width [expr {$core_width - $macro_width - (2 * $pairs + 1) * $keepout}]
+set logic_width [expr {$core_width - $macro_width - (2 * $pairs + 1) * $keepout - ($pairs - 1) * $macro_gap}]
 set strip_width [expr {$logic_width * $strip_area / $cell_area}]
 set strip_width [expr {max($strip_width, $store_width + 2 * $keepout + 2.0)}]
 set channel_width [expr {($logic_width - $strip_width) / $pairs}]
@@ -154,6 +160,15 @@ proc on_site {x} {
     global x0 site_width
     expr {$x0 + ceil(($x - $x0) / $site_width - 1e-6) * $site_width}
 }
+
+# The SRAM pins sit on the M4 pitch from the macro's origin, and the router
+# reaches a pin only from a track, so every macro's y is a multiple of the
+# M4 pitch (the die starts at 0 and the M4 tracks at half a pitch).
+set m4_pitch 0.048
+proc on_m4_track {y} {
+    global m4_pitch
+    expr {floor($y / $m4_pitch + 1e-6) * $m4_pitch}
+}
 set channels {}
 set x [expr {$x0 + $strip_width + $keepout}]
 for {set pair 0} {$pair < $pairs} {incr pair} {
@@ -163,18 +178,18 @@ for {set pair 0} {$pair < $pairs} {incr pair} {
     for {set row 0} {$row < $column_rows} {incr row} {
         set index [expr {$pair * $column_rows + $row}]
         if {![dict exists $banks $index]} continue
-        set y [expr {$y1 - ($row + 1) * $table_height}]
+        set y [on_m4_track [expr {$y1 - ($row + 1) * $table_height - $row * $macro_gap}]]
         place_macro -macro_name [[dict get $banks $index a] getName] -location [list $west_x $y] -orientation MY -exact
         place_macro -macro_name [[dict get $banks $index b] getName] -location [list $east_x $y] -orientation R0 -exact
     }
-    set x [expr {$east_x + $table_width}]
+    set x [expr {$east_x + $table_width + $macro_gap}]
 }
 
 # Record store: both macros stacked in the north-west corner of the strip,
 # turned MY so that their pins face the strip logic.
 set y $y1
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $store_macros] {
-    set y [expr {$y - $store_height}]
+    set y [on_m4_track [expr {$y - $store_height - ($y < $y1 ? $macro_gap : 0)}]]
     place_macro -macro_name [$inst getName] -location [list $x0 $y] -orientation MY -exact
 }
 set store_bottom $y

@@ -56,6 +56,41 @@ proc swap_scan_flops {} {
     return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low, so
+# shift would stop the clocks behind them. Every gate's SE goes to scan_en,
+# and a tie cell left with no load goes too.
+proc connect_gate_test_enables {} {
+    set block [ord::get_db_block]
+    set scan_en [[$block findBTerm scan_en] getNet]
+    set moved 0
+    set ties {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set enable [$inst findITerm SE]
+        set net [$enable getNet]
+        if {$net eq $scan_en} continue
+        if {$net ne "NULL"} {
+            $enable disconnect
+            lappend ties $net
+        }
+        $enable connect $scan_en
+        incr moved
+    }
+    set removed 0
+    foreach net [lsort -unique $ties] {
+        set loads [lsearch -all -inline -not [lmap pin [$net getITerms] { $pin isOutputSignal }] 1]
+        if {[llength $loads] || [llength [$net getBTerms]]} continue
+        foreach pin [$net getITerms] {
+            if {[string match TIE* [[[$pin getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$pin getInst]
+                incr removed
+            }
+        }
+        odb::dbNet_destroy $net
+    }
+    puts "scan: $moved clock gate test enables moved to scan_en, $removed tie cells removed"
+}
+
 # The driver of a net, as an iterm, or the name of the port that drives it.
 proc net_driver {net} {
     foreach bterm [$net getBTerms] {
@@ -248,4 +283,167 @@ proc stitch_scan_chains {} {
     if {$over} {
         puts "scan: WARNING $over chains hold over $scan_chain_limit flops; the netlist needs more scan ports"
     }
+}
+
+# mean location of some instances
+proc centre {insts} {
+    set sx 0.0
+    set sy 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+    }
+    list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+}
+
+# The flops of a band of clock leaves in chain order: east along the lower
+# half of the band and back west along the upper half, and inside a leaf
+# in the direction of travel.
+proc band_order {band members} {
+    set placed [lsort -real -index 2 [lmap leaf $band { list $leaf {*}[centre [dict get $members $leaf]] }]]
+    set half [expr {[llength $placed] / 2}]
+    set order {}
+    foreach part [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] direction {-increasing -decreasing} {
+        foreach entry [lsort -real -index 1 $direction $part] {
+            set flops [lmap inst [dict get $members [lindex $entry 0]] { list [lindex [$inst getLocation] 0] $inst }]
+            lappend order {*}[lmap flop [lsort -integer -index 0 $direction $flops] { lindex $flop 1 }]
+        }
+    }
+    return $order
+}
+
+# Once the tree is built the chains are stitched again, by clock leaf:
+# flops of one leaf net follow each other, so that an SI path crosses to
+# another leaf, where skew can break hold, only once per leaf. The leaves
+# fill the chains in bands from south to north, out east along the lower
+# half of a band and back west along the upper half, as at placement.
+proc restitch_scan_chains {} {
+    set block [ord::get_db_block]
+    set chains [llength [lsearch -all -glob [lmap b [$block getBTerms] { $b getName }] {scan_in*}]]
+
+    # leaves of each domain, with their flops and centres
+    set leaves [dict create clk {} link_clk {}]
+    set flop_count [dict create clk 0 link_clk 0]
+    set domain_of [dict create]
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {![is_scan_flop [[$inst getMaster] getName]]} continue
+        set domain [clock_domain $inst]
+        if {![dict exists $leaves $domain]} {
+            error "scan: [$inst getName] is clocked from '$domain'"
+        }
+        dict set domain_of $inst $domain
+        set leaf [[net_of $inst CLK] getName]
+        if {![dict exists $members $leaf]} {
+            dict lappend leaves $domain $leaf
+        }
+        dict lappend members $leaf $inst
+        dict incr flop_count $domain
+    }
+    # chain contents: link_clk on chain 0, clk in bands of whole leaves
+    set chain_list [list [band_order [dict get $leaves link_clk] $members]]
+    set by_height [lsort -real -index 1 [lmap leaf [dict get $leaves clk] {
+        list $leaf [lindex [centre [dict get $members $leaf]] 1]
+    }]]
+    set main_chains [expr {$chains - 1}]
+    set total [dict get $flop_count clk]
+    set band {}
+    set filled 0
+    set index 1
+    foreach entry $by_height {
+        set leaf [lindex $entry 0]
+        lappend band $leaf
+        incr filled [llength [dict get $members $leaf]]
+        if {$filled >= $index * $total / $main_chains && $index < $main_chains} {
+            lappend chain_list [band_order $band $members]
+            set band {}
+            incr index
+        }
+    }
+    lappend chain_list [band_order $band $members]
+    if {[llength $chain_list] != $chains} {
+        error "scan: [llength $chain_list] chains from the leaves, $chains ports"
+    }
+
+    # A synchronizer's first stage is followed by its own second stage.
+    set moved 0
+    foreach inst [dict keys $domain_of] {
+        set source [flop_before [net_of $inst D]]
+        if {$source eq "" || ![dict exists $domain_of $source]} continue
+        if {[dict get $domain_of $source] eq [dict get $domain_of $inst]} continue
+        set second [flop_behind [net_of $inst QN]]
+        if {$second eq "" || ![dict exists $domain_of $second]} {
+            error "scan: synchronizer [$inst getName] has no second stage"
+        }
+        set chain_list [lmap chain $chain_list { lsearch -all -inline -not -exact $chain $second }]
+        set chain_list [lmap chain $chain_list {
+            set at [lsearch -exact $chain $inst]
+            expr {$at < 0 ? $chain : [linsert $chain [expr {$at + 1}] $second]}
+        }]
+        incr moved
+    }
+
+    # wiring: each SI from the QN of the flop before, or from the port
+    set freed {}
+    foreach inst [dict keys $domain_of] {
+        set iterm [$inst findITerm SI]
+        if {[$iterm getNet] ne "NULL"} {
+            lappend freed [[$iterm getNet] getName]
+            $iterm disconnect
+        }
+    }
+    set longest 0
+    for {set i 0} {$i < $chains} {incr i} {
+        set chain [lindex $chain_list $i]
+        set longest [expr {max($longest, [llength $chain])}]
+        set previous [[$block findBTerm "scan_in\[$i\]"] getNet]
+        foreach inst $chain {
+            [$inst findITerm SI] connect $previous
+            set previous [net_of $inst QN]
+        }
+
+        # the repeater next to the old last flop on the way to scan_out
+        set net [[$block findBTerm "scan_out\[$i\]"] getNet]
+        set tail ""
+        while {1} {
+            lassign [net_driver $net] kind driver
+            if {$kind ne "iterm" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
+            set tail [[$driver getInst] findITerm A]
+            set net [$tail getNet]
+        }
+        if {$tail eq ""} {
+            error "scan: scan_out\[$i\] has no buffer"
+        }
+        lappend freed [$net getName]
+        $tail disconnect
+        $tail connect $previous
+    }
+
+    # Repeaters that drove only the old scan connections go, back to the
+    # flop or port that fed them.
+    set removed 0
+    for {set at 0} {$at < [llength $freed]} {incr at} {
+        set net [$block findNet [lindex $freed $at]]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+        set driver ""
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} continue
+        set input [net_of $driver A]
+        if {$input ne "NULL"} {
+            lappend freed [$input getName]
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr removed
+    }
+    set leaf_count [expr {[llength [dict get $leaves clk]] + [llength [dict get $leaves link_clk]]}]
+    puts "scan: $chains chains stitched again by $leaf_count clock leaves, longest $longest flops, $moved synchronizer pairs kept together, $removed scan repeaters removed"
 }

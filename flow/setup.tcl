@@ -12,14 +12,25 @@ proc read_libraries {} {
     read_timing_libraries
 }
 
-proc read_timing_libraries {} {
-    foreach lib $::env(LIBS_SLOW) {
-        read_liberty $lib
+# Placement times the slow corner alone. From the clock tree on, a stage
+# loads the slow and the fast corner, for setup and hold in one session.
+proc read_timing_libraries {{corners SS}} {
+    if {[llength $corners] > 1} {
+        define_corners {*}$corners
+    }
+    foreach corner $corners {
+        foreach lib $::env(LIBS_$corner) {
+            if {[llength $corners] > 1} {
+                read_liberty -corner $corner $lib
+            } else {
+                read_liberty $lib
+            }
+        }
     }
 }
 
-proc read_stage {name} {
-    read_timing_libraries
+proc read_stage {name {corners SS}} {
+    read_timing_libraries $corners
     read_db [file join $::out_dir $name.odb]
 }
 

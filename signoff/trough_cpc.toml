@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/flow/synth/trough_cpc.synth.v"
 def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+gds = "build/views/trough_cpc.gds"
 
 # the seven-metal views that the layout was made with
 [platform]

@@ -91,3 +91,59 @@ def test_track_usage_fails_without_grid():
     code = seven_metal.main(["tracks", "--def", str(CASES / "grid_missing.def"),
                              "--lef", str(CASES / "tech_seven_metal.lef")])
     assert code == 1
+
+
+# GDS and LEF views: flow/check_views.py
+
+_views_spec = importlib.util.spec_from_file_location("check_views", ROOT / "flow" / "check_views.py")
+check_views = importlib.util.module_from_spec(_views_spec)
+_views_spec.loader.exec_module(check_views)
+
+ABSTRACT = """VERSION 5.8 ;
+MACRO block
+  CLASS BLOCK ;
+  SIZE 10 BY 10 ;
+  PIN a
+    DIRECTION INPUT ;
+    PORT
+      LAYER {layer} ;
+        RECT 0 1 0.024 1.024 ;
+    END
+  END a
+  OBS
+    LAYER M1 ;
+      RECT 0 0 10 10 ;
+  END
+END block
+END LIBRARY
+"""
+
+
+def small_gds(path, layers):
+    db = pytest.importorskip("klayout.db")
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    top = layout.create_cell("block")
+    for layer in layers:
+        top.shapes(layout.layer(layer, 0)).insert(db.Box(0, 0, 400, 400))
+    layout.write(str(path))
+
+
+def test_views_within_seven_metals_pass(tmp_path, capsys):
+    small_gds(tmp_path / "block.gds", [19, 20, 70])
+    (tmp_path / "block.lef").write_text(ABSTRACT.format(layer="M4"))
+    assert check_views.main(["--gds", str(tmp_path / "block.gds"), "--lef", str(tmp_path / "block.lef")]) == 0
+
+
+def test_views_with_m8_or_m9_fail(tmp_path, capsys):
+    small_gds(tmp_path / "block.gds", [19, 80, 85])
+    (tmp_path / "block.lef").write_text(ABSTRACT.format(layer="M9"))
+    assert check_views.main(["--gds", str(tmp_path / "block.gds"), "--lef", str(tmp_path / "block.lef")]) == 1
+    out = capsys.readouterr().out
+    assert "FAIL gds: shapes above M7: 1 on M8, 1 on V8" in out
+    assert "FAIL lef: shapes on M9" in out
+
+
+def test_views_check_without_files_fails(tmp_path, capsys):
+    assert check_views.main(["--gds", str(tmp_path / "none.gds"), "--lef", str(tmp_path / "none.lef")]) == 1
+    assert capsys.readouterr().out.count("could not run") == 2

@@ -1,12 +1,10 @@
-# Trial clock tree: clk insertion delay and skew at SS on the placement
+# Clock tree, then setup repair at SS and hold repair at FF
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir scan.tcl]
 
-read_stage 3_place
+read_stage 3_place {SS FF}
 read_constraints
-
-set insertion_limit 380.0
-set skew_limit 60.0
 set block [ord::get_db_block]
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked
@@ -26,10 +24,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -sink_clustering_size 24 -sink_clustering_max_diameter 50 {*}[tool_options clock_tree_synthesis]
 
-# Each SRAM clock pin gets a leaf buffer of its own beside the macro, fed
-# from the net that feeds the nearest leaf of the tree that its own net
-# became. A bare leaf would slow by the pin's 25 fF, and a net behind a
-# clock gate would gate the SRAM.
+# Each SRAM clock pin gets a buffer of its own beside the macro, fed from
+# the net that feeds the nearest register leaf of the tree, so that it
+# stands level with the leaf buffers. A net behind a clock gate would gate
+# the SRAM, so only the ungated tree is searched.
 proc tree_leaves {root} {
     set leaves {}
     set pending [list $root]
@@ -76,7 +74,7 @@ foreach pair $sram_clocks {
         }
     }
     if {$best eq ""} {
-        error "cts trial: no leaf of the tree near [[$iterm getInst] getName]"
+        error "cts: no register leaf near [[$iterm getInst] getName]"
     }
     set leaf_buffer [$best getInst]
     set feed [[$leaf_buffer findITerm A] getNet]
@@ -91,66 +89,76 @@ foreach pair $sram_clocks {
     $buffer setPlacementStatus PLACED
     incr index
 }
-detailed_placement
+puts "cts: $index SRAM clock pins hung on the register tree"
 
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-
-# insertion and skew of clk at its registers and SRAM clock pins
-proc clock_latency {pin clock} {
-    with_output_to_variable text { report_arrival -digits 3 $pin }
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+# With the wire to the macro and the pin's 25 fF, most SRAMs come 15 to
+# 25 ps after the registers at SS, which breaks the skew limit and asks for
+# more hold cells at their inputs. An SRAM that comes over 10 ps after the
+# median register moves one level up the tree; moving all of them spread
+# the SRAMs over 70 ps, since some higher nets lie far from the macro.
+proc late_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 1 $pin }
+    if {![regexp {\(clk \^\) r [-\d.]+:([-\d.]+)} $text -> late]} {
         return {}
     }
-    return [list $early $late]
+    return $late
 }
-
-# Skew is taken between the midpoints of early and late arrival, which the
-# 5% derates part by some 25 ps; insertion is the latest late arrival.
+estimate_parasitics -placement
 set register_times {}
-set macro_times {}
-set latest 0.0
-set macro_masters [lsort -unique [lmap pair $sram_clocks { [[[lindex $pair 0] getInst] getMaster] getName }]]
-set clock_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock == 1"] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $macro_masters} {
-        lappend clock_pins [list register $pin]
+    if {![string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend register_times [late_arrival $pin SS]
     }
 }
-foreach pair $sram_clocks {
-    set name [string map {\\ {} [ \\[ ] \\]} [[[lindex $pair 0] getInst] getName]]
-    lappend clock_pins [list macro [get_pins $name/clk]]
+set register_times [lsort -real [lsearch -all -inline -not $register_times {}]]
+set median [lindex $register_times [expr {[llength $register_times] / 2}]]
+set moved 0
+for {set i 0} {$i < $index} {incr i} {
+    set buffer [$block findInst "sram_clock_buffer_$i"]
+    set late [late_arrival [get_pins "sram_clock_buffer_$i/Y"] SS]
+    if {$late eq "" || $late <= $median + 10.0} continue
+    set input [$buffer findITerm A]
+    lassign [net_driver [$input getNet]] kind driver
+    if {$kind ne "iterm" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set parent [[[$driver getInst] findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    incr moved
 }
-foreach entry $clock_pins {
-    lassign $entry kind pin
-    set times [clock_latency $pin clk]
-    if {$times eq ""} continue
-    lassign $times early late
-    set latest [expr {max($latest, $late)}]
-    lappend ${kind}_times [expr {($early + $late) / 2}]
-}
-if {![llength $register_times] || ![llength $macro_times]} {
-    error "cts trial: no clk latency found at the registers or SRAMs"
-}
-set all_times [concat $register_times $macro_times]
-set skew [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]
-set verdict [expr {$latest <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
+puts [format "cts: registers at %.1f to %.1f ps at SS, median %.1f; %d SRAM clocks moved up a level" \
+    [lindex $register_times 0] [lindex $register_times end] $median $moved]
 
-set report [open [file join $out_dir 4_cts_trial.rpt] w]
-foreach channel [list stdout $report] {
-    puts $channel [format "clk registers: %d, latency %.1f to %.1f ps, mean %.1f ps" [llength $register_times] \
-        [tcl::mathfunc::min {*}$register_times] [tcl::mathfunc::max {*}$register_times] [mean_clock_arrival clk]]
-    puts $channel [format "clk SRAM clock pins: %d, latency %.1f to %.1f ps" [llength $macro_times] \
-        [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
-    puts $channel [format "clk insertion %.1f ps (limit %.0f), skew %.1f ps (limit %.0f): %s" \
-        $latest $insertion_limit $skew $skew_limit $verdict]
-}
-close $report
-report_clock_skew -clock clk
+restitch_scan_chains
+detailed_placement
+
+# Port budgets count from the mean arrival of the built tree, so the
+# constraints are read again before any repair.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# the new scan connections get their buffers
+repair_design {*}[tool_options repair_design]
 report_worst_slack -max -digits 1
 report_tns -digits 1
+report_worst_slack -min -digits 1
 
-save_stage 4_cts_trial
+# setup at SS, then hold at FF (the SRAM inputs ask 50 ps)
+repair_timing -setup {*}[tool_options repair_timing_setup]
+# Hold cells are the HB delay cells, which the flow bars elsewhere: an
+# HB4 gives 29 ps at FF in the area of a BUFx4, which gives 16, and the
+# SRAM inputs need 50 ps or more.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold {*}[tool_options repair_timing_hold]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+puts "cts: slack after repair"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_design_area
+
+save_stage 4_cts

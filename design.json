@@ -24,25 +24,75 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8695, "target_ns": 0.8695},
-    {"port": "link_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "link_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "trough_cpc_tb",
-    "files": ["tb/trough_cpc_tb_pkg.sv", "tb/trough_cpc_tb.sv"],
+    "files": [
+      "tb/trough_cpc_tb_pkg.sv",
+      "tb/trough_cpc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=faults"]
+    "plusargs": [
+      "+test=workload",
+      "+test=faults",
+      "+test=forward",
+      "+test=sweep",
+      "+test=capacity",
+      "+test=storm",
+      "+test=link",
+      "+test=reset_main",
+      "+test=reset_link",
+      "+test=reset_both",
+      "+test=held",
+      "+test=cases"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/cpc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "tools/tools.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_events_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "tools/tools.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_events_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

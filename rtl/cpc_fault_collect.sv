@@ -1,28 +1,35 @@
 // Fault collection between the banks and the record store
 //
-// Every bank has one fault holding register here, loaded straight from the
-// bank's fault record with the cycle count of the check, and a fault that
-// finds its register full is counted as lost. The output register takes
-// waiting faults in round-robin order, and takes a bank's capacity record
-// (also round-robin) only when no fault waits. fault_pulse and the counter
-// increments are registered here too, so that the wires from the banks see
-// little logic.
+// Each bank keeps its waiting fault record and capacity record, and this
+// unit takes them into the output register: waiting faults first, in
+// round-robin order, and a capacity record (also round-robin) only when no
+// fault waits. fault_pulse and the counter increments are registered here
+// too, so that the wires from the banks see little logic.
 module cpc_fault_collect
   import cpc_pkg::*;
+#(
+  localparam int FAULT_TIME_W = 5,
+  localparam int FAULT_FIELDS_W = 73,
+  localparam int CAP_FIELDS_W = 72
+)
 (
   input  logic                                        clk,
   input  logic                                        rst,
+  input  logic                                        scan_en,
 
   input  logic [NUM_BANKS-1:0]                        fault_valid,
-  input  logic [NUM_BANKS-1:0][RECORD_BODY_W-1:0]     fault_record,
+  input  logic [NUM_BANKS-1:0][FAULT_FIELDS_W-1:0]    fault_fields,
+  output logic [NUM_BANKS-1:0]                        fault_taken,
+  output logic [FAULT_TIME_W-1:0]                     time_low_n,
   input  logic [NUM_BANKS-1:0]                        cap_valid,
-  input  logic [NUM_BANKS-1:0][RECORD_BODY_W-1:0]     cap_record,
+  input  logic [NUM_BANKS-1:0][CAP_FIELDS_W-1:0]      cap_fields,
   output logic [NUM_BANKS-1:0]                        cap_taken,
   input  logic [NUM_BANKS-1:0]                        cnt_done,
   input  logic [NUM_BANKS-1:0]                        cnt_marked,
   input  logic [NUM_BANKS-1:0]                        cnt_conflict,
   input  logic [NUM_BANKS-1:0]                        cnt_fault,
   input  logic [NUM_BANKS-1:0]                        cnt_timeout,
+  input  logic [NUM_BANKS-1:0]                        cnt_records_lost,
   input  logic [NUM_BANKS-1:0][2:0]                   cnt_dropped,
   input  logic [NUM_BANKS-1:0]                        bank_marked,
 
@@ -43,22 +50,23 @@ module cpc_fault_collect
 );
 
   localparam int TIME_W = RECORD_W - RECORD_BODY_W;
+  localparam int EPOCH_W = TIME_W - FAULT_TIME_W;
+
+  // record fields as the banks give them; the first 62 bits are common
+  localparam int COMMON_W = 62;
+  localparam int FIELD_CODE_LSB = 62;
+  localparam int FIELD_CLASS_LSB = 65;
+  localparam int FIELD_TIME_LSB = 68;
+  localparam int FIELD_COUNT_LSB = 64;
 
   // lowest request at or above the bank after the last grant
   function automatic logic [NUM_BANKS-1:0] round_robin(
     input logic [NUM_BANKS-1:0] request,
-    input logic [NUM_BANKS-1:0] last
+    input logic [NUM_BANKS-1:0] after_last
   );
-    logic [NUM_BANKS-1:0] after_last;
     logic [NUM_BANKS-1:0] pick;
     logic [NUM_BANKS-1:0] grant;
-    logic passed;
     logic found;
-    passed = 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      after_last[bank] = passed;
-      passed = passed | last[bank];
-    end
     pick = (|(request & after_last)) ? (request & after_last) : request;
     found = 1'b0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -66,6 +74,18 @@ module cpc_fault_collect
       found = found | pick[bank];
     end
     return grant;
+  endfunction
+
+  // the banks above a grant
+  function automatic logic [NUM_BANKS-1:0] banks_after(input logic [NUM_BANKS-1:0] grant);
+    logic [NUM_BANKS-1:0] after;
+    logic passed;
+    passed = 1'b0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      after[bank] = passed;
+      passed = passed | grant[bank];
+    end
+    return after;
   endfunction
 
   function automatic logic [INC_W-1:0] count_ones(input logic [NUM_BANKS-1:0] bits);
@@ -78,50 +98,74 @@ module cpc_fault_collect
   endfunction
 
   // output register state
-  logic                                   out_free;
-  logic                                   cap_moving;
+  logic out_free;
+  logic cap_moving;
 
   assign out_free = ~store_valid | store_slot;
   assign cap_moving = |cap_taken;
 
-  // fault holding registers
-  logic [NUM_BANKS-1:0]                   hold_valid;
-  logic [NUM_BANKS-1:0][RECORD_W-1:0]     hold_record;
-  logic [NUM_BANKS-1:0]                   hold_last;
-  logic [NUM_BANKS-1:0]                   hold_grant;
-  logic [NUM_BANKS-1:0]                   hold_taken;
-  logic [NUM_BANKS-1:0]                   hold_lost;
-  logic [NUM_BANKS-1:0]                   hold_load;
-  logic                                   hold_move;
+  // fault records
+  //
+  // The request view is a copy of the banks' fault_valid one cycle old. A
+  // record is copied at the edge after its grant, and the bank learns of it
+  // from fault_taken a cycle later, so the bank is not asked again in the
+  // two cycles in which the view still shows the record already copied.
+  // Plain copies of other registers are held inverted here, because the
+  // kit's flops have only an inverted output.
+  logic [NUM_BANKS-1:0] fault_seen_n;
+  logic [NUM_BANKS-1:0] fault_took_n;
+  logic [NUM_BANKS-1:0] fault_after;
+  logic [NUM_BANKS-1:0] fault_request;
+  logic [NUM_BANKS-1:0] fault_grant;
+  logic fault_move;
 
-  assign hold_grant = round_robin(hold_valid, hold_last);
-  assign hold_move = out_free & ~cap_moving & (|hold_valid);
-  assign hold_taken = hold_move ? hold_grant : '0;
-  assign hold_load = fault_valid & (~hold_valid | hold_taken);
-  assign hold_lost = fault_valid & hold_valid & ~hold_taken;
+  assign fault_request = ~fault_seen_n & ~fault_taken & fault_took_n;
+  assign fault_move = out_free & ~cap_moving & (|fault_request);
+  assign fault_grant = fault_move ? round_robin(fault_request, fault_after) : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hold_valid <= '0;
+      fault_seen_n <= '1;
+      fault_taken <= '0;
+      fault_took_n <= '1;
+      fault_after <= '0;
     end else begin
-      hold_valid <= fault_valid | (hold_valid & ~hold_taken);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (hold_load[bank]) begin
-        hold_record[bank] <= {fault_record[bank], cycle};
+      fault_seen_n <= ~fault_valid;
+      fault_taken <= fault_grant;
+      fault_took_n <= ~fault_taken;
+      if (fault_move) begin
+        fault_after <= banks_after(fault_grant);
       end
     end
   end
 
+  // A bank stamps its record with the low bits of the cycle count of the
+  // check, which time_low gives one cycle ahead (on time_low_n, inverted for
+  // the flops' output). The high bits are those of the current cycle count,
+  // or of the one before it when the low bits have wrapped since. That is
+  // exact while a record waits fewer than 32 cycles: a waiting bank sees at
+  // most one grant to each other bank, one capacity take in flight and one
+  // cycle in eight without a store slot, so at 20 banks it is taken within
+  // 24 cycles.
+  logic [FAULT_TIME_W-1:0] time_low;
+  logic [EPOCH_W-1:0] epoch_before;
+  logic epoch_clk;
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_last <= '0;
-    end else if (hold_move) begin
-      hold_last <= hold_grant;
-    end
+    time_low <= cycle[FAULT_TIME_W-1:0] + FAULT_TIME_W'(2);
+  end
+
+  assign time_low_n = ~time_low;
+
+  cpc_clock_gate u_epoch_gate (
+    .clk     (clk),
+    .enable  (cycle[FAULT_TIME_W-1:0] == '1),
+    .scan_en (scan_en),
+    .gclk    (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
+    epoch_before <= cycle[TIME_W-1:FAULT_TIME_W];
   end
 
   // capacity records
@@ -130,125 +174,214 @@ module cpc_fault_collect
   // copied, then starts a new record. The request view is a copy of cap_valid
   // one cycle old, so a bank is not asked again in the cycle after its take,
   // when that copy still shows the record just taken.
-  logic [NUM_BANKS-1:0]                   cap_seen;
-  logic [NUM_BANKS-1:0]                   cap_took;
-  logic [NUM_BANKS-1:0][TIME_W-1:0]       cap_time;
-  logic [NUM_BANKS-1:0]                   cap_last;
-  logic [NUM_BANKS-1:0]                   cap_request;
-  logic [NUM_BANKS-1:0]                   cap_grant;
-  logic                                   cap_start;
+  logic [NUM_BANKS-1:0] cap_seen_n;
+  logic [NUM_BANKS-1:0] cap_took_n;
+  logic [NUM_BANKS-1:0] cap_after;
+  logic [NUM_BANKS-1:0] cap_request;
+  logic [NUM_BANKS-1:0] cap_grant;
+  logic cap_start;
 
-  assign cap_request = cap_seen & ~cap_took;
-  assign cap_grant = round_robin(cap_request, cap_last);
+  assign cap_request = ~cap_seen_n & cap_took_n;
+  assign cap_grant = round_robin(cap_request, cap_after);
 
   // A take starts only when no fault waits and the output register will be
   // empty in the next cycle, so the record in flight always finds it free.
-  assign cap_start = (|cap_request) & ~(store_valid & ~store_slot) & ~(|hold_valid) & ~cap_moving;
+  assign cap_start = (|cap_request) & ~(store_valid & ~store_slot) & ~(|fault_request) & ~cap_moving;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      cap_seen <= '0;
-      cap_took <= '0;
+      cap_seen_n <= '1;
+      cap_took_n <= '1;
       cap_taken <= '0;
-      cap_last <= '0;
+      cap_after <= '0;
     end else begin
-      cap_seen <= cap_valid;
-      cap_took <= cap_taken;
+      cap_seen_n <= ~cap_valid;
+      cap_took_n <= ~cap_taken;
       cap_taken <= cap_start ? cap_grant : '0;
       if (cap_start) begin
-        cap_last <= cap_grant;
+        cap_after <= banks_after(cap_grant);
       end
     end
   end
 
-  // A capacity record has the time of its first event, so the cycle count is
-  // followed until the bank shows a record and frozen while it waits.
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (~cap_seen[bank] | cap_took[bank]) begin
-        cap_time[bank] <= cycle;
-      end
+  // A capacity record may wait behind faults for any time, so it has the
+  // whole cycle count of its first event, followed until the bank shows a
+  // record and frozen while it waits.
+  logic [NUM_BANKS-1:0][TIME_W-1:0] cap_time;
+
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_cap_time
+    logic gated_clk;
+    logic [TIME_W-1:0] first_cycle;
+
+    cpc_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (cap_seen_n[b] | ~cap_took_n[b]),
+      .scan_en (scan_en),
+      .gclk    (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      first_cycle <= cycle;
     end
+
+    assign cap_time[b] = first_cycle;
   end
 
-  // record selection
-  logic [RECORD_W-1:0]                    hold_pick;
-  logic [RECORD_W-1:0]                    cap_pick;
+  // record selection, at most one grant of either kind
+  logic [NUM_BANKS-1:0] any_grant;
+  logic [COMMON_W-1:0] common_pick;
+  logic [2:0] fault_code_pick;
+  logic [2:0] fault_class_pick;
+  logic [FAULT_TIME_W-1:0] fault_time_pick;
+  logic [1:0] cap_code_pick;
+  logic [7:0] cap_count_pick;
+  logic [TIME_W-1:0] cap_time_pick;
+  logic [BANK_BITS-1:0] bank_pick;
+
+  assign any_grant = fault_grant | cap_taken;
 
   always_comb begin
-    hold_pick = '0;
-    cap_pick = '0;
+    common_pick = '0;
+    fault_code_pick = '0;
+    fault_class_pick = '0;
+    fault_time_pick = '0;
+    cap_code_pick = '0;
+    cap_count_pick = '0;
+    cap_time_pick = '0;
+    bank_pick = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      hold_pick = hold_pick | (hold_grant[bank] ? hold_record[bank] : '0);
-      cap_pick = cap_pick | (cap_taken[bank] ? {cap_record[bank], cap_time[bank]} : '0);
+      common_pick = common_pick | (fault_grant[bank] ? fault_fields[bank][COMMON_W-1:0] : '0) | (cap_taken[bank] ? cap_fields[bank][COMMON_W-1:0] : '0);
+      fault_code_pick = fault_code_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_CODE_LSB +: 3] : '0);
+      fault_class_pick = fault_class_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_CLASS_LSB +: 3] : '0);
+      fault_time_pick = fault_time_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] : '0);
+      cap_code_pick = cap_code_pick | (cap_taken[bank] ? cap_fields[bank][FIELD_CODE_LSB +: 2] : '0);
+      cap_count_pick = cap_count_pick | (cap_taken[bank] ? cap_fields[bank][FIELD_COUNT_LSB +: 8] : '0);
+      cap_time_pick = cap_time_pick | (cap_taken[bank] ? cap_time[bank] : '0);
+      bank_pick = bank_pick | (any_grant[bank] ? BANK_BITS'(bank) : '0);
     end
   end
 
+  // A fault record counts 1, and a capacity record has class 8.
+  logic [EPOCH_W-1:0] fault_epoch;
+  logic [TIME_W-1:0] time_pick;
+  logic [7:0] count_pick;
+  logic [2:0] code_pick;
+  logic [3:0] class_pick;
+
+  assign fault_epoch = fault_time_pick > cycle[FAULT_TIME_W-1:0] ? epoch_before : cycle[TIME_W-1:FAULT_TIME_W];
+  assign time_pick = cap_time_pick | (fault_move ? {fault_epoch, fault_time_pick} : '0);
+  assign count_pick = cap_count_pick | {7'd0, fault_move};
+  assign code_pick = fault_code_pick | {1'b0, cap_code_pick};
+  assign class_pick = {cap_moving, fault_class_pick};
+
   // output register
+  logic store_load;
+  logic [3:0] store_clk;
+
+  assign store_load = out_free & (cap_moving | fault_move);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       store_valid <= 1'b0;
     end else if (out_free) begin
-      store_valid <= cap_moving | (|hold_valid);
+      store_valid <= store_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_free & cap_moving) begin
-      store_record <= cap_pick;
-    end else if (hold_move) begin
-      store_record <= hold_pick;
-    end
+  for (genvar g = 0; g < 4; g++) begin : gen_store_gate
+    cpc_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (store_load),
+      .scan_en (scan_en),
+      .gclk    (store_clk[g])
+    );
   end
+
+  // The record drives the store macros' data pins, so it is held inverted
+  // for the flops' inverted output. Reserved bits and the top code bits are
+  // always 0 and are not registered.
+  logic [TIME_W-1:0] store_time_n;
+  logic [31:0] store_tag_n;
+  logic [29:0] store_fields_n;
+  logic [BANK_BITS-1:0] store_bank_n;
+  logic [7:0] store_count_n;
+  logic [2:0] store_code_n;
+  logic [3:0] store_class_n;
+
+  always_ff @(posedge store_clk[0]) begin
+    store_time_n <= ~time_pick;
+  end
+
+  always_ff @(posedge store_clk[1]) begin
+    store_tag_n <= ~common_pick[31:0];
+  end
+
+  always_ff @(posedge store_clk[2]) begin
+    store_fields_n <= ~common_pick[COMMON_W-1:32];
+  end
+
+  always_ff @(posedge store_clk[3]) begin
+    store_bank_n <= ~bank_pick;
+    store_count_n <= ~count_pick;
+    store_code_n <= ~code_pick;
+    store_class_n <= ~class_pick;
+  end
+
+  // record bits [127:32]: tag, entry, bank, requester, cluster, txn, opcode,
+  // channel, state, reserved, count, code, class, reserved
+  assign store_record = {6'd0, ~store_class_n, 3'd0, ~store_code_n, ~store_count_n, 5'd0,
+                         ~store_fields_n[29:8], ~store_bank_n, ~store_fields_n[7:0], ~store_tag_n, ~store_time_n};
 
   capacity_record_finds_room: assert property (@(posedge clk) disable iff (rst) cap_moving |-> out_free);
 
-  // fault pulse
+  // fault pulse: a fault or a timeout in any bank
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_pulse <= 1'b0;
     end else begin
-      fault_pulse <= |fault_valid;
+      fault_pulse <= |(cnt_fault | cnt_timeout);
     end
   end
 
-  // counter pulses, sampled before they are added
-  logic [NUM_BANKS-1:0]                   sampled_done;
-  logic [NUM_BANKS-1:0]                   sampled_marked;
-  logic [NUM_BANKS-1:0]                   sampled_conflict;
-  logic [NUM_BANKS-1:0]                   sampled_fault;
-  logic [NUM_BANKS-1:0]                   sampled_timeout;
-  logic [NUM_BANKS-1:0][2:0]              sampled_dropped;
-  logic [NUM_BANKS-1:0]                   sampled_lost;
-  logic [NUM_BANKS-1:0]                   sampled_bank_marked;
-  logic [INC_DROPPED_W-1:0]               dropped_sum;
+  // counter pulses, sampled inverted before they are added
+  logic [NUM_BANKS-1:0] sampled_done_n;
+  logic [NUM_BANKS-1:0] sampled_marked_n;
+  logic [NUM_BANKS-1:0] sampled_conflict_n;
+  logic [NUM_BANKS-1:0] sampled_fault_n;
+  logic [NUM_BANKS-1:0] sampled_timeout_n;
+  logic [NUM_BANKS-1:0][2:0] sampled_dropped_n;
+  logic [NUM_BANKS-1:0] sampled_lost_n;
+  logic [NUM_BANKS-1:0] sampled_bank_marked_n;
+  logic [INC_DROPPED_W-1:0] dropped_sum;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      sampled_done <= '0;
-      sampled_marked <= '0;
-      sampled_conflict <= '0;
-      sampled_fault <= '0;
-      sampled_timeout <= '0;
-      sampled_dropped <= '0;
-      sampled_lost <= '0;
-      sampled_bank_marked <= '0;
+      sampled_done_n <= '1;
+      sampled_marked_n <= '1;
+      sampled_conflict_n <= '1;
+      sampled_fault_n <= '1;
+      sampled_timeout_n <= '1;
+      sampled_dropped_n <= '1;
+      sampled_lost_n <= '1;
+      sampled_bank_marked_n <= '1;
     end else begin
-      sampled_done <= cnt_done;
-      sampled_marked <= cnt_marked;
-      sampled_conflict <= cnt_conflict;
-      sampled_fault <= cnt_fault;
-      sampled_timeout <= cnt_timeout;
-      sampled_dropped <= cnt_dropped;
-      sampled_lost <= hold_lost;
-      sampled_bank_marked <= bank_marked;
+      sampled_done_n <= ~cnt_done;
+      sampled_marked_n <= ~cnt_marked;
+      sampled_conflict_n <= ~cnt_conflict;
+      sampled_fault_n <= ~cnt_fault;
+      sampled_timeout_n <= ~cnt_timeout;
+      sampled_dropped_n <= ~cnt_dropped;
+      sampled_lost_n <= ~cnt_records_lost;
+      sampled_bank_marked_n <= ~bank_marked;
     end
   end
 
   always_comb begin
+    logic [2:0] dropped;
     dropped_sum = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      dropped_sum = dropped_sum + INC_DROPPED_W'(sampled_dropped[bank]);
+      dropped = ~sampled_dropped_n[bank];
+      dropped_sum = dropped_sum + INC_DROPPED_W'(dropped);
     end
   end
 
@@ -264,14 +397,14 @@ module cpc_fault_collect
       inc_records_lost <= '0;
       any_bank_marked <= 1'b0;
     end else begin
-      inc_done <= count_ones(sampled_done);
-      inc_marked <= count_ones(sampled_marked);
-      inc_conflict <= count_ones(sampled_conflict);
-      inc_fault <= count_ones(sampled_fault);
-      inc_timeout <= count_ones(sampled_timeout);
+      inc_done <= count_ones(~sampled_done_n);
+      inc_marked <= count_ones(~sampled_marked_n);
+      inc_conflict <= count_ones(~sampled_conflict_n);
+      inc_fault <= count_ones(~sampled_fault_n);
+      inc_timeout <= count_ones(~sampled_timeout_n);
       inc_dropped <= dropped_sum;
-      inc_records_lost <= count_ones(sampled_lost);
-      any_bank_marked <= |sampled_bank_marked;
+      inc_records_lost <= count_ones(~sampled_lost_n);
+      any_bank_marked <= ~&sampled_bank_marked_n;
     end
   end
 

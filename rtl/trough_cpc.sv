@@ -167,16 +167,23 @@ module trough_cpc
   logic [TIMEOUT_W-1:0] timeout;
 
   // banks
-  logic [NUM_BANKS-1:0]                    fault_valid;
-  logic [NUM_BANKS-1:0][RECORD_BODY_W-1:0] fault_record;
-  logic [NUM_BANKS-1:0]                    cap_valid;
-  logic [NUM_BANKS-1:0][RECORD_BODY_W-1:0] cap_record;
+  localparam int FAULT_TIME_W = 5;
+  localparam int FAULT_FIELDS_W = 73;
+  localparam int CAP_FIELDS_W = 72;
+
+  logic [FAULT_TIME_W-1:0]                  time_low_n;
+  logic [NUM_BANKS-1:0]                     fault_valid;
+  logic [NUM_BANKS-1:0][FAULT_FIELDS_W-1:0] fault_fields;
+  logic [NUM_BANKS-1:0]                     fault_taken;
+  logic [NUM_BANKS-1:0]                     cap_valid;
+  logic [NUM_BANKS-1:0][CAP_FIELDS_W-1:0]   cap_fields;
   logic [NUM_BANKS-1:0]                    cap_taken;
   logic [NUM_BANKS-1:0]                    cnt_done;
   logic [NUM_BANKS-1:0]                    cnt_marked;
   logic [NUM_BANKS-1:0]                    cnt_conflict;
   logic [NUM_BANKS-1:0]                    cnt_fault;
   logic [NUM_BANKS-1:0]                    cnt_timeout;
+  logic [NUM_BANKS-1:0]                    cnt_records_lost;
   logic [NUM_BANKS-1:0][2:0]               cnt_dropped;
   logic [NUM_BANKS-1:0]                    bank_marked;
 
@@ -194,19 +201,21 @@ module trough_cpc
       .check_en     (check_en),
       .timeout_en   (timeout_en),
       .cap_en       (cap_en),
-      .bank_id      (BANK_BITS'(b)),
       .lane_valid   (bank_lane_valid[b]),
       .lane_event   (bus_event),
+      .time_low_n   (time_low_n),
       .fault_valid  (fault_valid[b]),
-      .fault_record (fault_record[b]),
+      .fault_fields (fault_fields[b]),
+      .fault_taken  (fault_taken[b]),
       .cap_valid    (cap_valid[b]),
-      .cap_record   (cap_record[b]),
+      .cap_fields   (cap_fields[b]),
       .cap_taken    (cap_taken[b]),
       .cnt_done     (cnt_done[b]),
       .cnt_marked   (cnt_marked[b]),
       .cnt_conflict (cnt_conflict[b]),
       .cnt_fault    (cnt_fault[b]),
       .cnt_timeout  (cnt_timeout[b]),
+      .cnt_records_lost (cnt_records_lost[b]),
       .cnt_dropped  (cnt_dropped[b]),
       .bank_marked  (bank_marked[b])
     );
@@ -228,16 +237,20 @@ module trough_cpc
   cpc_fault_collect u_fault_collect (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (scan_en),
     .fault_valid      (fault_valid),
-    .fault_record     (fault_record),
+    .fault_fields     (fault_fields),
+    .fault_taken      (fault_taken),
+    .time_low_n       (time_low_n),
     .cap_valid        (cap_valid),
-    .cap_record       (cap_record),
+    .cap_fields       (cap_fields),
     .cap_taken        (cap_taken),
     .cnt_done         (cnt_done),
     .cnt_marked       (cnt_marked),
     .cnt_conflict     (cnt_conflict),
     .cnt_fault        (cnt_fault),
     .cnt_timeout      (cnt_timeout),
+    .cnt_records_lost (cnt_records_lost),
     .cnt_dropped      (cnt_dropped),
     .bank_marked      (bank_marked),
     .cycle            (cycle),

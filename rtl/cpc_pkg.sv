@@ -2,7 +2,7 @@ package cpc_pkg;
 
   // sizing
   localparam int NUM_BANKS = 16;
-  localparam int QUEUE_DEPTH = 36;
+  localparam int QUEUE_DEPTH = 40;
   localparam int HELD_DEPTH = 4;
   localparam int SCAN_CHAINS = 56;
   localparam int BANK_BITS = 5;

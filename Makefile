@@ -12,14 +12,28 @@ include model/model.mk
 
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/trough_cpc.toml
+PENDING := signoff/pending
 
-.PHONY: ci test function early-check
+.PHONY: ci test function equivalence-ci signoff
 
 test:
 	$(PYTHON) -m pytest -q tests
 
-# bench, design and lock: the sign-off command's own checks
+# lock, design and bench: the sign-off command's own checks
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
 
-ci: test function flow equivalence early
+# A failed proof passes only while signoff/pending lists it, and a listed
+# item that proves must leave the list.
+equivalence-ci:
+	@if $(MAKE) --no-print-directory equivalence; then \
+	  if grep -q '^equivalence ' $(PENDING); then echo "FAIL equivalence proves: remove its pending row"; exit 1; fi; \
+	else \
+	  if grep -q '^equivalence ' $(PENDING); then echo "PENDING equivalence: $$(grep '^equivalence ' $(PENDING))"; \
+	  else echo "FAIL equivalence"; exit 1; fi; \
+	fi
+
+ci: test function flow equivalence-ci early
+
+signoff: flow views
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4

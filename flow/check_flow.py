@@ -5,7 +5,8 @@ The checks read the reports of the flow's last stage (build/flow/reports):
 final_SS.rpt and final_FF.rpt from flow/report.tcl, final_clock.rpt from
 flow/clock_report.tcl, 5_1_grt.rpt from flow/global_route.tcl and
 6_eco_route.rpt from flow/eco.tcl. A check fails
-unless signoff/pending lists its key as a row `trough_cpc:KEY  reason`.
+unless signoff/pending lists its key as a row `KEY  reason` (a key
+without a colon, since these are the project's own checks).
 
 keys:
   flow_unconstrained   an endpoint or port without a timing constraint
@@ -112,9 +113,8 @@ def read_pending(path):
         if not line.strip() or line.lstrip().startswith("#"):
             continue
         key, _, reason = line.strip().partition(" ")
-        name, _, item = key.partition(":")
-        if name == DESIGN and item.startswith("flow_"):
-            rows[item] = reason.strip()
+        if ":" not in key and key.startswith("flow_"):
+            rows[key] = reason.strip()
     return rows
 
 

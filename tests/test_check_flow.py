@@ -71,14 +71,14 @@ def test_negative_hold_fails_and_pending_covers_it(reports, tmp_path, capsys):
     assert run(reports) == 1
     assert "FAIL flow_hold_FF: WNS -3.4 ps" in capsys.readouterr().out
     pending = tmp_path / "pending"
-    pending.write_text("trough_cpc:flow_hold_FF  three SRAM inputs short of hold\n")
+    pending.write_text("flow_hold_FF  three SRAM inputs short of hold\n")
     assert run(reports, pending) == 0
     assert "PENDING flow_hold_FF" in capsys.readouterr().out
 
 
 def test_pending_row_that_passes_fails(reports, tmp_path, capsys):
     pending = tmp_path / "pending"
-    pending.write_text("trough_cpc:flow_drc  routing is not clean yet\n")
+    pending.write_text("flow_drc  routing is not clean yet\n")
     assert run(reports, pending) == 1
     assert "FAIL flow_drc: passes, so its pending row must go" in capsys.readouterr().out
 

@@ -41,7 +41,7 @@ Plan review
      - run record Queue sizing with whole transactions (model/cpc_model.py),
        ``test=workload``, ``test=capacity``, cell count at trial synthesis
        (runs/)
-     - pending
+     - pass: no loss over 8 million-cycle seeds at 16 x 40; ``test=workload`` 0 lost, ``test=capacity`` passes (bench check at cb6f7f3)
    * - DR-2
      - Forwarding was keyed on the line, but the stale read belongs to the
        entry. Lines A and B share entry 0x25 of bank 3. A allocates at edge 7
@@ -53,7 +53,7 @@ Plan review
        entry indices are equal, and the tag compare is made on the forwarded
        words.
      - model/pipeline.m (two lines on one entry), ``test=forward``
-     - pending
+     - pass: model/pipeline.m and ``test=forward``
    * - DR-3
      - Lost history gave false faults. A request on an entry held by another
        line was dropped as a conflict, and its data header later found a free
@@ -71,7 +71,7 @@ Plan review
        each outcome.
      - model/message.m, ``test=capacity``, ``test=held``,
        ``test=reset_main``, ``test=workload`` (no fault on legal traffic)
-     - pending
+     - pass: ``test=capacity``
    * - DR-4
      - Each asynchronous FIFO was reset from one side only. After a main
        reset alone, the report FIFO's write pointer went from 21 to 0 while
@@ -86,7 +86,7 @@ Plan review
        reset only (see SR-3).
      - ``test=reset_main``, ``test=reset_link``, ``test=reset_both``,
        ``test=link``
-     - pending
+     - pass: ``test=reset_main``, ``test=reset_link``, ``test=reset_both``
    * - DR-5
      - The sweeper bypassed forwarding. A sweep timed out entry 0x40 at edge 7
        and wrote at edge 8, but a late response had read the entry at edge 7,
@@ -98,7 +98,7 @@ Plan review
        stage as events, and their write-back is an in-flight update like any
        other.
      - model/pipeline.m, ``test=sweep``, ``test=forward``
-     - pending
+     - pass: model/pipeline.m and ``test=sweep``
    * - DR-6
      - Nothing bounded how often the sweeper visited an entry. A bank with 0.5
        events a cycle has no idle read slot, so a stall with a 100,000-cycle
@@ -110,7 +110,7 @@ Plan review
        up to 32,767 units, and the largest age a sweep reads is T + 256 =
        16,639. The interface states the timeout bound.
      - ``test=sweep``
-     - pending
+     - pass: ``test=sweep``
    * - DR-7
      - Records came faster than the store could take them. A hot line
        dropping 3.5 events a cycle raised 3,500 records in 1,000 cycles. With
@@ -122,7 +122,7 @@ Plan review
        lost records are counted by class, and one store cycle in eight is
        kept for report reads.
      - ``test=storm``
-     - pending
+     - pass: ``test=storm``
    * - DR-8
      - The throughput goal failed on a correct design. 40,000 events over a
        10,000-cycle run that takes 10,025 cycles leave 25 cycles for fill,
@@ -132,7 +132,7 @@ Plan review
        cycles that starts 1,000 cycles after the first event, in a run of at
        least 12,000 cycles. ``lost_events`` covers the whole run.
      - ``test=workload``
-     - pending
+     - pass: 4.000 events a cycle in ``test=workload``
    * - DR-9
      - The floorplan's width budget left 0.24 um. A 40 um strip, eight
        columns of 16.72 um and four 35 um channels filled the 314 um core,
@@ -145,7 +145,7 @@ Plan review
        comes from trial synthesis.
      - floorplan check (flow/check_floorplan.py), cell count at trial
        synthesis (runs/)
-     - pending
+     - pass in layout run 7: 61.9% start, channels at 53 to 58%
    * - DR-10
      - The IR budget counted only the 3.5 mW per SRAM. Sign-off adds that to
        the Liberty power, about 3.1 mW at one access a cycle, so the grid sees
@@ -155,7 +155,7 @@ Plan review
        3.5 mW added, since the placeholder Liberty can't stand in for the
        specification's figure.
      - IR drop of sign-off (``signoff run``, check ir)
-     - pending
+     - not run yet: no sign-off IR run has been made
    * - DR-11
      - Cells added after synthesis had no budget, and the 110,000-cell test
        was applied to the final netlist. About 2,500 SRAM inputs need 50 ps of
@@ -166,7 +166,7 @@ Plan review
        synthesis. Hold and clock buffers are their own lines, with their area
        at the macro pin edges.
      - cell count at trial synthesis (runs/)
-     - pending
+     - fail, open: 129,499 synthesized cells at cb6f7f3 against 110,000 (signoff/pending cells_fit)
    * - DR-12
      - The 380 ps insertion limit left about 50 ps over an ideal tree. From
        the south-edge root to the far corners of the first outline is 353 um,
@@ -178,7 +178,7 @@ Plan review
        ``set_wire_rc -clock`` names the trunk layer, clock gates sit near
        their leaves, and the macro clock pins hang on the register tree.
      - trial clock tree run (runs/)
-     - pending
+     - open: insertion 345.1 ps passes, skew 71.3 ps at SS fails in layout run 7 (signoff/pending flow_clock_tree)
 
 The review also recomputed the port and internal budgets and found them to
 close. Trough-CPC design specification, section Port timing budgets, gives
@@ -216,7 +216,7 @@ Second review
        Since MC-4, only events of the holding line that match its open
        transaction or a held request are judged under a conflict mark.
      - ``test=capacity``, ``test=cases``, model/pipeline.m
-     - pending
+     - pass: ``test=capacity``
    * - SR-2
      - Transactions that started under a mark gave false faults when it
        ended. After a main reset every bank is marked for one interval. If
@@ -230,7 +230,7 @@ Second review
        for a full interval with mark_full = 1, so a leftover response
        restarts the mark rather than being credited.
      - ``test=reset_main``, ``test=cases``
-     - pending
+     - pass: ``test=capacity``, ``test=reset_main``
    * - SR-3
      - A main reset alone in mid-packet put the link out of step. The island
        has taken two words of a report when ``rst_n`` alone falls. If the
@@ -244,7 +244,7 @@ Second review
        the main reset and applied. Only the FIFOs between the domains are
        flushed.
      - ``test=reset_main``, ``test=reset_both``, ``test=link``
-     - pending
+     - pass: ``test=reset_main``
    * - SR-4
      - One pending bit per cluster lost the request that must be checked
        next. Cluster 0's read is open on line L, and ReadUnique from cluster 1
@@ -260,7 +260,7 @@ Second review
        the timeout interval, counted from its own arrival, times out with
        code 2, and the served overflow is handled as in MC-3.
      - ``test=held``, model/message.m
-     - pending
+     - pass: ``test=held``
    * - SR-5
      - The queue depth was accepted on a run too short to show its losses. A
        12,000-cycle run at 16 banks and depth 24 loses 0.6 events on average,
@@ -275,7 +275,7 @@ Second review
        regression.
      - run record Queue sizing with whole transactions (model/cpc_model.py),
        ``test=workload``
-     - pending
+     - pass: queue sizing run
 
 Model findings
 --------------
@@ -310,7 +310,7 @@ the two differ.
        drop with no fault. The model marks each transaction open at the drop
        instead of holding the whole bank mark.
      - model/pipeline.m (``DROP_COVERS_OPEN``), case dropped_completion
-     - pending
+     - not run on the RTL: its case waits in tests/cases/index.txt
    * - MC-2
      - A WriteBack crossed a snoop. Cluster 1 holds the line UC, cluster 0's
        ReadShared opens it and cluster 1's WriteBack is held. Cluster 1 is
@@ -324,7 +324,7 @@ the two differ.
        then.
      - model/message.m (``COPY_BACK_AFTER_SNOOP``), case
        write_back_after_snoop
-     - pending
+     - not built: the RTL still rejects CopyBackData in I or SC, its case waits in tests/cases/index.txt
    * - MC-3
      - A served overflowed request was never cleared. Cluster 1's ReadShared
        is open and cluster 0's is held while the held-request table is full,
@@ -339,7 +339,7 @@ the two differ.
        request on its first event as a transaction of unknown opcode.
      - model/message.m (``HELD_OVERFLOW_PROMOTES``), case
        held_overflow_served
-     - pending
+     - pass: held_overflow_served in ``test=cases``
    * - MC-4
      - A request lost to a conflict was judged later. Line O holds the entry
        and cluster 0's ReadShared on line L conflicts. O completes, and
@@ -356,4 +356,4 @@ the two differ.
        as lost when a held requester's event comes under a mark, which the
        design doesn't do.
      - model/message.m (``MARK_COVERS_MISMATCH``), case conflict_lost_request
-     - pending
+     - not built: the conflict mark does not yet cover lost requests, its case waits in tests/cases/index.txt

@@ -185,10 +185,10 @@ check_views: $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef
 	$(KLAYOUT_PYTHON) $(FLOW)/check_views.py --gds $(VIEWS_OUT)/$(TOP).gds --lef $(VIEWS_OUT)/$(TOP).lef
 	$(PYTHON) $(FLOW)/platform.py tracks --def $(FLOW_OUT)/final.def --lef $(TECH_LEF) --out $(VIEWS_OUT)/track_usage.rpt
 
-# equivalence of the flow's last netlist with the RTL
+# equivalence of the flow's last netlist with the RTL, by way of the synthesized netlist
 EQ_WALL ?= 1800
 equivalence: $(FLOW_OUT)/final.odb
-	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck.py --out $(EQ_OUT) --top $(TOP) --netlist $(FLOW_OUT)/final.v \
+	$(PYTHON) $(PROJECT_ROOT)/tools/eqcheck.py --out $(EQ_OUT) --top $(TOP) --netlist $(FLOW_OUT)/final.v --synth-netlist $(NETLIST) \
 	  --rtl $(SYNTH_RTL_COPY) --hints $(SYNTH_OUT)/hints/hints.lec --threads $(THREADS) --wall $(EQ_WALL) \
 	  --cell-libs $(LIB_SS_LVT) $(LIB_SS_SLVT) --macro-libs $(MACRO_LIBS)
 

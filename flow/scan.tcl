@@ -106,6 +106,22 @@ proc net_driver {net} {
     return {}
 }
 
+# input pins and output ports on a net
+proc sink_count {net} {
+    set count 0
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            incr count
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 # The port that clocks a register, through clock gates, buffers and inverters.
 proc clock_domain {inst} {
     set net [net_of $inst CLK]
@@ -403,17 +419,20 @@ proc restitch_scan_chains {} {
             set previous [net_of $inst QN]
         }
 
-        # the repeater next to the old last flop on the way to scan_out
+        # The repeaters on the way to scan_out move to the new last flop, but
+        # only those that drive scan_out alone. Repair at placement hangs
+        # functional loads of the old last flop on some of them, and moving
+        # such a repeater would feed those loads from another flop.
         set net [[$block findBTerm "scan_out\[$i\]"] getNet]
         set tail ""
-        while {1} {
+        while {[sink_count $net] == 1} {
             lassign [net_driver $net] kind driver
             if {$kind ne "iterm" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} break
             set tail [[$driver getInst] findITerm A]
             set net [$tail getNet]
         }
         if {$tail eq ""} {
-            error "scan: scan_out\[$i\] has no buffer"
+            error "scan: scan_out\[$i\] has no repeater of its own"
         }
         lappend freed [$net getName]
         $tail disconnect

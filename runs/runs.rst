@@ -29,6 +29,8 @@ run  time   synth.    stage reached       WNS (ps)  TNS (ps)   hold     overflow
 6    00:49  120,792   final               -229.0    -62,200.3  +0.1     1         0    --          repair rebuilding no logic, taken back
                                                                                                    ("Equivalence of the routed netlist")
 7    00:56  120,792   final, views        -21.1     -73.4      +2.7     0         0    56,051      every layer derated 10%
+C    02:35  129,499   final, equivalence  -35.2     -1,303.9   +3.0     0         0    --          CI flow from a clean clone of 20c931b,
+                                                                                                   queue depth 40; skew 45.7 ps at SS
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 Run 7 has 170,825 cells after routing (34 SRAMs, fill and taps left

@@ -15,50 +15,52 @@ at the SS corner, with 34 SRAM macros.
 Targets and results
 -------------------
 
-Each figure names the run that gave it. Runs: **B** is the sign-off
-command's bench check (`signoff run signoff/trough_cpc.toml --only
-lock,design,bench`) at commit cb6f7f3; **S** is synthesis at commit cb6f7f3;
-**L7** is layout run 7 of runs/runs.rst, made on the working tree between
-commits 24bcb03 and e88acf2 (queue depth 36, 120,792 synthesized cells), the
-last layout run before this landing. Slack at SS and skew rest on SRAM views
-that are typical only (derated 10%), so they are estimates there.
+Each figure names the run that gave it. **B** is the sign-off command's
+bench check (`signoff run signoff/trough_cpc.toml --only lock,design,bench`)
+at commit cb6f7f3. **C** is the flow of `make ci` from a clean clone of
+commit 20c931b (synthesis through routing, the ECO round and extraction, 8
+threads). **L7** is layout run 7 of runs/runs.rst, on an earlier working
+tree. Slack and skew rest on SRAM views that are typical only (derated 10%),
+so they are estimates where a path meets an SRAM.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS -21.1 ps, TNS -73.4 ps (13 ends) | L7 |
-| hold at FF | >= 0 | +2.7 ps | L7 |
-| `clk` insertion | <= 380 ps | 345.1 (SS), 261.6 (TT), 216.8 (FF) ps | L7 |
-| `clk` skew | <= 60 ps | 71.3 (SS), 50.0 (TT), 38.1 (FF) ps | L7 |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS -35.2 ps, TNS -1,303.9 ps (64 ends) | C |
+| hold at FF and SS | >= 0 | +3.0 ps (FF), +17.1 ps (SS) | C |
+| `clk` insertion | <= 380 ps | 335.8 (SS), 256.8 (TT), 215.6 (FF) ps | C |
+| `clk` skew | <= 60 ps | 45.7 (SS), 29.7 (TT), 26.2 (FF) ps | C |
 | throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | B |
 | events lost in the sustained workload | 0 | 0 | B |
 | detection latency without contention | <= 9 cycles | 9 | B |
 | events lost, million-cycle reference runs | 0 | 0 over 8 seeds at 16 banks x 40 | runs/queue_sizing.rst |
 | SLVT share | <= 28% of cells | 21.0% | L7 |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.1% | L7 |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | L7 |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.5%, M7 13.2% | C |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | C |
+| outline and starting utilization | 1.6:1 at 62% | core 370.44 x 231.66 um, 62.0% | C |
+| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist | C |
+| cells | about 80,000 planned, 110,000 for one sign-off run | 129,499 synthesized, 58,739 registers | C |
 | shapes above M7 in GDS and LEF | none | none | L7 |
-| starting utilization | 62% | 61.9% (65.1% placed, 68% routed) | L7 |
-| cells | about 80,000 planned, 110,000 for one sign-off run | 129,499 synthesized, 58,739 registers | S |
-| equivalence, routed netlist to RTL | proved | not proved (synthesized netlist proves) | L7 |
-| static IR drop, power, DRC and LVS of sign-off | 3% per rail | not run yet | |
-
+| static IR drop (3% per rail), power, DRC and LVS | sign-off | not run yet | |
 
 State
 -----
 
 The block is **not signed off**: no whole sign-off run has been made yet.
-Closed so far: the specification and interface, the review table, the
-protocol models, the reference model and queue sizing, the RTL of every unit
-at full size, the twelve-run bench (all pass), constraints for both modes,
-the seven-metal platform, and a flow that routes the full design with no
-overflow and no router violation.
+Closed: the specification and interface, the review table, the protocol
+models, the reference model and queue sizing (16 banks, 40 entries), the RTL
+of every unit at full size, the twelve-run bench (all pass), constraints for
+both modes, the seven-metal platform, and a flow that routes the full design
+with no overflow and no router violation, meets hold and the clock tree
+limits at every corner, and proves the routed netlist equal to the RTL.
 
 Open, each listed in signoff/pending with its figure: the size (129,499
 synthesized cells against about 110,000 that one sign-off run fits, see
-runs/trial_synthesis.rst), setup at SS (-21.1 ps), `clk` skew at SS
-(71.3 ps), 14 link data inputs that drive no logic, and the equivalence of
-the routed netlist. Mutants and coverage are not yet in CI. The block is flat,
-so there is no timing across a hierarchy to run.
+runs/trial_synthesis.rst), setup at SS (-35.2 ps in fault collection and the
+banks), and 14 link data inputs that drive no logic. Mutants and coverage are
+not yet in CI, and the model cases for three rules (a dropped completion, a
+WriteBack after a snoop, a request lost to a conflict) wait in
+tests/cases/index.txt. The block is flat, so there is no timing across a
+hierarchy to run.
 
 Using it
 --------

@@ -59,8 +59,11 @@ runs/trial_synthesis.rst), setup at SS (-35.2 ps in fault collection and the
 banks), and 14 link data inputs that drive no logic. Mutants and coverage are
 not yet in CI, and the model cases for three rules (a dropped completion, a
 WriteBack after a snoop, a request lost to a conflict) wait in
-tests/cases/index.txt. The block is flat, so there is no timing across a
-hierarchy to run.
+tests/cases/index.txt. A newer version of the bench, not yet landed, found one RTL miss against
+the interface: an entry mark that has ended by age is revived when TIMEOUT
+is raised before the sweeper visits the entry, so an unexpected snoop there
+is counted as marked instead of raising its fault. The block is flat, so
+there is no timing across a hierarchy to run.
 
 Using it
 --------

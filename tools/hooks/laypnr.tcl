@@ -4,6 +4,9 @@
 # slack is read as the sign-off run will read it.
 set_signoff_aim
 
+# Setup repair at high effort also places again on the new logic.
+set_effort high
+
 # Options that laypnr adds to OpenROAD's commands; the stages append them.
 # The tree builder spends skew on timing unless -max_skew bounds it, and
 # repair leaves nets under case analysis (scan_en) unbuffered without

@@ -38,7 +38,7 @@ sweeper              ``cpc_sweeper``            channel      timeout sweep, insi
 fault collection     ``cpc_fault_collect``      west strip   ``fault_pulse``, per-bank fault registers, counters
 error unit           ``cpc_error_unit``         west strip   record store, registers, report reads
 link                 ``cpc_link``               west strip   framers and both asynchronous FIFOs
-top                  ``trough_cpc``             centre       reset synchronizer, clear controller, cycle counter
+top                  ``trough_cpc``             centre       reset synchronizer, clear controller, cycle counter, time base
 wrappers             ``cpc_sram_256x64``,       with users   macros, clock gate, synchronizers
                      ``cpc_sram_128x64``,
                      ``cpc_clock_gate``,
@@ -65,7 +65,7 @@ edge    stage      unit                         register loaded
 3       queue      ``cpc_dispatch``, queue      up to four events into each bank queue, in lane order
 4 (5)   issue      ``cpc_bank``                 issue register, from the queue head or a sweep
 5 (6)   read       ``cpc_bank``                 both macros sample the entry, op fields to the read stage
-6 (7)   read data  ``cpc_bank``                 macro outputs, forward-hit bit, held-table lookup
+6 (7)   read data  ``cpc_bank``                 entry words, stamp compares, held-table lookup
 7 (8)   check      ``cpc_bank``                 new words A and B, write enable, fault record, counters
 8 (9)   report     ``cpc_fault_collect``        ``fault_pulse``, the OR of every bank's fault valid
 8 (9)   write      ``cpc_bank``                 both macros write the write register
@@ -105,10 +105,11 @@ the same entry, Y has read stale words. Op Z issued at edge 8 reads at 9,
 after X's write, so only the operation just before ever needs forwarding.
 
 Y therefore compares its entry index with the entry in X's write register.
-The compare is made in Y's read cycle and registered as the forward-hit bit at
-Y's read-data edge. In Y's check cycle, X's write register still holds X's
-words, and Y takes them in place of the macro words when the bit is set. The
-tag compare (hit, free or conflict) is then made on the selected words.
+X's check edge 7 is Y's read edge, and the write register holds X's words
+from there to the next check edge at 9. The compare and the select are
+therefore both made in Y's read cycle, and Y's read-data register takes X's
+words in place of the macro outputs when the entries are equal. The tag
+compare (hit, free or conflict) is then made on the registered words.
 
 Forwarding must be by entry index and not by line, because the stale read
 belongs to the entry and two lines can share one. Take lines A and B in bank
@@ -125,10 +126,13 @@ its check edge 7, which is Y's read edge, so Y's lookup in its read cycle
 already sees the update. Sweeps take a read slot and pass through the same
 stages, and their write-back is an in-flight update like any other.
 
-The check stage is the one-cycle forwarding path: a 128-bit select between the
-macro words and the write register, the 32-bit tag compare, the rule update
-and the fault priority. All its inputs are registered, and it must close at
-869.5 ps at SS with 5% OCV.
+The check stage holds the 32-bit tag compare, the rule update and the fault
+priority. All its inputs are registered, the entry words included, and it
+must close at 869.5 ps at SS with 5% OCV. The select of the forwarded words
+and the compares of the entry's two stamps with the time base sit in the
+read cycle, which has about 550 ps to spare behind the macro read (see
+Memories). The time base holds from the read edge through the check cycle,
+so only the results of those compares are registered.
 
 Line table
 ----------
@@ -174,7 +178,8 @@ when the entry is open or awaiting and its tag matches.
 
 An event is judged when the check enable is set, the bank mark is not in force
 and no entry mark covers it. An entry mark is in force while its age is at
-most T, the age being (``now_coarse`` minus stamp) mod 2\ :sup:`15`. An entry
+most T, the age being (``now_coarse`` minus stamp) mod 2\ :sup:`15`, and while
+it has never been older than T since it was set (see Time base). An entry
 mark with mark_full = 1 covers every event of the entry. One with mark_full = 0
 is a conflict mark, and it leaves judged only the events of the holding line
 whose requester and txn_id match the open transaction or one of the line's
@@ -333,6 +338,39 @@ reaches that stamp. From then on it ends as an entry mark does, when its age
 exceeds T, so a TIMEOUT change applies to it at once. The register clears
 itself in that cycle, so its 15-bit stamp can never wrap back into force.
 
+Time base
+---------
+
+Every bank reads time from one set of registers in the top, loaded at the
+read edges from ``now_coarse`` and TIMEOUT, so that an operation is checked
+and stamped with the time of its issue cycle:
+
+================  =====  ==========================================================
+register          bits   content
+================  =====  ==========================================================
+``now_stamp``     15     ``now_coarse``
+``window_low``    15     ``now_coarse`` minus T, for transactions, held requests and
+                         the bank mark
+``window_wrap``   1      the window [``window_low``, ``now_stamp``] wraps past 0
+``mark_low``      15     the latest ``window_low`` held so far, for entry marks
+``mark_wrap``     1      the same for [``mark_low``, ``now_stamp``]
+================  =====  ==========================================================
+
+A stamp is live while it lies in its window, taken modulo 2\ :sup:`15`. The
+bank mark is compared every cycle and clears itself when it ends, but an
+entry mark is only rewritten when an operation visits its entry, and a sweep
+may come up to one pass after the mark's age passed T. If the mark window
+followed TIMEOUT, a larger T written in between would put the ended mark back
+in force. ``mark_low`` therefore only moves forward. It follows ``window_low``
+while that moves forward (time passing, or T lowered) and holds where it is
+when T is raised, until ``window_low`` has caught up again. Both bounds lie
+within 16,383 units behind ``now_coarse``, so the sign bit of their 15-bit
+difference tells which is the later. A mark is therefore in force only while
+it has never been older than T, and the sweeper clears the ended ones with the
+same window. For example, with T = 2 a mark set at unit 100 ends at unit 103.
+T raised to 300 at unit 104 leaves ``mark_low`` at 102 until ``window_low``
+reaches it at unit 402, and the mark stays ended throughout.
+
 Sweeper
 -------
 
@@ -344,8 +382,7 @@ open entry older than T (code 1), or else an entry with a held slot older than
 T (code 2), as in the Held-request table above. Under a bank mark the same
 sweep frees the entry with no fault. Timeouts depend on the timeout enable
 alone, and entry marks don't suppress them. A sweep also clears an entry mark
-whose age is above T, which a later increase of T doesn't revive, and it
-writes its words back like any operation.
+that is no longer in force, and it writes its words back like any operation.
 
 A sweep is taken at least once in 32 slots, or 64 cycles, so a pass over 256
 entries takes at most 256 x 64 = 16,384 cycles. Events get at least 31 slots in
@@ -450,6 +487,10 @@ about 32 um\ :sup:`2` and 100 to 130 cells an entry (estimate). At depth 40 the
 cells before any select logic, and take about 20,500 um\ :sup:`2`. After
 ``NUM_BANKS`` the depth is therefore the largest lever on the cell count.
 
+The one-hot read pointer is kept in two equal copies, one for each 32-bit
+half of the head, so that no pointer bit drives all 64 bits of the select.
+With a single copy, 470 ps of buffering stood on the head path at SS.
+
 Memories
 --------
 
@@ -509,7 +550,10 @@ valids into ``fault_pulse`` and takes waiting fault records round-robin, and
 capacity records round-robin only when no fault record waits, both starting
 at bank 0 after a reset. It rebuilds a fault record's full time from the low
 bits and the current count, which is exact while the record waits fewer than
-32 cycles. A waiting bank sees at most one grant to each other bank, one
+32 cycles. The round robin's pick is computed a cycle ahead from the next
+request view and registered, and so is, for every bank, the compare of the
+low bits that chooses between the current and the previous high bits. The
+record selection therefore starts from flops. A waiting bank sees at most one grant to each other bank, one
 capacity take in flight and one busy store cycle in eight, so at 20 banks it
 is taken within 24 cycles. A capacity record's time follows the cycle count
 in fault collection until its bank shows the record, and then holds.
@@ -563,6 +607,11 @@ releases it two edges of its own clock after both are high. ``main_ready``
 (out of reset and past the clear sweep) crosses to the link domain through
 ``cpc_sync``. Until it is high, the link takes no new configuration packet
 and starts no new report packet.
+
+The internal reset of the main domain, which is high through the clear
+sweep, is one register for the top, tap capture and decode, and has copies
+of equal value for each bank and for the west strip, so that no one register
+drives synchronous resets across the whole die.
 
 Each reset's minimum length is 4 ``link_clk`` periods (10 ns), which is 11.5
 ``clk`` periods. A reset that falls just before an edge may miss it, so 10 ns

@@ -856,15 +856,6 @@ def case_conflict_lost_request(num_banks):
     return case
 
 
-# Cases whose outcome needs a rule that the interface does not state yet stay
-# out of the list, behind a comment.
-PENDING_CASES = {
-    "dropped_completion": "needs the drop to cover open transactions (model finding P-1)",
-    "write_back_after_snoop": "needs CopyBackData I or SC after a snoop (model finding M-1)",
-    "conflict_lost_request": "needs the conflict mark to cover lost requests (model finding M-3)",
-}
-
-
 def write_cases(args):
     num_banks, depth, held_depth = read_package(names=("NUM_BANKS", "QUEUE_DEPTH", "HELD_DEPTH"))
     folder = Path(args.out)
@@ -883,10 +874,7 @@ def write_cases(args):
     for case in cases:
         path = case.write(folder)
         print(f"wrote {path}")
-        if case.name in PENDING_CASES:
-            index.append(f"# {case.name}.case  {PENDING_CASES[case.name]}")
-        else:
-            index.append(f"{case.name}.case")
+        index.append(f"{case.name}.case")
     (folder / "index.txt").write_text("\n".join(index) + "\n")
 
 

@@ -20,8 +20,11 @@ module cpc_bank
   input  logic                              mark_all,
   input  logic                              scan_en,
   input  logic                              phase,
-  input  logic [STAMP_W-1:0]                now_coarse,
-  input  logic [TIMEOUT_W-1:0]              timeout,
+  input  logic [STAMP_W-1:0]                now_stamp,
+  input  logic [STAMP_W-1:0]                window_low,
+  input  logic                              window_wrap,
+  input  logic [STAMP_W-1:0]                mark_low,
+  input  logic                              mark_wrap,
   input  logic                              check_en,
   input  logic                              timeout_en,
   input  logic                              cap_en,
@@ -127,8 +130,9 @@ module cpc_bank
     return word;
   endfunction
 
-  // True while a stamp's age is at most the timeout, with the window
-  // [now - timeout, now] taken modulo the stamp width.
+  // True while a stamp lies in the window [low, now], taken modulo the
+  // stamp width. Transactions and held requests take the window of the
+  // timeout, and entry marks the later bound that the top keeps for them.
   function automatic logic stamp_live(
     input logic [STAMP_W-1:0] stamp,
     input logic [STAMP_W-1:0] now,
@@ -141,29 +145,6 @@ module cpc_bank
     to_now = stamp <= now;
     return wrap ? (from_low || to_now) : (from_low && to_now);
   endfunction
-
-  // ---------------------------------------------------------------------
-  // time base
-
-  logic [STAMP_W-1:0] now_stamp;
-  logic [STAMP_W-1:0] window_low;
-  logic window_wrap;
-  logic time_clk;
-
-  // Loaded at read edges only, so that an operation is checked and stamped
-  // with the time of the cycle in which it was issued.
-  cpc_clock_gate u_time_gate (
-    .clk     (clk),
-    .enable  (rst || !phase),
-    .scan_en (scan_en),
-    .gclk    (time_clk)
-  );
-
-  always_ff @(posedge time_clk) begin
-    now_stamp <= now_coarse;
-    window_low <= now_coarse - STAMP_W'(timeout);
-    window_wrap <= now_coarse < STAMP_W'(timeout);
-  end
 
   // ---------------------------------------------------------------------
   // queue, sweeper and issue
@@ -356,7 +337,6 @@ module cpc_bank
   assign read_forward = write_valid && write_entry == issue_entry;
 
   // held requests
-  logic data_forward;
   logic [HELD_DEPTH-1:0] data_entry_slots;
   logic [HELD_DEPTH-1:0] data_hit_slot;
   logic data_txn_match;
@@ -421,11 +401,27 @@ module cpc_bank
   logic [EVENT_W-33:0] data_high;
   logic [31:0] ram_a_low;
   logic [A_USED-33:0] ram_a_high;
+  logic [A_USED-1:0] read_a;
   logic [CB_W-1:0] read_b;
   logic [31:0] ram_b_low;
   logic [CB_W-33:0] ram_b_high;
 
-  assign read_b = pack_b(table_rdata_b[B_USED-1:0]);
+  // The write register holds the previous operation's words from its check
+  // edge, which is this operation's read edge, to the next check edge. The
+  // forward select is therefore made here, ahead of the read-data register,
+  // and the check stage starts from registered words.
+  assign read_a = read_forward ? write_a : table_rdata_a[A_USED-1:0];
+  assign read_b = read_forward ? write_b_packed : pack_b(table_rdata_b[B_USED-1:0]);
+
+  // The time base holds from this read edge through the check cycle, so the
+  // stamp compares are made here and only their results are registered.
+  logic read_fresh;
+  logic read_mark_live;
+  logic data_fresh;
+  logic data_mark_live;
+
+  assign read_fresh = stamp_live(read_a[TA_STAMP_LSB +: STAMP_W], now_stamp, window_low, window_wrap);
+  assign read_mark_live = read_b[CB_MARK_BIT] && stamp_live(read_b[CB_MARK_STAMP_LSB +: STAMP_W], now_stamp, mark_low, mark_wrap);
 
   always_ff @(posedge data_clk[0]) begin
     data_low <= ~issue_low_n;
@@ -436,11 +432,11 @@ module cpc_bank
   end
 
   always_ff @(posedge data_clk[2]) begin
-    ram_a_low <= table_rdata_a[31:0];
+    ram_a_low <= read_a[31:0];
   end
 
   always_ff @(posedge data_clk[3]) begin
-    ram_a_high <= table_rdata_a[A_USED-1:32];
+    ram_a_high <= read_a[A_USED-1:32];
   end
 
   always_ff @(posedge data_clk[4]) begin
@@ -458,7 +454,8 @@ module cpc_bank
 
   always_ff @(posedge data_clk[6]) begin
     data_sweep_n <= ~issue_sweep;
-    data_forward <= read_forward;
+    data_fresh <= read_fresh;
+    data_mark_live <= read_mark_live;
     data_entry_slots <= held_entry_slots;
     data_hit_slot <= held_hit_slot;
     data_txn_match <= held_txn_match;
@@ -549,12 +546,12 @@ module cpc_bank
   assign cluster_bit = CLUSTERS'(1) << data_cluster;
   assign requester_bit = CLUSTERS'(1) << data_requester;
 
-  // forwarding select
+  // entry words, forwarded where needed
   logic [A_USED-1:0] a_word;
   logic [CB_W-1:0] b_word;
 
-  assign a_word = data_forward ? write_a : ram_a;
-  assign b_word = data_forward ? write_b_packed : ram_b;
+  assign a_word = ram_a;
+  assign b_word = ram_b;
 
   logic [CLUSTERS-1:0] b_snooped;
   logic [CLUSTERS-1:0] b_answered;
@@ -594,8 +591,8 @@ module cpc_bank
   assign requester_match = a_word[TA_REQUESTER_LSB +: ID_W] == data_requester;
   assign txn_match = a_word[TA_TXN_LSB +: TXN_W] == data_txn;
   assign requester_pending = (b_pending & requester_bit) != '0;
-  assign stamp_fresh = stamp_live(a_word[TA_STAMP_LSB +: STAMP_W], now_stamp, window_low, window_wrap);
-  assign mark_live = b_mark && stamp_live(b_word[CB_MARK_STAMP_LSB +: STAMP_W], now_stamp, window_low, window_wrap);
+  assign stamp_fresh = data_fresh;
+  assign mark_live = data_mark_live;
   assign ids_known = (entry_open && requester_match && txn_match) || (data_hit_slot != '0 && data_txn_match);
   assign mark_blocks = bank_marked || (mark_live && (b_mark_full || !same_line || !ids_known));
 

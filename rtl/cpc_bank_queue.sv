@@ -44,7 +44,9 @@ module cpc_bank_queue
   logic [LANE_COUNT_W-1:0] added_count;
   logic [DEPTH-1:0] base_pointer;
   logic [LANE_BITS-1:0] base_column;
-  logic [DEPTH-1:0] read_pointer;
+  // One copy of the read pointer for each 32-bit part of the head, so that
+  // no pointer bit drives all 64 bits of the head mux.
+  logic [GATES-1:0][DEPTH-1:0] read_pointer;
 
   logic [COUNT_W-1:0] occupancy;
   logic [COUNT_W-1:0] after_pop;
@@ -169,14 +171,16 @@ module cpc_bank_queue
       added_count <= '0;
       base_pointer <= DEPTH'(1);
       base_column <= '0;
-      read_pointer <= DEPTH'(1);
+      read_pointer <= {GATES{DEPTH'(1)}};
     end else begin
       base_count <= after_pop;
       added_count <= accepted;
       base_pointer <= write_pointer;
       base_column <= write_column;
       if (pop) begin
-        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+        for (int g = 0; g < GATES; g++) begin
+          read_pointer[g] <= {read_pointer[g][DEPTH-2:0], read_pointer[g][DEPTH-1]};
+        end
       end
     end
   end
@@ -219,7 +223,9 @@ module cpc_bank_queue
   always_comb begin
     head = '0;
     for (int k = 0; k < DEPTH; k++) begin
-      head = head | ({EVENT_W{read_pointer[k]}} & stored[k]);
+      for (int g = 0; g < GATES; g++) begin
+        head[g * GATE_W +: GATE_W] = head[g * GATE_W +: GATE_W] | ({GATE_W{read_pointer[g][k]}} & stored[k][g * GATE_W +: GATE_W]);
+      end
     end
   end
 

@@ -106,36 +106,37 @@ module cpc_fault_collect
 
   // fault records
   //
-  // The request view is a copy of the banks' fault_valid one cycle old. A
-  // record is copied at the edge after its grant, and the bank learns of it
-  // from fault_taken a cycle later, so the bank is not asked again in the
-  // two cycles in which the view still shows the record already copied.
-  // Plain copies of other registers are held inverted here, because the
-  // kit's flops have only an inverted output.
-  logic [NUM_BANKS-1:0] fault_seen_n;
-  logic [NUM_BANKS-1:0] fault_took_n;
+  // The request view is the banks' fault_valid one cycle old. A record is
+  // copied at the edge after its grant, and the bank learns of it from
+  // fault_taken a cycle later, so the bank is not asked again in the two
+  // cycles in which the view would still show the record already copied.
+  // The view is registered with those two grants already taken out, and the
+  // round robin's pick over it is registered beside it, so that the record
+  // selection starts from flops.
   logic [NUM_BANKS-1:0] fault_after;
   logic [NUM_BANKS-1:0] fault_request;
+  logic [NUM_BANKS-1:0] fault_pick;
   logic [NUM_BANKS-1:0] fault_grant;
+  logic [NUM_BANKS-1:0] after_next;
+  logic [NUM_BANKS-1:0] request_next;
   logic fault_move;
 
-  assign fault_request = ~fault_seen_n & ~fault_taken & fault_took_n;
   assign fault_move = out_free & ~cap_moving & (|fault_request);
-  assign fault_grant = fault_move ? round_robin(fault_request, fault_after) : '0;
+  assign fault_grant = fault_move ? fault_pick : '0;
+  assign request_next = fault_valid & ~fault_grant & ~fault_taken;
+  assign after_next = fault_move ? banks_after(fault_grant) : fault_after;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      fault_seen_n <= '1;
-      fault_taken <= '0;
-      fault_took_n <= '1;
+      fault_request <= '0;
       fault_after <= '0;
+      fault_pick <= '0;
+      fault_taken <= '0;
     end else begin
-      fault_seen_n <= ~fault_valid;
+      fault_request <= request_next;
+      fault_after <= after_next;
+      fault_pick <= round_robin(request_next, after_next);
       fault_taken <= fault_grant;
-      fault_took_n <= ~fault_taken;
-      if (fault_move) begin
-        fault_after <= banks_after(fault_grant);
-      end
     end
   end
 
@@ -147,12 +148,21 @@ module cpc_fault_collect
   // most one grant to each other bank, one capacity take in flight and one
   // cycle in eight without a store slot, so at 20 banks it is taken within
   // 24 cycles.
+  //
+  // The compare of the low bits is made a cycle ahead for every bank, against
+  // time_low, which reads the low bits of the next cycle. A bank's record
+  // fields don't change in the cycle before it is asked, so the flag is exact
+  // whenever the bank is granted.
   logic [FAULT_TIME_W-1:0] time_low;
   logic [EPOCH_W-1:0] epoch_before;
+  logic [NUM_BANKS-1:0] fault_late;
   logic epoch_clk;
 
   always_ff @(posedge clk) begin
     time_low <= cycle[FAULT_TIME_W-1:0] + FAULT_TIME_W'(2);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      fault_late[bank] <= fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] > time_low;
+    end
   end
 
   assign time_low_n = ~time_low;
@@ -227,52 +237,66 @@ module cpc_fault_collect
     assign cap_time[b] = first_cycle;
   end
 
-  // record selection, at most one grant of either kind
-  logic [NUM_BANKS-1:0] any_grant;
-  logic [COMMON_W-1:0] common_pick;
+  // record selection
+  //
+  // The output register loads only when a record moves, and a capacity take
+  // excludes a fault grant, so the fault fields are selected by the round
+  // robin before it is gated, and the capacity take picks between the kinds.
+  logic [COMMON_W-1:0] fault_common_pick;
+  logic [COMMON_W-1:0] cap_common_pick;
   logic [2:0] fault_code_pick;
   logic [2:0] fault_class_pick;
   logic [FAULT_TIME_W-1:0] fault_time_pick;
+  logic fault_late_pick;
+  logic [BANK_BITS-1:0] fault_bank_pick;
   logic [1:0] cap_code_pick;
   logic [7:0] cap_count_pick;
   logic [TIME_W-1:0] cap_time_pick;
-  logic [BANK_BITS-1:0] bank_pick;
-
-  assign any_grant = fault_grant | cap_taken;
+  logic [BANK_BITS-1:0] cap_bank_pick;
 
   always_comb begin
-    common_pick = '0;
+    fault_common_pick = '0;
+    cap_common_pick = '0;
     fault_code_pick = '0;
     fault_class_pick = '0;
     fault_time_pick = '0;
+    fault_late_pick = 1'b0;
+    fault_bank_pick = '0;
     cap_code_pick = '0;
     cap_count_pick = '0;
     cap_time_pick = '0;
-    bank_pick = '0;
+    cap_bank_pick = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      common_pick = common_pick | (fault_grant[bank] ? fault_fields[bank][COMMON_W-1:0] : '0) | (cap_taken[bank] ? cap_fields[bank][COMMON_W-1:0] : '0);
-      fault_code_pick = fault_code_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_CODE_LSB +: 3] : '0);
-      fault_class_pick = fault_class_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_CLASS_LSB +: 3] : '0);
-      fault_time_pick = fault_time_pick | (fault_grant[bank] ? fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] : '0);
+      fault_common_pick = fault_common_pick | (fault_pick[bank] ? fault_fields[bank][COMMON_W-1:0] : '0);
+      fault_code_pick = fault_code_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_CODE_LSB +: 3] : '0);
+      fault_class_pick = fault_class_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_CLASS_LSB +: 3] : '0);
+      fault_time_pick = fault_time_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] : '0);
+      fault_late_pick = fault_late_pick | (fault_pick[bank] & fault_late[bank]);
+      fault_bank_pick = fault_bank_pick | (fault_pick[bank] ? BANK_BITS'(bank) : '0);
+      cap_common_pick = cap_common_pick | (cap_taken[bank] ? cap_fields[bank][COMMON_W-1:0] : '0);
       cap_code_pick = cap_code_pick | (cap_taken[bank] ? cap_fields[bank][FIELD_CODE_LSB +: 2] : '0);
       cap_count_pick = cap_count_pick | (cap_taken[bank] ? cap_fields[bank][FIELD_COUNT_LSB +: 8] : '0);
       cap_time_pick = cap_time_pick | (cap_taken[bank] ? cap_time[bank] : '0);
-      bank_pick = bank_pick | (any_grant[bank] ? BANK_BITS'(bank) : '0);
+      cap_bank_pick = cap_bank_pick | (cap_taken[bank] ? BANK_BITS'(bank) : '0);
     end
   end
 
   // A fault record counts 1, and a capacity record has class 8.
   logic [EPOCH_W-1:0] fault_epoch;
+  logic [COMMON_W-1:0] common_pick;
   logic [TIME_W-1:0] time_pick;
+  logic [BANK_BITS-1:0] bank_pick;
   logic [7:0] count_pick;
   logic [2:0] code_pick;
   logic [3:0] class_pick;
 
-  assign fault_epoch = fault_time_pick > cycle[FAULT_TIME_W-1:0] ? epoch_before : cycle[TIME_W-1:FAULT_TIME_W];
-  assign time_pick = cap_time_pick | (fault_move ? {fault_epoch, fault_time_pick} : '0);
-  assign count_pick = cap_count_pick | {7'd0, fault_move};
-  assign code_pick = fault_code_pick | {1'b0, cap_code_pick};
-  assign class_pick = {cap_moving, fault_class_pick};
+  assign fault_epoch = fault_late_pick ? epoch_before : cycle[TIME_W-1:FAULT_TIME_W];
+  assign common_pick = cap_moving ? cap_common_pick : fault_common_pick;
+  assign time_pick = cap_moving ? cap_time_pick : {fault_epoch, fault_time_pick};
+  assign bank_pick = cap_moving ? cap_bank_pick : fault_bank_pick;
+  assign count_pick = cap_moving ? cap_count_pick : 8'd1;
+  assign code_pick = cap_moving ? {1'b0, cap_code_pick} : fault_code_pick;
+  assign class_pick = cap_moving ? CLASS_CAPACITY : {1'b0, fault_class_pick};
 
   // output register
   logic store_load;

@@ -55,23 +55,32 @@ module trough_cpc
   // banks at the same edge.
   localparam logic [8:0] RELEASE_COUNT = 9'd257;
 
-  logic [8:0]  clear_count;
-  logic        clearing;
-  logic [7:0]  clear_index;
-  logic        rst;
-  logic        mark_all;
-  logic        main_ready;
+  logic [8:0]           clear_count;
+  logic                 clearing;
+  logic [7:0]           clear_index;
+  logic                 rst;
+  logic [NUM_BANKS-1:0] bank_rst;
+  logic                 strip_rst;
+  logic                 mark_all;
+  logic                 main_ready;
 
+  // The internal reset has copies of equal value, one a bank and one for
+  // the west strip, so that no one register drives the synchronous resets
+  // of the whole die.
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       clear_count <= '0;
       rst <= 1'b1;
+      bank_rst <= '1;
+      strip_rst <= 1'b1;
       mark_all <= 1'b0;
     end else begin
       if (rst) begin
         clear_count <= clear_count + 9'd1;
       end
       rst <= rst & (clear_count != RELEASE_COUNT);
+      bank_rst <= {NUM_BANKS{rst & (clear_count != RELEASE_COUNT)}};
+      strip_rst <= rst & (clear_count != RELEASE_COUNT);
       mark_all <= rst & (clear_count == RELEASE_COUNT);
     end
   end
@@ -81,20 +90,74 @@ module trough_cpc
   assign main_ready = ~rst;
 
   // cycle count, and the issue phase of the banks
-  logic [31:0] cycle;
-  logic        phase;
+  //
+  // The cycle count feeds every capacity record's time, so the time base
+  // takes its units from a copy of those bits, away from that load.
+  logic [31:0]        cycle;
+  logic [31:0]        cycle_next;
+  logic               phase;
   logic [STAMP_W-1:0] now_coarse;
+
+  assign cycle_next = cycle + 32'd1;
 
   always_ff @(posedge clk) begin
     if (rst_sync) begin
       cycle <= 32'd1;
+      now_coarse <= '0;
     end else begin
-      cycle <= cycle + 32'd1;
+      cycle <= cycle_next;
+      now_coarse <= cycle_next[6 +: STAMP_W];
     end
   end
 
   assign phase = cycle[0];
-  assign now_coarse = cycle[6 +: STAMP_W];
+
+  // configuration from the error unit
+  logic                 check_en;
+  logic                 timeout_en;
+  logic                 cap_en;
+  logic [TIMEOUT_W-1:0] timeout;
+
+  // time base of the banks
+  //
+  // Loaded at read edges only, so that a bank checks and stamps an
+  // operation with the time of the cycle in which it was issued. A stamp is
+  // live while it lies in [low, now], taken modulo the stamp width.
+  logic [STAMP_W-1:0] now_stamp;
+  logic [STAMP_W-1:0] window_low;
+  logic               window_wrap;
+  logic [STAMP_W-1:0] mark_low;
+  logic               mark_wrap;
+  logic [STAMP_W-1:0] low_next;
+  logic               low_wraps;
+  logic [STAMP_W-1:0] low_ahead;
+  logic               take_low;
+  logic               time_clk;
+
+  cpc_clock_gate u_time_gate (
+    .clk     (clk),
+    .enable  (rst || !phase),
+    .scan_en (scan_en),
+    .gclk    (time_clk)
+  );
+
+  // An entry mark that has ended must stay ended when TIMEOUT is raised, so
+  // marks are judged against the latest low bound seen so far rather than
+  // against the window itself. The two differ by at most the largest
+  // TIMEOUT, under half the stamp range, so the sign bit of the difference
+  // tells which bound is later.
+  assign low_next = now_coarse - STAMP_W'(timeout);
+  assign low_wraps = now_coarse < STAMP_W'(timeout);
+  assign low_ahead = now_coarse - STAMP_W'(timeout) - mark_low;
+  assign take_low = rst || !low_ahead[STAMP_W-1];
+
+  always_ff @(posedge time_clk) begin
+    now_stamp <= now_coarse;
+    window_low <= low_next;
+    window_wrap <= low_wraps;
+    mark_low <= take_low ? low_next : mark_low;
+    mark_wrap <= take_low ? low_wraps : mark_low > now_coarse;
+  end
 
   // capture
   logic             req_valid;
@@ -160,12 +223,6 @@ module trough_cpc
     .bus_event       (bus_event)
   );
 
-  // configuration from the error unit
-  logic                 check_en;
-  logic                 timeout_en;
-  logic                 cap_en;
-  logic [TIMEOUT_W-1:0] timeout;
-
   // banks
   localparam int FAULT_TIME_W = 5;
   localparam int FAULT_FIELDS_W = 73;
@@ -190,14 +247,17 @@ module trough_cpc
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_bank
     cpc_bank u_bank (
       .clk          (clk),
-      .rst          (rst),
+      .rst          (bank_rst[b]),
       .clearing     (clearing),
       .clear_index  (clear_index),
       .mark_all     (mark_all),
       .scan_en      (scan_en),
       .phase        (phase),
-      .now_coarse   (now_coarse),
-      .timeout      (timeout),
+      .now_stamp    (now_stamp),
+      .window_low   (window_low),
+      .window_wrap  (window_wrap),
+      .mark_low     (mark_low),
+      .mark_wrap    (mark_wrap),
       .check_en     (check_en),
       .timeout_en   (timeout_en),
       .cap_en       (cap_en),
@@ -236,7 +296,7 @@ module trough_cpc
 
   cpc_fault_collect u_fault_collect (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (strip_rst),
     .scan_en          (scan_en),
     .fault_valid      (fault_valid),
     .fault_fields     (fault_fields),
@@ -282,7 +342,7 @@ module trough_cpc
 
   cpc_error_unit u_error_unit (
     .clk              (clk),
-    .rst              (rst),
+    .rst              (strip_rst),
     .scan_en          (scan_en),
     .store_valid      (store_valid),
     .store_record     (store_record),

@@ -1206,20 +1206,29 @@ module trough_cpc_tb;
     return f;
   endfunction
 
+  // Fields that a flit's kind leaves ignored take random values.
   function automatic flit_t req(bit [3:0] opcode, txn_t t);
-    return make_flit(CH_REQ, opcode, 0, 0, t);
+    return make_flit(CH_REQ, opcode, $urandom, 3'($urandom), t);
   endfunction
 
   function automatic flit_t snp(bit [3:0] opcode, int cluster, txn_t t);
-    return make_flit(CH_SNP, opcode, cluster, 0, t);
+    return make_flit(CH_SNP, opcode, cluster, 3'($urandom), t);
   endfunction
 
   function automatic flit_t rsp(bit [3:0] opcode, int cluster, bit [2:0] state, txn_t t);
+    if (opcode == OP_COMP)
+      return make_flit(CH_RSP, opcode, $urandom, 3'($urandom), t);
     return make_flit(CH_RSP, opcode, cluster, state, t);
   endfunction
 
   function automatic flit_t dat(bit [3:0] opcode, bit [2:0] state, txn_t t);
-    return make_flit(CH_DAT, opcode, 0, state, t);
+    return make_flit(CH_DAT, opcode, $urandom, state, t);
+  endfunction
+
+  // Events of one step in every bank go out one cycle apart, so each bank
+  // sees one event every 16 cycles.
+  function automatic int bank_slot(int base, int step_index, int bank);
+    return base + 16 * step_index + bank;
   endfunction
 
   function automatic flit_t bad_parity(flit_t f);
@@ -1491,6 +1500,7 @@ module trough_cpc_tb;
     txn_t t;
     txn_t u;
     int faults;
+    int base;
 
     settle(1);
     at = cycle + 8;
@@ -1758,6 +1768,30 @@ module trough_cpc_tb;
     step(dat(OP_COMP_DATA, ST_SC, t));
     drain();
 
+    // Every bank: a completion before the snoop answer, and a ReadShared
+    // whose second snoop follows an SC answer and carries UC in its ignored
+    // state field.
+    base = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      flit_t second;
+      t = make_txn(fresh_line(bank), bank % 8);
+      u = make_txn(fresh_line(bank), (bank + 3) % 8);
+      send_at(bank_slot(base, 0, bank), req(OP_READ_SHARED, t));
+      send_at(bank_slot(base, 1, bank), snp(OP_SNP_SHARED, (bank + 1) % 8, t));
+      expect_at(bank_slot(base, 2, bank), dat(OP_COMP_DATA, ST_SC, t), CLASS_CONSISTENCY, 3,
+                $sformatf("CompData before the SnpResp in bank %0d", bank));
+      send_at(bank_slot(base, 3, bank), req(OP_READ_SHARED, u));
+      send_at(bank_slot(base, 4, bank), snp(OP_SNP_SHARED, (bank + 4) % 8, u));
+      send_at(bank_slot(base, 5, bank), rsp(OP_SNP_RESP, (bank + 4) % 8, ST_SC, u));
+      second = snp(OP_SNP_SHARED, (bank + 5) % 8, u);
+      second.state = ST_UC;
+      send_at(bank_slot(base, 6, bank), second);
+      send_at(bank_slot(base, 7, bank), rsp(OP_SNP_RESP, (bank + 5) % 8, ST_I, u));
+      send_at(bank_slot(base, 8, bank), dat(OP_COMP_DATA, ST_SC, u));
+    end
+    at = bank_slot(base, 8, NUM_BANKS - 1);
+    drain();
+
     // no judgement with the check enable off, and no marked count either
     write_reg(REG_CTRL, 32'h6);
     at = cycle + 4;
@@ -1914,13 +1948,72 @@ module trough_cpc_tb;
 
   // A timeout comes 64 T + 1 to 64 (T + 1) + 16,385 cycles after the check
   // of the request, which is in cycle tap + 7 or tap + 8 in an idle bank.
+  // In a bank whose queue stays empty every slot is a sweep, so the pass
+  // takes 512 cycles and the bound shrinks to match.
+  localparam int IDLE_PASS = 512;
+
   function automatic void expect_timeout(int code, txn_t t, bit [3:0] opcode, int tap, int timeout_value,
-                                         string what);
+                                         string what, int pass = 16384);
     int check;
     check = tap + 7 + (tap & 1);
     expect_window(CLASS_TIMEOUT, code, t.line, t.requester, t.txn, opcode,
-                  check + 64 * timeout_value + 1 + 1, check + 64 * (timeout_value + 1) + 16385 + 1, F_ALL, what);
+                  check + 64 * timeout_value + 1 + 1, check + 64 * (timeout_value + 1) + pass + 1 + 1, F_ALL, what);
   endfunction
+
+  // Every bank: four held requests in the four places of the held-request
+  // table, on entries far apart, each left waiting after its line's open
+  // transaction completes, and one stalled transaction. Each times out
+  // within an idle sweeper pass. The second round inverts the entries,
+  // clusters, IDs and kinds of the first.
+  bit [7:0] round_txn[NUM_BANKS][5];
+
+  task automatic timeouts_every_bank(int timeout_value, int round);
+    int entries[5];
+    int base;
+    int first;
+    bit [3:0] held_opcode;
+    base = cycle + 8;
+    first = expects.size();
+    entries = '{16, 80, 144, 208, 48};
+    held_opcode = round == 0 ? OP_WRITE_BACK : OP_EVICT;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int place = 0; place < 5; place++) begin
+        txn_t owner;
+        txn_t held;
+        int owner_cluster;
+        int held_cluster;
+        int entry;
+        entry = round == 0 ? entries[place] : 255 - entries[place];
+        owner_cluster = (bank + place) % 8;
+        held_cluster = (owner_cluster + 1 + (bank + place) % 7) % 8;
+        if (round == 1) begin
+          owner_cluster = 7 - owner_cluster;
+          held_cluster = 7 - held_cluster;
+        end
+        owner = make_txn(line_at(bank, entry), owner_cluster);
+        if (round == 0)
+          round_txn[bank][place] = owner.txn;
+        else
+          owner.txn = ~round_txn[bank][place];
+        if (place == 4) begin
+          send_at(bank_slot(base, 12, bank), req(OP_READ_UNIQUE, owner));
+          expect_timeout(1, owner, OP_READ_UNIQUE, bank_slot(base, 12, bank), timeout_value,
+                         $sformatf("stalled transaction in bank %0d", bank), IDLE_PASS + 32);
+        end else begin
+          held = make_txn(owner.line, held_cluster);
+          held.txn = ~owner.txn;
+          send_at(bank_slot(base, place, bank), req(OP_READ_SHARED, owner));
+          send_at(bank_slot(base, 4 + place, bank), req(held_opcode, held));
+          send_at(bank_slot(base, 8 + place, bank), dat(OP_COMP_DATA, ST_SC, owner));
+          expect_timeout(2, held, held_opcode, bank_slot(base, 4 + place, bank), timeout_value,
+                         $sformatf("held request in place %0d of bank %0d", place, bank), IDLE_PASS + 32);
+        end
+      end
+    end
+    at = bank_slot(base, 12, NUM_BANKS - 1);
+    wait_matched(first, 64 * (timeout_value + 1) + 4000, "timeouts in every bank");
+    drain();
+  endtask
 
   bit matched_in_time;
 
@@ -1963,11 +2056,14 @@ module trough_cpc_tb;
     txn_t quick;
     int first;
     int held_at;
+    int younger_marked;
     int busy_bank;
     int timeouts;
     txn_t t;
 
     settle(T);
+    timeouts_every_bank(T, 0);
+    timeouts_every_bank(T, 1);
     at = cycle + 8;
 
     // stalled transactions in idle banks
@@ -2030,7 +2126,9 @@ module trough_cpc_tb;
     step(snp(OP_SNP_SHARED, 3, younger));
     expect_timeout(2, held, OP_READ_UNIQUE, held_at, LONG_T, "older held request behind a younger open one");
     wait_matched(first, 64 * (LONG_T + 1) + 16384, "older held request");
+    younger_marked = 0;
     if (matched_in_time) begin
+      younger_marked = 2;
       at = cycle + 4;
       step(rsp(OP_SNP_RESP, 3, ST_I, younger));
       step(dat(OP_COMP_DATA, ST_SC, younger));
@@ -2082,7 +2180,7 @@ module trough_cpc_tb;
     timeouts = 0;
     foreach (expects[i])
       timeouts++;
-    check_fault_counters("sweep", 0, timeouts, 0, 2, 0);
+    check_fault_counters("sweep", 0, timeouts, 0, younger_marked, 0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2093,15 +2191,18 @@ module trough_cpc_tb;
   // edge at which an event reaches the queue is not fixed by the interface:
   // edge c + 4 with an issue straight from an empty queue, or edge c + 3
   // with issues only from events already waiting, give the same latencies.
+  // The slot after 31 event issues in a row goes to a forced sweep.
   // Returns the drops of one reading.
   function automatic int predict_drops(int cycles[$], int arrival, bit bypass, output int first_drop,
                                        output int last_drop);
     int waiting;
     int drops;
     int next;
+    int run;
     waiting = 0;
     drops = 0;
     next = 0;
+    run = 0;
     first_drop = -1;
     last_drop = -1;
     for (int edge_at = cycles[0] + arrival; next < cycles.size() || waiting > 0; edge_at++) begin
@@ -2109,10 +2210,17 @@ module trough_cpc_tb;
       while (next < cycles.size() && cycles[next] + arrival == edge_at)
         arriving.push_back(cycles[next++]);
       if (edge_at % 2 == 0) begin
-        if (waiting > 0)
+        if (run == 31) begin
+          run = 0;
+        end else if (waiting > 0) begin
           waiting--;
-        else if (bypass && arriving.size() > 0)
+          run++;
+        end else if (bypass && arriving.size() > 0) begin
           void'(arriving.pop_front());
+          run++;
+        end else begin
+          run = 0;
+        end
       end
       foreach (arriving[i]) begin
         if (waiting < QUEUE_DEPTH) begin
@@ -2177,6 +2285,7 @@ module trough_cpc_tb;
     int last_drop_early;
     int cap_first;
     int cap_sum;
+    int mark_set;
 
     // The burst comes first, under the bank marks of the reset, as drops
     // are handled whatever the marks. One wait then ends both marks.
@@ -2295,8 +2404,10 @@ module trough_cpc_tb;
     check_conflict_record("capacity", cap_sum + 1, b, OP_READ_SHARED, conflict_at);
 
     // The fault mark has ended, and a larger TIMEOUT does not revive it:
-    // the same entry faults again.
-    wait_until(cycle + 64 * (T + 2) + 8);
+    // the same entry faults again. TIMEOUT is raised soon after the end,
+    // before a sweep is likely to have visited the entry.
+    mark_set = fault_seen[fault_seen.size() - 1].r.stamp;
+    wait_until(mark_set + 64 * (T + 1) + 2);
     write_reg(REG_TIMEOUT, 300);
     at = cycle + 8;
     step_fault(snp(OP_SNP_SHARED, 3, b), CLASS_UNEXPECTED, 1, "snoop after the entry mark ended");
@@ -2482,6 +2593,226 @@ module trough_cpc_tb;
     wait_until(FIRST_TAKEN + 4);
     read_reg(REG_STATUS, status);
     check_value("storm: STATUS after a main reset (banks marked, no record lost)", status, 1);
+    drop_storm();
+  endtask
+
+  // time of the first capacity record of a bank from a given record on
+  function automatic int r_first_time(int bank, int from);
+    for (int i = from; i < capacity_seen.size(); i++)
+      if (capacity_seen[i].r.bank == bank)
+        return capacity_seen[i].r.stamp;
+    return -1;
+  endfunction
+
+  function automatic bit [39:0] line_in_bank(int bank);
+    bit [39:0] line;
+    for (int tries = 0; tries < 100000; tries++) begin
+      line = random_line();
+      if (line_bank(line, NUM_BANKS) == bank)
+        return line;
+    end
+    fail("bench: no line found in a bank");
+    return line;
+  endfunction
+
+  // Two flits a cycle to one bank overflow its queue, while parity errors
+  // in eight other banks keep fault records waiting, so the bank's drop
+  // record merges far more than 255 drops before the store takes it.
+  task automatic drop_storm();
+    localparam int LEAD = 12;
+    localparam int BURST = 240;
+    localparam int DROP_BANK = NUM_BANKS - 1;
+    int start;
+    int faults;
+    int drops;
+    int predicted;
+    int predicted_early;
+    int first_drop;
+    int last_drop;
+    int first_drop_early;
+    int last_drop_early;
+    int capacity_before;
+    int burst_cycles[$];
+    record_t r;
+
+    read_counters();
+    keep_counters();
+
+    // every bank is still marked from the reset: a snoop on an idle line
+    // raises no fault anywhere
+    start = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      send_at(start + bank, snp(OP_SNP_SHARED, 1, make_txn(line_in_bank(bank), 2)));
+    at = start + NUM_BANKS;
+    drain();
+    read_counters();
+    check_value("drop storm: snoops under the reset marks counted as marked", counter_delta(C_EVENTS_MARKED), NUM_BANKS);
+    check_value("drop storm: faults under the reset marks", counter_delta(C_FAULTS), 0);
+    keep_counters();
+
+    capacity_before = capacity_seen.size();
+    start = cycle + 8;
+    faults = 0;
+    for (int k = 0; k < BURST + 2 * LEAD; k++) begin
+      txn_t t;
+      t = make_txn(line_in_bank(k % 8), 1);
+      expect_at(start + k, bad_parity(req(OP_READ_SHARED, t)), CLASS_MALFORMED, 1, "drop storm parity error");
+      t = make_txn(line_in_bank((k + 4) % 8), 2);
+      expect_at(start + k, bad_parity(dat(OP_COMP_DATA, ST_SC, t)), CLASS_MALFORMED, 1, "drop storm parity error");
+      faults += 2;
+      if (k >= LEAD && k < LEAD + BURST) begin
+        t = make_txn(line_in_bank(DROP_BANK), 3);
+        send_at(start + k, snp(OP_SNP_SHARED, 0, t));
+        send_at(start + k, rsp(OP_SNP_RESP, 0, ST_I, t));
+        burst_cycles.push_back(start + k);
+        burst_cycles.push_back(start + k);
+      end
+    end
+    predicted = predict_drops(burst_cycles, 4, 1, first_drop, last_drop);
+    predicted_early = predict_drops(burst_cycles, 3, 0, first_drop_early, last_drop_early);
+    at = start + BURST + 2 * LEAD;
+    wait_until(at + 12);
+    forgive_outstanding(0);
+    drain(6000);
+    read_counters();
+    show_counters("drop storm");
+    drops = counter_delta(C_EVENTS_DROPPED);
+    note($sformatf("drop storm: %0d events to bank %0d, %0d dropped (%0d or %0d expected)", burst_cycles.size(),
+                   DROP_BANK, drops, predicted, predicted_early));
+    if (drops != predicted && drops != predicted_early)
+      fail($sformatf("drop storm: EVENTS_DROPPED expected %0d (or %0d), seen %0d", predicted, predicted_early, drops));
+    if (drops == predicted_early && (drops != predicted || r_first_time(DROP_BANK, capacity_before) == first_drop_early + 4))
+      first_drop = first_drop_early;
+    if (drops < 256)
+      fail($sformatf("drop storm: only %0d drops, too few to fill a capacity record's count", drops));
+    check_value("drop storm: FAULTS", counter_delta(C_FAULTS), faults);
+    check_value("drop storm: CONFLICTS", counter_delta(C_CONFLICTS), 0);
+    check_value("drop storm: EVENTS_DONE", counter_delta(C_EVENTS_DONE), faults + burst_cycles.size() - drops);
+    check_value("drop storm: EVENTS_MARKED", counter_delta(C_EVENTS_MARKED), burst_cycles.size() - drops);
+    check_value("drop storm: records written", counter_delta(C_RECORDS_WRITTEN),
+                faults - counter_delta(C_RECORDS_LOST) + capacity_seen.size() - capacity_before);
+    if (capacity_seen.size() != capacity_before + 1) begin
+      fail($sformatf("drop storm: %0d capacity records, one expected", capacity_seen.size() - capacity_before));
+      return;
+    end
+    r = capacity_seen[capacity_before].r;
+    check_value("drop storm: capacity record code", r.code, CAP_DROPPED);
+    check_value("drop storm: capacity record bank", r.bank, DROP_BANK);
+    check_value("drop storm: capacity record count, saturated", r.count, 255);
+    if (drops == predicted || drops == predicted_early)
+      check_value("drop storm: capacity record time (tap cycle + 4)", r.stamp, first_drop + 4);
+    drops_every_bank();
+  endtask
+
+  // Flits on idle lines of a bank that is marked, which are never faults.
+  // REQ repeats one line from one cluster, so it raises no conflict.
+  function automatic flit_t marked_filler(int channel, int bank, txn_t requester_line);
+    txn_t t;
+    t = make_txn(line_in_bank(bank), $urandom_range(7));
+    case (channel)
+      CH_REQ: return req(OP_READ_SHARED, requester_line);
+      CH_SNP: return snp(OP_SNP_SHARED, (t.requester + 1) % 8, t);
+      CH_RSP: return rsp(OP_SNP_RESP, (t.requester + 1) % 8, ST_I, t);
+      default: return dat(OP_COMP_DATA, ST_SC, t);
+    endcase
+  endfunction
+
+  // Drops in every bank under the marks of the reset. A short burst of four
+  // flits a cycle into one bank at a time gives its drop records, with
+  // their counts and the time of the first drop. Then four banks at a time
+  // take one flit a cycle each for 240 cycles, so their queues stay full
+  // and the drops count every forced sweep.
+  task automatic drops_every_bank();
+    localparam int BURST = 14;
+    localparam int SPACING = 60;
+    localparam int FLOOD = 240;
+    int base;
+    int capacity_before;
+    int drops;
+    int expected_drops[2];
+    int first_drop[NUM_BANKS][2];
+    int drops_of_bank[NUM_BANKS][2];
+    int reading;
+    int last_drop;
+    txn_t requester_line[NUM_BANKS];
+
+    read_counters();
+    keep_counters();
+    capacity_before = capacity_seen.size();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      requester_line[bank] = make_txn(line_in_bank(bank), bank % 8);
+    base = cycle + 8;
+    expected_drops = '{0, 0};
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int cycles[$];
+      for (int k = 0; k < BURST; k++)
+        for (int channel = 0; channel < 4; channel++) begin
+          send_at(base + SPACING * bank + k, marked_filler(channel, bank, requester_line[bank]));
+          cycles.push_back(base + SPACING * bank + k);
+        end
+      drops_of_bank[bank][0] = predict_drops(cycles, 4, 1, first_drop[bank][0], last_drop);
+      drops_of_bank[bank][1] = predict_drops(cycles, 3, 0, first_drop[bank][1], last_drop);
+      expected_drops[0] += drops_of_bank[bank][0];
+      expected_drops[1] += drops_of_bank[bank][1];
+    end
+    at = base + SPACING * NUM_BANKS;
+    drain();
+    read_counters();
+    drops = counter_delta(C_EVENTS_DROPPED);
+    note($sformatf("drops in every bank: %0d dropped (%0d or %0d expected)", drops, expected_drops[0], expected_drops[1]));
+    reading = drops == expected_drops[0] ? 0 : 1;
+    if (drops != expected_drops[reading])
+      fail($sformatf("drops in every bank: EVENTS_DROPPED expected %0d (or %0d), seen %0d",
+                     expected_drops[0], expected_drops[1], drops));
+    check_value("drops in every bank: CONFLICTS", counter_delta(C_CONFLICTS), 0);
+    check_value("drops in every bank: FAULTS", counter_delta(C_FAULTS), 0);
+    check_value("drops in every bank: REPORTS_LOST", counter_delta(C_REPORTS_LOST), 0);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      int count;
+      int first_time;
+      count = 0;
+      first_time = -1;
+      for (int i = capacity_before; i < capacity_seen.size(); i++)
+        if (capacity_seen[i].r.bank == bank) begin
+          check_value($sformatf("drops in bank %0d: record code", bank), capacity_seen[i].r.code, CAP_DROPPED);
+          count += capacity_seen[i].r.count;
+          if (first_time < 0)
+            first_time = capacity_seen[i].r.stamp;
+        end
+      check_value($sformatf("drops in bank %0d: record counts", bank), count, drops_of_bank[bank][reading]);
+      if (first_time != first_drop[bank][reading] + 4 && first_time != first_drop[bank][1 - reading] + 4)
+        fail($sformatf("drops in bank %0d: first record time %0d, expected %0d (tap cycle + 4)", bank, first_time,
+                       first_drop[bank][reading] + 4));
+    end
+    keep_counters();
+
+    // four full queues at a time
+    base = cycle + 8;
+    expected_drops = '{0, 0};
+    for (int group = 0; group < NUM_BANKS / 4; group++)
+      for (int channel = 0; channel < 4; channel++) begin
+        int bank;
+        int cycles[$];
+        bank = 4 * group + channel;
+        for (int k = 0; k < FLOOD; k++) begin
+          send_at(base + FLOOD * group + k, marked_filler(channel, bank, requester_line[bank]));
+          cycles.push_back(base + FLOOD * group + k);
+        end
+        expected_drops[0] += predict_drops(cycles, 4, 1, first_drop[bank][0], last_drop);
+        expected_drops[1] += predict_drops(cycles, 3, 0, first_drop[bank][1], last_drop);
+      end
+    at = base + FLOOD * NUM_BANKS / 4;
+    drain(6000);
+    read_counters();
+    show_counters("full queues");
+    drops = counter_delta(C_EVENTS_DROPPED);
+    note($sformatf("full queues: %0d dropped (%0d or %0d expected)", drops, expected_drops[0], expected_drops[1]));
+    if (drops != expected_drops[0] && drops != expected_drops[1])
+      fail($sformatf("full queues: EVENTS_DROPPED expected %0d (or %0d), seen %0d",
+                     expected_drops[0], expected_drops[1], drops));
+    check_value("full queues: EVENTS_DONE + EVENTS_DROPPED against flits taken",
+                counter_value[C_EVENTS_DONE] + counter_value[C_EVENTS_DROPPED], events_taken);
+    check_value("full queues: FAULTS", counter_delta(C_FAULTS), 0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -2934,6 +3265,8 @@ module trough_cpc_tb;
     int bank;
     int cap_count;
     int faults;
+    int base;
+    flit_t conflict_flits[NUM_BANKS];
 
     settle(1);
     write_reg(REG_TIMEOUT, T);
@@ -3050,16 +3383,188 @@ module trough_cpc_tb;
     for (int i = 0; i < OVERFLOW_LINES; i++)
       step(dat(OP_COMP_DATA, ST_UC, waiting[i]));
     drain();
+
+    // Every bank and every cluster: a held request is served once the open
+    // one completes and is judged by its own kind.
+    base = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int i = 0; i < 8; i++)
+        serve_held(base, bank, i);
+    at = base + 32 * 27;
+    drain();
+
+    // Every bank: a conflict record with all its fields. Under the conflict
+    // mark the holding line's completion is judged, and so is the held
+    // request that it promotes.
+    first_capacity = capacity_seen.size();
+    base = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      a = make_txn(fresh_line(bank), bank % 8);
+      b = make_txn(a.line, (bank % 8 + 1 + bank % 7) % 8);
+      c = make_txn(entry_mate(a.line), (3 * bank) % 8);
+      conflict_flits[bank] = req(OP_WRITE_BACK, c);
+      send_at(bank_slot(base, 0, bank), req(OP_READ_SHARED, a));
+      send_at(bank_slot(base, 1, bank), req(OP_READ_UNIQUE, b));
+      send_at(bank_slot(base, 2, bank), conflict_flits[bank]);
+      send_at(bank_slot(base, 3, bank), dat(OP_COMP_DATA, ST_SC, a));
+      expect_at(bank_slot(base, 4, bank), snp(OP_SNP_UNIQUE, b.requester, b), CLASS_RACE, 2,
+                $sformatf("snoop to the promoted held request's cluster under a conflict mark, bank %0d", bank));
+    end
+    at = bank_slot(base, 4, NUM_BANKS - 1);
+    drain();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      check_capacity_record($sformatf("held: conflict record of bank %0d", bank), first_capacity,
+                            conflict_flits[bank], CAP_CONFLICT, bank_slot(base, 2, bank));
+
+    // The same with every record field inverted. An event of the holding
+    // line whose IDs are unknown (txn_id 0) is not judged under the mark,
+    // and the restarted mark covers the line's completion too.
+    first_capacity = capacity_seen.size();
+    base = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      flit_t f;
+      a = make_txn(fresh_line(bank), (bank + 5) % 8);
+      if (a.txn == 0)
+        a.txn = 8'h81;
+      c = make_txn(entry_mate(a.line), 7 - (3 * bank) % 8);
+      c.txn = ~conflict_flits[bank].txn;
+      f = req(OP_EVICT, c);
+      f.cluster = ~conflict_flits[bank].cluster;
+      f.state = ~conflict_flits[bank].state;
+      conflict_flits[bank] = f;
+      b = a;
+      b.txn = 0;
+      send_at(bank_slot(base, 0, bank), req(OP_READ_SHARED, a));
+      send_at(bank_slot(base, 1, bank), f);
+      send_at(bank_slot(base, 2, bank), rsp(OP_SNP_RESP, (a.requester + 1) % 8, ST_I, b));
+      send_at(bank_slot(base, 3, bank), dat(OP_COMP_DATA, ST_SC, a));
+    end
+    at = bank_slot(base, 3, NUM_BANKS - 1);
+    drain();
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      check_capacity_record($sformatf("held: inverted conflict record of bank %0d", bank), first_capacity,
+                            conflict_flits[bank], CAP_CONFLICT, bank_slot(base, 1, bank));
+
+    // With TIMEOUT at its largest the window of live stamps reaches below
+    // zero. Held requests in every place of every bank's table stay live
+    // through more than one sweeper pass, and are then served.
+    write_reg(REG_TIMEOUT, 32'h3fff);
+    base = cycle + 8;
+    for (int bank = 0; bank < NUM_BANKS; bank++)
+      for (int place = 0; place < 4; place++) begin
+        a = make_txn(fresh_line(bank), place);
+        b = make_txn(a.line, place + 4);
+        send_at(bank_slot(base, place, bank), req(OP_READ_SHARED, a));
+        send_at(bank_slot(base, 4 + place, bank), req(OP_READ_SHARED, b));
+        send_at(bank_slot(base, 8 + place, bank), dat(OP_COMP_DATA, ST_SC, a));
+        send_at(bank_slot(base, 60 + place, bank), dat(OP_COMP_DATA, ST_SC, b));
+      end
+    at = bank_slot(base, 63, NUM_BANKS - 1);
+    drain();
+    write_reg(REG_TIMEOUT, T);
+
     read_counters();
     show_counters("held");
     faults = 0;
     foreach (expects[i])
       faults++;
     check_value("held: FAULTS", counter_delta(C_FAULTS), faults);
-    check_value("held: CONFLICTS", counter_delta(C_CONFLICTS), overflowed);
+    check_value("held: CONFLICTS", counter_delta(C_CONFLICTS), overflowed + 2 * NUM_BANKS);
     check_value("held: TIMEOUTS", counter_delta(C_TIMEOUTS), 0);
-    check_value("held: EVENTS_MARKED on entries whose held request overflowed", counter_delta(C_EVENTS_MARKED), 2 * overflowed);
+    check_value("held: EVENTS_MARKED on overflowed entries and under conflict marks", counter_delta(C_EVENTS_MARKED),
+                2 * overflowed + 2 * NUM_BANKS);
   endtask
+
+  // Held request i of a bank, from cluster i, on a line opened by another
+  // cluster. Its kind and its last event depend on the bank and i, and one
+  // in four of these events is a fault that no other kind would raise.
+  // Neighbouring requests of a bank overlap, so they use alternate halves
+  // of each 32-cycle step.
+  function automatic void serve_held(int base, int bank, int i);
+    bit [3:0] opcode;
+    int snooped;
+    bit faulty;
+    int step_at[6];
+    string what;
+    txn_t owner;
+    txn_t held;
+    opcode = 4'((i + bank) % 5);
+    faulty = ((i + bank) % 4 == 0);
+    for (int k = 0; k < 6; k++)
+      step_at[k] = base + 32 * (3 * i + k) + 16 * (i % 2) + bank;
+    owner = make_txn(fresh_line(bank), (i + 1 + bank % 7) % 8);
+    held = make_txn(owner.line, i);
+    snooped = (i + 1 + (bank + i) % 7) % 8;
+    what = $sformatf("held %s of cluster %0d in bank %0d", opcode_name(CH_REQ, opcode), i, bank);
+    send_at(step_at[0], req(OP_READ_SHARED, owner));
+    send_at(step_at[1], req(opcode, held));
+    send_at(step_at[2], dat(OP_COMP_DATA, ST_SC, owner));
+    case (opcode)
+      OP_READ_SHARED: begin
+        send_at(step_at[3], snp(OP_SNP_SHARED, snooped, held));
+        send_at(step_at[4], rsp(OP_SNP_RESP, snooped, ST_SC, held));
+        if (faulty)
+          expect_at(step_at[5], dat(OP_COMP_DATA, ST_UD, held), CLASS_LEGALITY, 2, {what, " granted UD"});
+        else
+          send_at(step_at[5], dat(OP_COMP_DATA, ST_SC, held));
+      end
+      OP_READ_UNIQUE: begin
+        send_at(step_at[3], snp(OP_SNP_UNIQUE, snooped, held));
+        send_at(step_at[4], rsp(OP_SNP_RESP, snooped, ST_I, held));
+        if (faulty)
+          expect_at(step_at[5], dat(OP_COMP_DATA, ST_SC, held), CLASS_LEGALITY, 2, {what, " granted SC"});
+        else
+          send_at(step_at[5], dat(OP_COMP_DATA, ST_UD, held));
+      end
+      OP_CLEAN_UNIQUE: begin
+        send_at(step_at[3], snp(OP_SNP_UNIQUE, snooped, held));
+        send_at(step_at[4], rsp(OP_SNP_RESP, snooped, ST_I, held));
+        if (faulty)
+          expect_at(step_at[5], dat(OP_COMP_DATA, ST_UC, held), CLASS_LEGALITY, 5, {what, " completed by CompData"});
+        else
+          send_at(step_at[5], rsp(OP_COMP, 0, 0, held));
+      end
+      OP_WRITE_BACK: begin
+        if (faulty)
+          expect_at(step_at[3], rsp(OP_COMP, 0, 0, held), CLASS_LEGALITY, 5, {what, " completed by Comp"});
+        else
+          send_at(step_at[3], dat(OP_COPY_BACK, 3'($urandom_range(4)), held));
+      end
+      default: begin
+        if (faulty)
+          expect_at(step_at[3], dat(OP_COPY_BACK, ST_SC, held), CLASS_LEGALITY, 5, {what, " completed by CopyBackData"});
+        else
+          send_at(step_at[3], rsp(OP_COMP, 0, 0, held));
+      end
+    endcase
+  endfunction
+
+  // Finds the capacity record of a request from a given record on, and
+  // checks every field against the request's flit.
+  function automatic void check_capacity_record(string where, int from, flit_t f, int code, int tap);
+    record_t r;
+    int found;
+    found = -1;
+    for (int i = from; i < capacity_seen.size(); i++)
+      if (found < 0 && capacity_seen[i].r.bank == line_bank(f.line, NUM_BANKS) &&
+          capacity_seen[i].r.entry == line_entry(f.line))
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("%s: no capacity record", where));
+      return;
+    end
+    r = capacity_seen[found].r;
+    check_value({where, ": code"}, r.code, code);
+    check_value({where, ": count"}, r.count, 1);
+    check_value({where, ": tag"}, r.tag, line_tag(f.line));
+    check_value({where, ": requester"}, r.requester, f.requester);
+    check_value({where, ": cluster"}, r.cluster, f.cluster);
+    check_value({where, ": txn"}, r.txn, f.txn);
+    check_value({where, ": opcode"}, r.opcode, f.opcode[2:0]);
+    check_value({where, ": channel"}, r.channel, f.channel);
+    check_value({where, ": state"}, r.state, f.state);
+    check_value({where, ": time"}, r.stamp, tap + 7 + (tap & 1));
+  endfunction
 
   // ---------------------------------------------------------------------
   // test: cases
@@ -3157,15 +3662,37 @@ module trough_cpc_tb;
     return ok;
   endfunction
 
+  // Cases on banks that no earlier case of the epoch has used share the
+  // epoch, since each bank's tables, queue and marks are its own. A case
+  // that meets a bank used before starts from a main reset instead.
+  bit case_banks[int];
+  bit cases_settled;
+
   task automatic run_case(string name);
     case_command_t commands[$];
     int cursor;
     int start;
     int first;
+    bit reused;
     if (!parse_case({CASE_DIR, name}, commands))
       return;
     watchdog_ns = $realtime + 40000.0;
-    reset_and_settle(1);
+    reused = 0;
+    foreach (commands[i])
+      if (commands[i].kind == "ev" && case_banks.exists(line_bank(commands[i].f.line, NUM_BANKS)))
+        reused = 1;
+    if (reused) begin
+      case_banks.delete();
+      reset_and_settle(1);
+    end else if (!cases_settled) begin
+      settle(1);
+    end else begin
+      write_reg(REG_TIMEOUT, 1);
+    end
+    cases_settled = 1;
+    foreach (commands[i])
+      if (commands[i].kind == "ev")
+        case_banks[line_bank(commands[i].f.line, NUM_BANKS)] = 1;
     first = expects.size();
     if (commands.size() > 0 && commands[0].kind == "timeout")
       write_reg(REG_TIMEOUT, commands[0].value);
@@ -3228,6 +3755,7 @@ module trough_cpc_tb;
       return;
     end
     capacity_allowed = 1;
+    cases_settled = 0;
     foreach (names[i])
       run_case(names[i]);
     note($sformatf("cases: %0d cases run", names.size()));

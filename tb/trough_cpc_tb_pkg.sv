@@ -236,19 +236,20 @@ package trough_cpc_tb_pkg;
     return line[7:0] ^ line[15:8] ^ line[23:16] ^ line[31:24] ^ line[39:32];
   endfunction
 
-  function automatic bit [15:0] rev16(bit [15:0] value);
-    bit [15:0] reversed;
-    for (int i = 0; i < 16; i++)
-      reversed[i] = value[15 - i];
-    return reversed;
-  endfunction
+  // The bank hash is a class function, so that it is compiled once and not
+  // copied into each of its many callers.
+  class placement;
+    static function int bank(bit [39:0] line, int num_banks);
+      bit [15:0] hash;
+      bit [31:0] product;
+      hash = {<<{line[15:0]}} ^ line[31:16] ^ {line[39:32], line[39:32]};
+      product = 32'(hash) * 32'(num_banks);
+      return int'(product >> 16);
+    endfunction
+  endclass
 
   function automatic int line_bank(bit [39:0] line, int num_banks);
-    bit [15:0] hash;
-    bit [31:0] product;
-    hash = rev16(line[15:0]) ^ line[31:16] ^ {line[39:32], line[39:32]};
-    product = 32'(hash) * 32'(num_banks);
-    return int'(product >> 16);
+    return placement::bank(line, num_banks);
   endfunction
 
   function automatic bit [39:0] line_from_tag_entry(bit [31:0] tag, bit [7:0] entry);

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a placed Trough-CPC layout to its floorplan and scan targets."""
+"""Hold a placed or final Trough-CPC layout to its floorplan and scan targets."""
 
 import argparse
 import importlib.util
@@ -26,6 +26,9 @@ SOUTH_PORTS = re.compile(r"^(tap_.*|clk|rst_n)$")
 WEST_PORTS = re.compile(r"^(fault_pulse|link_.*|scan_.*)$")
 FLIPPED = {"N": False, "FN": True}
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "IQ", "L", "H", "CON", "SN"}
+# Fill goes in after routing and covers every free site, so a final layout
+# is measured without it, as the placed one is.
+FILL = re.compile(r"^(FILLER|DECAP)")
 
 
 class Results:
@@ -60,7 +63,7 @@ def platform_settings(path):
 
 
 def read_def(path):
-    layout = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "tracks": set()}
+    layout = {"units": 1000, "die": None, "components": {}, "pins": {}, "nets": {}, "tracks": set(), "fill": 0}
     place = re.compile(r"\+\s*(?:PLACED|FIXED|FIRM)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
     for section, statement in seven_metal.def_statements(path):
         words = statement.split()
@@ -73,6 +76,9 @@ def read_def(path):
             elif words[0] == "TRACKS":
                 layout["tracks"].update(words[words.index("LAYER") + 1:-1])
         elif section == "COMPONENTS" and words[0] == "-":
+            if FILL.match(words[2]):
+                layout["fill"] += 1
+                continue
             match = place.search(statement)
             where = (int(match.group(1)), int(match.group(2)), match.group(3)) if match else None
             layout["components"][words[1]] = (words[2], where)
@@ -106,8 +112,9 @@ def check_outline(layout, settings, sizes, results):
             continue
         width, height = sizes[master]
         used += width * height
+    fill = f", {layout['fill']} fill cells left out" if layout["fill"] else ""
     results.item("cell views", not missing, f"{len(missing)} masters without a LEF size" if missing
-                 else f"{len(layout['components'])} instances sized")
+                 else f"{len(layout['components'])} instances sized{fill}")
     utilization = used / core_area
     target = settings["utilization_target"]
     low = target - 0.005 if not settings.get("height_raised") else 0.0

@@ -19,11 +19,13 @@ keys:
   flow_drc             a violation left by the router
   flow_setup_SS, flow_setup_FF, flow_hold_SS, flow_hold_FF
                        negative slack at that corner
-  flow_clock_tree      clk insertion over 380 ps or skew over 60 ps at a corner
+  flow_clock_tree      clk insertion over 380 ps or skew over 60 ps at a corner,
+                       or a placed SRAM or a clock gate that the tree misses
 
 A report, section or figure that is missing, or a line that is not
 understood, fails the check that needs it. A pending row whose check
-passes fails too, so that the list stays current.
+passes fails too, so that the list stays current. --only runs some of the
+checks, as `make own_checks` does with the clock tree.
 """
 
 import argparse
@@ -34,6 +36,8 @@ from pathlib import Path
 DESIGN = "trough_cpc"
 CORNERS = ("SS", "FF")
 CLOCK_CORNERS = ("SS", "TT", "FF")
+INSERTION_LIMIT_PS = 380.0
+SKEW_LIMIT_PS = 60.0
 
 # the figures that each section may hold; *_item lines carry a name
 SECTION_KEYS = {
@@ -195,29 +199,80 @@ def run_checks(folder):
                 return worst >= 0.0, detail
             attempt(f"flow_{side}_{corner}", slack)
 
+    # Insertion is the latest arrival at a register, an SRAM or a clock gate,
+    # and skew the spread over registers and SRAMs. A gate's own clock pin
+    # sits inside the tree, well ahead of the flops behind it, so it counts
+    # in insertion only; those flops count in both as registers.
     def clock_tree():
+        placed = int(number(section(slow(), "macros"), "macros"))
         details = []
-        passed = True
+        faults = []
         for corner in CLOCK_CORNERS:
             values = section([report("final_clock.rpt")], "clock", corner)
-            verdict = values.get("verdict", [""])[0].split()
-            if not verdict or verdict[0] not in ("PASS", "FAIL"):
-                raise ReportError(f"no verdict at {corner}")
-            passed = passed and verdict[0] == "PASS"
-            details.append(f"{corner} {number(values, 'insertion_ps'):.1f}/{number(values, 'skew_ps'):.1f} ps")
-        return passed, "insertion/skew " + ", ".join(details)
+            spans = {kind: sink_span(values, kind) for kind in ("registers", "macros", "gates")}
+            if spans["macros"][0] != placed:
+                faults.append(f"{spans['macros'][0]} of {placed} SRAM clock pins on clk at {corner}")
+            for kind in ("registers", "gates"):
+                if spans[kind][0] == 0:
+                    faults.append(f"no {kind} on clk at {corner}")
+            counted = [spans[kind] for kind in spans if spans[kind][0]]
+            insertion = max(span[2] for span in counted)
+            sinks = [spans[kind] for kind in ("registers", "macros") if spans[kind][0]]
+            skew = max(span[2] for span in sinks) - min(span[1] for span in sinks) if sinks else 0.0
+            stated = (number(values, "insertion_ps"), number(values, "skew_ps"))
+            if abs(stated[0] - insertion) > 0.15 or abs(stated[1] - skew) > 0.15:
+                raise ReportError(f"clock {corner} states {stated[0]:.1f}/{stated[1]:.1f} ps, "
+                                  f"its arrivals give {insertion:.1f}/{skew:.1f} ps")
+            verdict = values.get("verdict", [""])[0].split()[:1]
+            within = insertion <= INSERTION_LIMIT_PS and skew <= SKEW_LIMIT_PS
+            if verdict != ["PASS" if within else "FAIL"]:
+                raise ReportError(f"clock {corner} verdict '{' '.join(verdict)}' disagrees with its figures")
+            if insertion > INSERTION_LIMIT_PS:
+                faults.append(f"insertion {insertion:.1f} ps at {corner}")
+            if skew > SKEW_LIMIT_PS:
+                faults.append(f"skew {skew:.1f} ps at {corner}")
+            details.append(f"{corner} {insertion:.1f}/{skew:.1f} ps")
+        detail = (f"insertion/skew {', '.join(details)} over {spans['registers'][0]} registers, "
+                  f"{spans['macros'][0]} SRAMs and {spans['gates'][0]} gates")
+        if faults:
+            detail += "; " + "; ".join(faults)
+        return not faults, detail
     attempt("flow_clock_tree", clock_tree)
     return results
+
+
+def sink_span(values, kind):
+    """(count, earliest, latest) of one kind of clock pin, in ps."""
+    if kind not in values:
+        raise ReportError(f"no {kind} line")
+    words = values[kind][0].split()
+    try:
+        count = int(words[0])
+        if count == 0 and len(words) == 1:
+            return 0, 0.0, 0.0
+        if len(words) != 3:
+            raise ValueError
+        return count, float(words[1]), float(words[2])
+    except ValueError:
+        raise ReportError(f"{kind} line '{values[kind][0]}' not understood") from None
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--reports", required=True, help="the flow's report folder")
     parser.add_argument("--pending", help="signoff/pending")
+    parser.add_argument("--only", nargs="+", metavar="KEY", help="run these checks alone")
     args = parser.parse_args(argv)
 
     pending = read_pending(args.pending)
     results = run_checks(args.reports)
+    if args.only:
+        unknown = set(args.only) - {key for key, _, _ in results}
+        if unknown:
+            print(f"FAIL no such check: {' '.join(sorted(unknown))}")
+            return 1
+        results = [result for result in results if result[0] in args.only]
+        pending = {key: reason for key, reason in pending.items() if key in args.only}
     failed = 0
     for key, passed, detail in results:
         if passed and key in pending:

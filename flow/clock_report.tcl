@@ -28,9 +28,9 @@ proc late_arrival {pin clock corner} {
     return $late
 }
 
-# Sinks are the register and SRAM clock pins. Registers behind clock gates
-# count with the rest; the gates' own pins are inside the tree and are
-# listed for the record only.
+# Sinks are the register and SRAM clock pins, registers behind clock gates
+# included. The gates' own clock pins sit inside the tree, ahead of their
+# flops, so they count in insertion but not in skew.
 set sinks {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_register_clock == 1"] {
     set master [get_property [get_cells -of_objects $pin] ref_name]
@@ -59,8 +59,8 @@ foreach corner $corners {
     if {![llength [dict get $times register]] || ![llength [dict get $times macro]]} {
         error "clock report: no clk arrival at the registers or SRAMs at $corner"
     }
-    set insertion [tcl::mathfunc::max {*}$counted]
-    set skew [expr {$insertion - [tcl::mathfunc::min {*}$counted]}]
+    set insertion [tcl::mathfunc::max {*}$counted {*}[dict get $times gate]]
+    set skew [expr {[tcl::mathfunc::max {*}$counted] - [tcl::mathfunc::min {*}$counted]}]
     set verdict [expr {$insertion <= $insertion_limit && $skew <= $skew_limit ? "PASS" : "FAIL"}]
     puts $report "== clock $corner"
     dict for {kind values} $times {

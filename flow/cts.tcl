@@ -150,6 +150,13 @@ repair_timing -setup {*}[tool_options repair_timing_setup]
 # SRAM inputs need 50 ps or more.
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold {*}[tool_options repair_timing_hold]
+
+# Hold cells and the scan enable's buffers can leave slews over the
+# library's 320 ps once wired (an HB1 before an SRAM pin, a BUFx12 on 65
+# scan enables), so the delay cells are barred again and slew and load
+# are repaired last.
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_design {*}[tool_options repair_design]
 detailed_placement
 check_placement -verbose
 

@@ -30,6 +30,13 @@ global_route -start_incremental
 repair_timing -setup {*}[tool_options repair_timing_setup]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold {*}[tool_options repair_timing_hold]
+
+# Hold cells and the scan enable's buffers can leave slews over the
+# library's 320 ps once wired (an HB1 before an SRAM pin, a BUFx12 on 65
+# scan enables), so the delay cells are barred again and slew and load
+# are repaired last.
+set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_design {*}[tool_options repair_design]
 detailed_placement
 global_route -end_incremental
 set drc_file [file join $out_dir reports 6_eco_drc.rpt]

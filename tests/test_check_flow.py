@@ -117,3 +117,49 @@ def test_missing_report_fails(reports, capsys):
     (reports / "final_clock.rpt").unlink()
     assert run(reports) == 1
     assert "FAIL flow_clock_tree: could not run: final_clock.rpt is missing" in capsys.readouterr().out
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("macros 34 260.0 290.0", "macros 33 260.0 290.0", "33 of 34 SRAM clock pins on clk at SS"),
+    ("gates 1600 150.0 240.0", "gates 0", "no gates on clk at SS"),
+    ("registers 54000 250.0 300.0\nmacros 34 260.0 290.0\ngates 1600 150.0 240.0\ninsertion_ps 300.0\nskew_ps 50.0\n"
+     "verdict PASS", "registers 54000 250.0 300.0\nmacros 34 230.0 290.0\ngates 1600 150.0 240.0\ninsertion_ps 300.0\n"
+     "skew_ps 70.0\nverdict FAIL", "skew 70.0 ps at SS"),
+    ("registers 54000 250.0 300.0\nmacros 34 260.0 290.0\ngates 1600 150.0 240.0\ninsertion_ps 300.0\nskew_ps 50.0\n"
+     "verdict PASS", "registers 54000 340.0 385.0\nmacros 34 340.0 381.0\ngates 1600 150.0 240.0\ninsertion_ps 385.0\n"
+     "skew_ps 45.0\nverdict FAIL", "insertion 385.0 ps at SS"),
+])
+def test_clock_tree_faults_fail(reports, capsys, old, new, message):
+    path = reports / "final_clock.rpt"
+    path.write_text(path.read_text().replace(old, new, 1))
+    assert run(reports) == 1
+    output = capsys.readouterr().out
+    assert "FAIL flow_clock_tree:" in output
+    assert message in output
+
+
+def test_clock_tree_counts_gates_in_insertion(reports, capsys):
+    # a gate later than every flop, as where a gate drives nothing
+    path = reports / "final_clock.rpt"
+    path.write_text(path.read_text().replace("gates 1600 150.0 240.0\ninsertion_ps 300.0",
+                                             "gates 1600 150.0 390.0\ninsertion_ps 390.0", 1)
+                    .replace("verdict PASS", "verdict FAIL", 1))
+    assert run(reports) == 1
+    assert "insertion 390.0 ps at SS" in capsys.readouterr().out
+
+
+def test_clock_figures_that_disagree_with_arrivals_fail(reports, capsys):
+    path = reports / "final_clock.rpt"
+    path.write_text(path.read_text().replace("skew_ps 50.0", "skew_ps 20.0", 1))
+    assert run(reports) == 1
+    assert "could not run: clock SS states 300.0/20.0 ps, its arrivals give 300.0/50.0 ps" in capsys.readouterr().out
+
+
+def test_only_runs_the_named_check(reports, capsys):
+    path = reports / "final_FF.rpt"
+    path.write_text(path.read_text().replace("hold_wns_ps 1.2", "hold_wns_ps -3.4"))
+    assert check_flow.main(["--reports", str(reports), "--only", "flow_clock_tree"]) == 0
+    output = capsys.readouterr().out
+    assert "PASS flow_clock_tree" in output and "flow_hold_FF" not in output
+    assert check_flow.main(["--reports", str(reports), "--only", "flow_clock"]) == 1
+    assert "FAIL no such check: flow_clock" in capsys.readouterr().out

@@ -8,6 +8,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
+include tools/checks.mk
 include model/model.mk
 
 CI_OUT := build/ci
@@ -19,13 +20,13 @@ PENDING := signoff/pending
 test:
 	$(PYTHON) -m pytest -q tests
 
-# lock, design and bench: the sign-off command's own checks
+# lock, design, bench, coverage and mutants: the sign-off command's own checks
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_OUT)/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
 
 # A failed proof passes only while signoff/pending lists it, and a listed
 # item that proves must leave the list.
-equivalence-ci:
+equivalence-ci: $(FLOW_OUT)/final.odb
 	@if $(MAKE) --no-print-directory equivalence; then \
 	  if grep -q '^equivalence ' $(PENDING); then echo "FAIL equivalence proves: remove its pending row"; exit 1; fi; \
 	else \
@@ -35,5 +36,14 @@ equivalence-ci:
 
 ci: test function flow equivalence-ci early
 
-signoff: flow views
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4
+# Every step runs even after one fails, so that a miss in the flow's or
+# the own checks still leaves a sign-off report; the target fails at the end.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory flow || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

@@ -31,6 +31,8 @@ model = ["models/fakeram7_128x64.sv"]
 
 [power]
 workload = "test=workload"
+# the record store's macros draw the same 3.5 mW at full activity as the tables
+macro_mw.fakeram7_128x64 = 3.5
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -74,3 +76,38 @@ input_pct = [0.0, 40.0]
 [[timing.port]]
 name = "scan_out*"
 output_pct = [0.0, 40.0]
+
+[[allow]]
+what = "unread_input"
+names = ["link_rx_data[14]", "link_rx_data[15]", "link_rx_data[16]", "link_rx_data[17]", "link_rx_data[18]", "link_rx_data[19]", "link_rx_data[20]", "link_rx_data[21]", "link_rx_data[22]", "link_rx_data[23]", "link_rx_data[24]", "link_rx_data[25]", "link_rx_data[26]", "link_rx_data[27]"]
+reason = "bits 27 to 14 of a configuration word are never used: word 0 ignores bits 27 to 8, and the writable registers are at most 14 bits wide, so word 1 needs bits 13 to 0 alone"
+
+# clock-domain crossings, all in the link
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst", "u_link.u_rx_fifo.read_gray", "u_link.u_rx_fifo.write_gray", "u_link.u_tx_fifo.read_gray", "u_link.u_tx_fifo.write_gray"]
+reason = "the FIFOs' Gray pointers and the main domain's reset state, each through a two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the main reset is synchronized into both clocks, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["link_rst_n"]
+modes = ["func"]
+reason = "the link reset is synchronized into both clocks, asserted at once and released through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_tx_fifo.storage"]
+to = ["u_link.u_tx.payload", "u_link.u_tx.register_packet", "u_link.u_tx.word"]
+reason = "a record FIFO word is read in link_clk only once the synchronized write pointer shows it written, and stays unchanged until the read pointer passes it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_rx_fifo.storage"]
+to = ["u_link.cfg_addr", "u_link.cfg_data", "u_link.cfg_type"]
+reason = "a configuration FIFO word is read in clk only once the synchronized write pointer shows it written, and stays unchanged until the read pointer passes it"

@@ -34,9 +34,11 @@ repair_timing -hold {*}[tool_options repair_timing_hold]
 # Hold cells and the scan enable's buffers can leave slews over the
 # library's 320 ps once wired (an HB1 before an SRAM pin, a BUFx12 on 65
 # scan enables), so the delay cells are barred again and slew and load
-# are repaired last.
+# are repaired last. The repair keeps 15% of the limit in hand: in the
+# sign-off run at the RTL freeze, scan-enable pins that the flow read
+# within the limit were read up to 8.9% over it (348.4 ps against 320 ps).
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_design {*}[tool_options repair_design]
+repair_design -slew_margin 15 {*}[tool_options repair_design]
 detailed_placement
 global_route -end_incremental
 set drc_file [file join $out_dir reports 6_eco_drc.rpt]

@@ -157,9 +157,9 @@ check_floorplan: $(FLOW_OUT)/3_place.odb
 check_flow: $(FINAL_REPORTS) $(FLOW_OUT)/5_1_grt.odb
 	$(PYTHON) $(FLOW)/check_flow.py --reports $(REPORTS) --pending $(PROJECT_ROOT)/signoff/pending
 
-TRACK_DEF = $(FLOW_OUT)/$(if $(wildcard $(FLOW_OUT)/final.def),final,$(if $(wildcard $(FLOW_OUT)/3_place.def),3_place,2_pdn)).def
-track_report:
-	$(PYTHON) $(FLOW)/platform.py tracks --def $(TRACK_DEF) --lef $(TECH_LEF) --out $(REPORTS)/track_usage.rpt
+# the routed layout's track use; it waits on the ECO stage, which writes final.def
+track_report: $(FLOW_OUT)/final.odb
+	$(PYTHON) $(FLOW)/platform.py tracks --def $(FLOW_OUT)/final.def --lef $(TECH_LEF) --out $(REPORTS)/track_usage.rpt
 
 early: $(FLOW_OUT)/3_place.odb
 	cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(TOP).toml --early $(FLOW_OUT)/3_place.def --out $(FLOW_OUT)/early

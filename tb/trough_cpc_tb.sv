@@ -2058,6 +2058,7 @@ module trough_cpc_tb;
     int held_at;
     int younger_marked;
     int busy_bank;
+    int last;
     int timeouts;
     txn_t t;
 
@@ -2162,7 +2163,8 @@ module trough_cpc_tb;
       t = make_txn(line_at(busy_bank, 16 * i + 5), i % 4);
       send_at(at + i, req(OP_READ_UNIQUE, t));
       expect_timeout(1, t, OP_READ_UNIQUE, at + i, T, $sformatf("stalled transaction %0d in a busy bank", i));
-      expects[expects.size() - 1].high += 2 * 16;
+      last = expects.size() - 1;
+      expects[last].high += 2 * 16;
     end
     busy_stop = 0;
     busy_done = 0;

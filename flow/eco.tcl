@@ -38,7 +38,13 @@ repair_timing -hold {*}[tool_options repair_timing_hold]
 # sign-off run at the RTL freeze, scan-enable pins that the flow read
 # within the limit were read up to 8.9% over it (348.4 ps against 320 ps).
 set_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+# The timer gives a net that set_case_analysis holds constant no slew of its
+# own (60 ps at the scan-enable branches that sign-off read at 326 ps), so
+# the repair runs with scan_en free, as sign-off reads slews in both
+# modes, and the constant of constraints/func.sdc comes back after it.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 15 {*}[tool_options repair_design]
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental
 set drc_file [file join $out_dir reports 6_eco_drc.rpt]
@@ -86,3 +92,9 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
 report_design_area
+
+# slew and load limits as sign-off reads them, with scan_en free
+unset_case_analysis [get_ports scan_en]
+puts "eco: slew and load limits with scan_en free"
+report_check_types -max_slew -max_capacitance -violators -max_count 50 -no_line_splits -digits 1
+set_case_analysis 0 [get_ports scan_en]

@@ -31,7 +31,47 @@ run  time   synth.    stage reached       WNS (ps)  TNS (ps)   hold     overflow
 7    00:56  120,792   final, views        -21.1     -73.4      +2.7     0         0    56,051      every layer derated 10%
 C    02:35  129,499   final, equivalence  -35.2     -1,303.9   +3.0     0         0    --          CI flow from a clean clone of 20c931b,
                                                                                                    queue depth 40; skew 45.7 ps at SS
+D1   10:16  129,499   final               -69.0     -2,780.3   +2.9     0         0    --          tree skew bound 20 ps in place of 40
+                                                                                                   (commit 90259ad), taken back
+D2   10:30  129,499   final               -15.8     -53.1      +3.3     0         0    --          setup repair at high effort (37ede50);
+                                                                                                   see flow_setup_effort.rst
+D3   11:33  129,297   final               -76.7     -872.0     +0.3     6         0    --          RTL of e91e6fe before the pointer
+                                                                                                   copies: queue head select at -76.7
+D4   11:49  130,009   final               -20.4     -178.2     +3.4     1         0    --          read pointer copied for each half of
+                                                                                                   the queue head (e91e6fe)
+D5   12:16  130,009   final               -37.7     -279.3     +3.4     2         0    --          slew repair after hold repair
+                                                                                                   (15cf0c7)
+F    12:48  130,009   final, views        -7.1      -14.0      +3.4     5         0    58,607      every port buffered (7e03211); clean
+                                                                                                   clone, the RTL freeze
+G    21:29  130,009   final, views        -4.8      -7.5       +3.4     3         0    58,543      slew repair with a 15% margin
+                                                                                                   (d6b100a); clean clone, new machine
+G2   22:08  130,009   final, views        -15.1     -17.8      +3.4     3         0    58,543      slew repair with scan_en free (1b6959c),
+                                                                                                   tree and ECO stages redone in G's clone
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
+
+The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named
+in rows D1 to F, and in the sign-off records of runs S1 and S, were made in
+a working history that did not reach main. Their changes reached main
+as commit 8c10e5f (setup repair at high effort and the own
+checks' make include), 5686cf4 (the RTL of e91e6fe), 183bf81 (the bench of
+90259ad and 1625135), 21fd6a8 (the flow of 15cf0c7 and 7e03211) and
+6bcf654 (the sign-off configuration and make targets).
+
+Runs D1 to D5 were made in a separate working copy at 4 to 8 threads,
+each from the commit named in its row with the next change applied, and run
+F from a clean clone of commit 7e03211 at 8 threads (``make -k flow views
+own_checks``, then ``make equivalence``); the bench commit 1625135 that
+followed changes no input of the flow. Run F is the RTL freeze. Its die is
+373.30 x 234.36 um (87,487 um2), with a core of 371.14 x 232.20 um at 61.9%
+starting utilization, 68.0% after routing (fill left out). It has 178,499
+logic cells after routing (fill, taps and SRAMs left out), 19.1% of them
+SLVT. Its clock tree gave 356.0 ps of insertion and 56.8 ps of skew at SS,
+272.3 and 42.0 ps at TT, and 226.4 and 33.2 ps at FF, over 58,675
+registers, 34 SRAMs and 1,795 clock gates. The grid takes 15.5% of the M6
+tracks and 13.2% of M7, the GDS and LEF hold nothing above M7, the 56 scan
+chains (315 to 1,081 flops) shift in the four-state simulation, no control
+output is unknown after reset, and the routed netlist was proved equal to
+the RTL. The layout picture ``doc/layout.png`` is run F's.
 
 Run 7 has 170,825 cells after routing (34 SRAMs, fill and taps left
 out), of which 17,784 are HB hold cells and 8,572 clock buffers, and 21.0%
@@ -44,7 +84,7 @@ collection. ``make -f tools/tools.mk flow equivalence`` took 6 min 40 s: about
 repair, 18 s global route, 57 s detailed route, 40 s ECO round, 80 s of
 reports and checks, and 15 s equivalence.
 
-The layout picture ``doc/layout.png`` is run 7's routed DEF, drawn by
+Each picture is drawn by
 
 .. code-block:: text
 

@@ -1,0 +1,42 @@
+CI trials from a clean clone
+============================
+
+Each trial runs ``.ci/run`` in a fresh clone under /var/cache, with an empty
+HOME and a bare environment (PATH, FLOW_HOME, PDK_ROOT and PYTHON_EXE
+only), and THREADS=4 so that a layout run could go on beside it; CI itself
+runs at the default of 8 threads.
+
+T0, commit d6b100a
+------------------
+
+``make -j 2 ci`` started the track report before any layout existed, and it
+failed at once on the missing DEF. The track report now depends on the
+final database (commit 8f19580). The trial was stopped.
+
+T1, the tree of commit 8f19580
+------------------------------
+
+The clone was of a commit that held the tree of 8f19580 and the records of
+that hour; it was rewritten into 8f19580 and the later record commits
+before landing. ``.ci/run`` took 15 min 9 s (88 min of CPU). The unit
+tests, the flow through detailed routing and the ECO stage, the flow's own
+checks, the early sign-off run on the placed DEF (sdc, constrained,
+exceptions and placement passed) and the equivalence of the routed netlist
+with the RTL, in its two jobs, all passed. The sign-off command's function
+checks failed:
+
+.. code-block:: text
+
+   ERROR mutants      0 of 1 items passed, 46 s
+           error run: the bench does not build: ... Use "/* verilator lint_off SIDEEFFECT */" ...
+   ERROR coverage     1 of 2 items passed, 46 s
+   ERROR bench        0 of 1 items passed, 46 s
+   %Warning-SIDEEFFECT: tb/trough_cpc_tb.sv:2165:23: Expression side effect may be mishandled
+
+The machine's Verilator is 5.046, which stops on this warning; the runs of
+the bench in the first and freeze sign-off runs had passed. The index now
+goes through a variable (commit cb365e3). ``signoff run --only
+design,bench,coverage,mutants -j 4`` then passed all four in the working
+copy: bench 16 of 16, coverage 3 of 3, mutants 2 of 2, with the figures
+bench_events_per_cycle=4, bench_lost_events=0 and
+bench_detect_latency_cycles=9.

@@ -3885,7 +3885,7 @@ module trough_cpc_tb;
   task automatic finish_run();
     report_outstanding();
     if (latency_samples > 0)
-      $display("FIGURE detect_latency_cycles %0d", max_latency);
+      $display("FIGURE max_detect_latency_cycles %0d", max_latency);
     $display("FIGURE cycles %0d", total_cycles);
     note($sformatf("%0d records, %0d register packets, %0d fault_pulse cycles", records_received,
                    registers_received, pulse_cycles));

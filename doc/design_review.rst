@@ -155,7 +155,7 @@ Plan review
        3.5 mW added, since the placeholder Liberty can't stand in for the
        specification's figure.
      - IR drop of sign-off (``signoff run``, check ir)
-     - not run yet: no sign-off IR run has been made
+     - pass in the first whole sign-off run (runs/signoff_first_run.rst): worst static drop 9.9 mV (1.42%) on VDD and 7.7 mV on VSS, fed over the M7 supply pins, with 3.5 mW added to each of the 34 macros
    * - DR-11
      - Cells added after synthesis had no budget, and the 110,000-cell test
        was applied to the final netlist. About 2,500 SRAM inputs need 50 ps of
@@ -166,7 +166,7 @@ Plan review
        synthesis. Hold and clock buffers are their own lines, with their area
        at the macro pin edges.
      - cell count at trial synthesis (runs/)
-     - fail, open: 129,499 synthesized cells at cb6f7f3 against 110,000 (signoff/pending cells_fit)
+     - fail, open: 130,009 synthesized cells at the RTL freeze (RTL of commit 5686cf4, run R at commit db5b4df) against 110,000 (signoff/pending cells_fit)
    * - DR-12
      - The 380 ps insertion limit left about 50 ps over an ideal tree. From
        the south-edge root to the far corners of the first outline is 353 um,
@@ -178,7 +178,7 @@ Plan review
        ``set_wire_rc -clock`` names the trunk layer, clock gates sit near
        their leaves, and the macro clock pins hang on the register tree.
      - trial clock tree run (runs/)
-     - open: insertion 345.1 ps passes, skew 71.3 ps at SS fails in layout run 7 (signoff/pending flow_clock_tree)
+     - pass in run R (commit db5b4df): insertion 353.9, 270.4 and 224.6 ps, skew 54.6, 39.7 and 30.6 ps at SS, TT and FF, over the registers and the 34 SRAM clock pins (run 7 had failed skew at 71.3 ps)
 
 The review also recomputed the port and internal budgets and found them to
 close. Trough-CPC design specification, section Port timing budgets, gives
@@ -310,7 +310,7 @@ the two differ.
        drop with no fault. The model marks each transaction open at the drop
        instead of holding the whole bank mark.
      - model/pipeline.m (``DROP_COVERS_OPEN``), case dropped_completion
-     - not run on the RTL: its case waits in tests/cases/index.txt
+     - pass: dropped_completion in ``test=cases`` (bench check of run R, commit db5b4df)
    * - MC-2
      - A WriteBack crossed a snoop. Cluster 1 holds the line UC, cluster 0's
        ReadShared opens it and cluster 1's WriteBack is held. Cluster 1 is
@@ -324,7 +324,7 @@ the two differ.
        then.
      - model/message.m (``COPY_BACK_AFTER_SNOOP``), case
        write_back_after_snoop
-     - not built: the RTL still rejects CopyBackData in I or SC, its case waits in tests/cases/index.txt
+     - pass: write_back_after_snoop in ``test=cases`` (bench check of run R, commit db5b4df)
    * - MC-3
      - A served overflowed request was never cleared. Cluster 1's ReadShared
        is open and cluster 0's is held while the held-request table is full,
@@ -356,4 +356,4 @@ the two differ.
        as lost when a held requester's event comes under a mark, which the
        design doesn't do.
      - model/message.m (``MARK_COVERS_MISMATCH``), case conflict_lost_request
-     - not built: the conflict mark does not yet cover lost requests, its case waits in tests/cases/index.txt
+     - pass: conflict_lost_request in ``test=cases`` (bench check of run R, commit db5b4df)

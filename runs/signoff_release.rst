@@ -1,0 +1,87 @@
+Whole sign-off run R
+====================
+
+Run R is ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of
+commit db5b4df, with build/ on an empty folder. It rebuilt the level from
+the committed files: synthesis, the flow to the ECO stage at 8 threads, the
+views and the own checks, then the whole sign-off run with four jobs, in
+the modes func and shift. It started at 22:46; the flow, the views and the
+own checks were done by 22:58.
+
+A first start of the same run at commit 41c6f5e (R0) was stopped after 30
+minutes, once the bench figure for detection latency was seen to carry
+another name than the specification's goal (commit db5b4df renames it; a
+run of the bench and goals checks then passed 3 of 3 goals).
+
+Flow, views and own checks
+--------------------------
+
+The flow's DEF and netlist are byte for byte those of run G2
+(runs/signoff_slew.rst), so the figures below are the same in both.
+
+.. code-block:: text
+
+   synthesis     130,009 cells, 58,994 registers
+   floorplan     die 373.30 x 234.36 um, core 371.14 x 232.20 um at 61.9%
+   flow checks   PENDING flow_overflow: 3 gcells over capacity (x = 95 um, y = 152 and 190 um)
+                 PASS flow_drc: 0 router violations
+                 PENDING flow_setup_SS: WNS -15.1 ps, TNS -17.8 ps, 2 failing endpoints
+                 PASS flow_hold_FF: WNS 3.4 ps;  PASS flow_hold_SS: WNS 17.5 ps
+   clock tree    insertion/skew SS 353.9/54.6 ps, TT 270.4/39.7 ps, FF 224.6/30.6 ps
+                 over 58675 registers, 34 SRAMs and 1795 gates
+   grid tracks   M6 15.4% (budget 20), M7 13.2% (budget 30)
+   views         gds: no shape above M7; lef: pins and obstructions on M1 to M7 only
+   cells         SLVT 19.3% of 178483 logic cells, limit 28%
+   floorplan     utilization 67.9% after routing; 544 pins on their edges; 34 macros
+   simulations   x_after_reset: fault_pulse, link_rx_ready and link_tx_valid known after reset
+                 scan_shift: 56 chains of 58984 flops (315 to 1081 each) shift with traced
+                 length and polarity
+
+Run E is ``make equivalence`` (4 threads) on run G2's routed netlist, the
+same file as run R's: both jobs, RTL against the synthesized netlist and
+that against the routed one, were proved with scan_en at 0, in 1 min 22 s.
+
+Sign-off checks
+---------------
+
+=============  ======  ==============================================================
+check          result  figures and notes
+=============  ======  ==============================================================
+lock           pass
+size           pass
+design         pass    14 of 14
+structure      pass    7 of 7
+equiv          pass    6 of 6
+bench          pass    16 of 16
+placement      pass    4 of 4
+coverage       pass    3 of 3
+rtl            pass    7 of 7
+grid           pass    7 of 7
+crossings      pass    7 of 7
+gatesim        pass    24 of 24
+drc            pass    3 of 3
+lvs            pass    7 of 7
+mutants        pass    2 of 2: over all modules 27 caught and 3 survived (one more
+                       equivalent and one set aside), 20 of 20 caught in control logic
+power          pass    4 of 4
+electrical     pass    13 of 13: no slew, load or fanout over its limit, every port
+                       buffered
+parasitics     pass    3 of 3
+macros         pass    11 of 11
+corners        pass    11 of 11
+slack          pass    42 of 42; worst setup +131.3 ps (func, SS), +457.2 ps (shift,
+                       SS); worst hold +8.9 ps (FF), +24.3 ps (SS)
+ir             open    running; VDD: worst drop 10.1 mV (1.45%) at 282 mW
+antenna        n/a     the kit has no antenna rules
+frozen         n/a     the configuration freezes nothing
+rebuilt        n/a     no committed view is listed
+=============  ======  ==============================================================
+
+When this record was written (02:10), the timing audits were running one
+at a time (func at SS took 56 minutes, shift at SS followed), and routing,
+IR drop on VSS, clocks, sdc, constrained, exceptions, goals, faults and
+record had not reported, so runs/signoff.csv was not yet written.
+
+The three surviving mutants are a stamp compare in bank 3's read path
+(``stamp <= now`` held at 1), an inverted bit of a sweeper's slot counter,
+and the link reset synchronizer's first stage without reset.

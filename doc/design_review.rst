@@ -155,7 +155,7 @@ Plan review
        3.5 mW added, since the placeholder Liberty can't stand in for the
        specification's figure.
      - IR drop of sign-off (``signoff run``, check ir)
-     - pass in the first whole sign-off run (runs/signoff_first_run.rst): worst static drop 9.9 mV (1.42%) on VDD and 7.7 mV on VSS, fed over the M7 supply pins, with 3.5 mW added to each of the 34 macros
+     - pass in run R at commit db5b4df (runs/signoff_release.rst): worst static drop 10.1 mV (1.45%) on VDD and 7.85 mV (1.12%) on VSS at 282 mW, fed over the M7 supply pins, with 3.5 mW added to each of the 34 macros; the first whole run had read 9.9 mV and 7.7 mV
    * - DR-11
      - Cells added after synthesis had no budget, and the 110,000-cell test
        was applied to the final netlist. About 2,500 SRAM inputs need 50 ps of

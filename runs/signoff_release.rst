@@ -71,16 +71,29 @@ macros         pass    11 of 11
 corners        pass    11 of 11
 slack          pass    42 of 42; worst setup +131.3 ps (func, SS), +457.2 ps (shift,
                        SS); worst hold +8.9 ps (FF), +24.3 ps (SS)
-ir             open    running; VDD: worst drop 10.1 mV (1.45%) at 282 mW
+ir             pass    2 of 2: worst static drop 10.1 mV (1.45%) on VDD and 7.85 mV
+                       (1.12%) on VSS at 282 mW, over the 102 and 105 M7 pin shapes
+exceptions     pass    3 of 3
+constrained    pass    19 of 19
+clocks         pass    16 of 16
+sdc            pass    21 of 21
 antenna        n/a     the kit has no antenna rules
 frozen         n/a     the configuration freezes nothing
 rebuilt        n/a     no committed view is listed
 =============  ======  ==============================================================
 
-When this record was written (02:10), the timing audits were running one
-at a time (func at SS took 56 minutes, shift at SS followed), and routing,
-IR drop on VSS, clocks, sdc, constrained, exceptions, goals, faults and
-record had not reported, so runs/signoff.csv was not yet written.
+The timing audits ran one at a time (func at SS for 56 minutes, then shift
+at SS for about an hour), and exceptions, constrained, clocks and sdc reported at 3 h
+33 min into the sign-off command, IR drop 3 minutes later. When this
+record was written (02:50, 3 h 52 min in), the routing check was still
+running, and goals, faults and record had not reported, so
+runs/signoff.csv was not yet written. The routing check works tile by
+tile with the detailed router's rule check; the reports of two tiles
+listed markers (tile 17: 182, Lef58EolKeepOut, Metal Spacing, Min Width,
+SpacingEndOfLine and Corner Spacing, most on M3 and M5; tile 21: 32), and
+the check was going over each of them again in six smaller windows. Its
+verdict is not known here; the flow's own detailed route of the same
+layout left 0 violations.
 
 The three surviving mutants are a stamp compare in bank 3's read path
 (``stamp <= now`` held at 1), an inverted bit of a sweeper's slot counter,

@@ -39,7 +39,7 @@ SRAM.
 | slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13) | R |
 | SLVT share | <= 28% of cells | 19.3% of 178,483 logic cells | R, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | R, own check |
-| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV) at 282 mW, fed over the M7 supply pins | R |
+| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 282 mW, fed over the M7 supply pins | R |
 | global-route overflow, router DRC | 0, 0 | 3 gcell edges one track over the adjusted capacity, 0 | R (flow) |
 | outline and starting utilization | 1.6:1 at 62% | core 371.14 x 232.20 um at 61.9%, die 373.30 x 234.36 um (87,487 um2); 67.9% after routing | R (flow) |
 | equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | E, R |
@@ -50,7 +50,15 @@ SRAM.
 State
 -----
 
-The block is **not signed off**. Run R, the whole sign-off run at commit db5b4df, had passed 21 checks when this README was written (lock, size, design, structure, equiv, bench, placement, coverage, rtl, grid, crossings, gatesim, drc, lvs, mutants, power, electrical, parasitics, macros, corners and slack, with antenna, frozen and rebuilt not applicable) and failed none; routing, IR drop on VSS, clocks, sdc, constrained, exceptions, goals, faults and record were still running behind the timing audits (runs/signoff_release.rst).
+The block is **not signed off**. Run R, the whole sign-off run at commit db5b4df, had passed 26 checks
+when this README was written (lock, size, design, structure, equiv, bench,
+placement, coverage, rtl, grid, crossings, gatesim, drc, lvs, mutants,
+power, electrical, parasitics, macros, corners, slack, exceptions,
+constrained, clocks, sdc and ir, with antenna, frozen and rebuilt not
+applicable) and failed none. The routing check was still running, its
+rule check having listed markers in two tiles that it was going over again,
+and goals, faults and record had not reported, so runs/signoff.csv is not
+yet written and the run has no verdict here (runs/signoff_release.rst).
 
 Closed: the specification and interface, the review table (every finding
 has its test or run and result), the protocol models, the reference model
@@ -74,7 +82,11 @@ runs/trial_synthesis.rst); 3 gcell edges of global-route overflow beside
 the second SRAM column's pin edge, each one track over the capacity that
 the flow's 10% derating leaves, which detailed routing clears; the flow's
 own setup estimate at SS (-15.1 ps, where sign-off reads +131.3 ps); and
-14 link data inputs that drive no logic. Three mutants survive: a
+14 link data inputs that drive no logic. Also open: the routing, goals,
+faults and record checks of run R, which had not reported (the goals
+passed 3 of 3 in a run of the bench and goals checks alone on the same
+bench), and the CI trial of the last commits, which has not been made
+from a clean clone since commit cb365e3 (runs/ci_trial.rst). Three mutants survive: a
 stamp compare seen only for stamps 2 million cycles old, a reordering of
 the sweeper's counter, and the link reset synchronizer's first stage
 without reset, whose one-cycle earlier release the interface leaves open.

@@ -47,6 +47,8 @@ G    21:29  130,009   final, views        -4.8      -7.5       +3.4     3       
                                                                                                    (d6b100a); clean clone, new machine
 G2   22:08  130,009   final, views        -15.1     -17.8      +3.4     3         0    58,543      slew repair with scan_en free (1b6959c),
                                                                                                    tree and ECO stages redone in G's clone
+R    22:58  130,009   final, sign-off     -15.1     -17.8      +3.4     3         0    58,543      make signoff from a clean clone of
+                                                                                                   db5b4df: SIGNOFF PASS, setup +131.3 ps
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

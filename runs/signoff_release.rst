@@ -80,20 +80,32 @@ sdc            pass    21 of 21
 antenna        n/a     the kit has no antenna rules
 frozen         n/a     the configuration freezes nothing
 rebuilt        n/a     no committed view is listed
+routing        pass    6 of 6
+goals          pass    3 of 3: 4 events a cycle, 0 lost, detection latency 9 cycles
+levels         n/a     no hardened block
+faults         n/a     no project fault is listed
+record         n/a     19 figures written to runs/signoff.csv
 =============  ======  ==============================================================
 
 The timing audits ran one at a time (func at SS for 56 minutes, then shift
-at SS for about an hour), and exceptions, constrained, clocks and sdc reported at 3 h
-33 min into the sign-off command, IR drop 3 minutes later. When this
-record was written (02:50, 3 h 52 min in), the routing check was still
-running, and goals, faults and record had not reported, so
-runs/signoff.csv was not yet written. The routing check works tile by
-tile with the detailed router's rule check; the reports of two tiles
-listed markers (tile 17: 182, Lef58EolKeepOut, Metal Spacing, Min Width,
-SpacingEndOfLine and Corner Spacing, most on M3 and M5; tile 21: 32), and
-the check was going over each of them again in six smaller windows. Its
-verdict is not known here; the flow's own detailed route of the same
-layout left 0 violations.
+at SS for about an hour), and exceptions, constrained, clocks and sdc
+reported at 3 h 33 min into the sign-off command. The routing check works
+tile by tile with the router's rule check: the reports of two tiles listed
+markers (tile 17: 182, most on M3 and M5; tile 21: 32), which it went over
+again in six smaller windows each, and it passed 6 of 6 items. The whole
+``make signoff`` took 240 min 41 s and exited 0:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 13822 s
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... bench_events_per_cycle=4 bench_lost_events=0 ... bench_max_detect_latency_cycles=9
+            synth_cells=1.2998e+05 die_area_um2=87487 core_area_um2=86179 cell_area_um2=35067
+            wire_length_um=2.1557e+06 power_mw=282.07 period_ns=0.8695 setup_slack_ns=0.13134
+            hold_slack_ns=0.008861 ...
+   SIGNOFF PASS trough_cpc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The three surviving mutants are a stamp compare in bank 3's read path
 (``stamp <= now`` held at 1), an inverted bit of a sweeper's slot counter,

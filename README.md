@@ -20,7 +20,7 @@ SIGNOFF_ARGS=--record` from a clean clone of commit db5b4df: the flow at
 8 threads, the views, the own checks, then the whole sign-off run with
 four jobs, in both modes (runs/signoff_release.rst). **E** is `make
 equivalence` on the routed netlist of run G2, whose DEF and netlist are
-byte for byte those of run R (runs/signoff_release.rst). Slack and skew rest on SRAM views that are
+byte for byte those of run R (runs/signoff_release.rst); its figures are recorded in runs/signoff.csv. Slack and skew rest on SRAM views that are
 typical only (derated 10%), so they are estimates where a path meets an
 SRAM.
 
@@ -50,15 +50,18 @@ SRAM.
 State
 -----
 
-The block is **not signed off**. Run R, the whole sign-off run at commit db5b4df, had passed 26 checks
-when this README was written (lock, size, design, structure, equiv, bench,
-placement, coverage, rtl, grid, crossings, gatesim, drc, lvs, mutants,
-power, electrical, parasitics, macros, corners, slack, exceptions,
-constrained, clocks, sdc and ir, with antenna, frozen and rebuilt not
-applicable) and failed none. The routing check was still running, its
-rule check having listed markers in two tiles that it was going over again,
-and goals, faults and record had not reported, so runs/signoff.csv is not
-yet written and the run has no verdict here (runs/signoff_release.rst).
+Run R, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
+db5b4df, ended in **SIGNOFF PASS**: 28 checks passed (lock, size, design,
+structure, equiv, bench, placement, coverage, rtl, grid, crossings,
+gatesim, drc, lvs, mutants, power, electrical, parasitics, macros,
+corners, slack, exceptions, constrained, clocks, sdc, ir, routing and
+goals), and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
+view, no hardened block, no project fault listed, and record wrote its 19
+figures to runs/signoff.csv, which later runs are compared with). The run
+took 4 h 1 min, the flow, views and own checks 12 min of it
+(runs/signoff_release.rst). The project's own flow checks still list the
+items below as open.
 
 Closed: the specification and interface, the review table (every finding
 has its test or run and result), the protocol models, the reference model
@@ -82,11 +85,10 @@ runs/trial_synthesis.rst); 3 gcell edges of global-route overflow beside
 the second SRAM column's pin edge, each one track over the capacity that
 the flow's 10% derating leaves, which detailed routing clears; the flow's
 own setup estimate at SS (-15.1 ps, where sign-off reads +131.3 ps); and
-14 link data inputs that drive no logic. Also open: the routing, goals,
-faults and record checks of run R, which had not reported (the goals
-passed 3 of 3 in a run of the bench and goals checks alone on the same
-bench), and the CI trial of the last commits, which has not been made
-from a clean clone since commit cb365e3 (runs/ci_trial.rst). Three mutants survive: a
+14 link data inputs that drive no logic. Also open: a CI trial from a clean clone
+of the last commits; the last one was of the tree of commit 8f19580
+(runs/ci_trial.rst), and the commits since change the bench, the flow's
+last slew repair and the records. Three mutants survive: a
 stamp compare seen only for stamps 2 million cycles old, a reordering of
 the sweeper's counter, and the link reset synchronizer's first stage
 without reset, whose one-cycle earlier release the interface leaves open.

@@ -20,7 +20,8 @@ SIGNOFF_ARGS=--record` from a clean clone of commit db5b4df: the flow at
 8 threads, the views, the own checks, then the whole sign-off run with
 four jobs, in both modes (runs/signoff_release.rst). **E** is `make
 equivalence` on the routed netlist of run G2, whose DEF and netlist are
-byte for byte those of run R (runs/signoff_release.rst); its figures are recorded in runs/signoff.csv. Slack and skew rest on SRAM views that are
+byte for byte those of run R (runs/signoff_release.rst). Run R's main
+figures are recorded in runs/signoff.csv. Slack and skew rest on SRAM views that are
 typical only (derated 10%), so they are estimates where a path meets an
 SRAM.
 
@@ -35,7 +36,7 @@ SRAM.
 | detection latency without contention | <= 9 cycles | 9 | R, goals |
 | events lost, million-cycle reference runs | 0 | 0 over 8 seeds at 16 banks x 40 | runs/queue_sizing.rst |
 | coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | R |
-| mutants | 26 of 30, 14 of 20 in control | passed (mutants check 2 of 2) | R |
+| mutants | 26 of 30, 14 of 20 in control | 27 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | R |
 | slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13) | R |
 | SLVT share | <= 28% of cells | 19.3% of 178,483 logic cells | R, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | R, own check |
@@ -59,7 +60,7 @@ goals), and frozen, antenna, rebuilt, levels, faults and record had
 nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
 view, no hardened block, no project fault listed, and record wrote its 19
 figures to runs/signoff.csv, which later runs are compared with). The run
-took 4 h 1 min, the flow, views and own checks 12 min of it
+took 240 min, the flow, views and own checks 12 min of it
 (runs/signoff_release.rst). The project's own flow checks still list the
 items below as open.
 
@@ -89,8 +90,8 @@ own setup estimate at SS (-15.1 ps, where sign-off reads +131.3 ps); and
 of the last commits; the last one was of the tree of commit 8f19580
 (runs/ci_trial.rst), and the commits since change the bench, the flow's
 last slew repair and the records. Three mutants survive: a
-stamp compare seen only for stamps 2 million cycles old, a reordering of
-the sweeper's counter, and the link reset synchronizer's first stage
+stamp compare seen only for stamps 2 million cycles old, an inverted bit of
+a sweeper's slot counter, and the link reset synchronizer's first stage
 without reset, whose one-cycle earlier release the interface leaves open.
 
 The RTL is frozen at commit 5686cf4; the RTL is unchanged since, and the

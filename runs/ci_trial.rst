@@ -40,3 +40,16 @@ design,bench,coverage,mutants -j 4`` then passed all four in the working
 copy: bench 16 of 16, coverage 3 of 3, mutants 2 of 2, with the figures
 bench_events_per_cycle=4, bench_lost_events=0 and
 bench_detect_latency_cycles=9.
+
+T2, commit 973681e
+------------------
+
+A clean clone of commit 973681e (whose tree differs from the last commit's
+only in the README), at CI's default of 8 threads, with the same bare
+environment. ``.ci/run`` exited 0 in 14 min 40 s: the unit tests; design,
+bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) with lock not
+applicable outside the project's workplace; the flow through detailed
+routing and the ECO stage with its checks (overflow and the flow's setup
+estimate pending as listed); the early sign-off run on the placed DEF
+(sdc, constrained, exceptions and placement); and the equivalence of the
+routed netlist with the RTL.

@@ -86,10 +86,8 @@ runs/trial_synthesis.rst); 3 gcell edges of global-route overflow beside
 the second SRAM column's pin edge, each one track over the capacity that
 the flow's 10% derating leaves, which detailed routing clears; the flow's
 own setup estimate at SS (-15.1 ps, where sign-off reads +131.3 ps); and
-14 link data inputs that drive no logic. Also open: a CI trial from a clean clone
-of the last commits; the last one was of the tree of commit 8f19580
-(runs/ci_trial.rst), and the commits since change the bench, the flow's
-last slew repair and the records. Three mutants survive: a
+14 link data inputs that drive no logic. A CI trial from a clean clone of commit
+973681e passed in 14 min 40 s (runs/ci_trial.rst). Three mutants survive: a
 stamp compare seen only for stamps 2 million cycles old, an inverted bit of
 a sweeper's slot counter, and the link reset synchronizer's first stage
 without reset, whose one-cycle earlier release the interface leaves open.

@@ -17,7 +17,15 @@ file mkdir [file join $out_dir reports]
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
 set congestion_file [file join $out_dir reports 5_1_congestion.rpt]
 file delete $congestion_file
-global_route -congestion_report_file $congestion_file -verbose
+# Nets are routed without timing weights (-critical_nets_percentage 0).
+# With the default weighting, the router kept its slack-weighted nets on
+# their shortest ways across the second SRAM column, where M4 ends on the
+# SRAM pins and M6 alone runs east to west, and stopped with 3 to 5 gcell
+# edges one track over capacity there. Unweighted, it detours them and
+# ends with none, at the same derating; timing is judged on the routed,
+# extracted layout after the ECO round, which repairs what the detours cost
+# (runs/flow_global_route_overflow.rst).
+global_route -congestion_report_file $congestion_file -verbose -critical_nets_percentage 0
 
 # gcells over capacity, for flow/check_flow.py
 set overflow {}

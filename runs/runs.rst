@@ -49,6 +49,16 @@ G2   22:08  130,009   final, views        -15.1     -17.8      +3.4     3       
                                                                                                    tree and ECO stages redone in G's clone
 R    22:58  130,009   final, sign-off     -15.1     -17.8      +3.4     3         0    58,543      make signoff from a clean clone of
                                                                                                    db5b4df: SIGNOFF PASS, setup +131.3 ps
+GR1  03:28  130,009   global route        -198.0    -7,564.0   --       3         --   --          global route alone on G2's tree, as
+                                                                                                   committed ("flow_global_route_overflow")
+GR2  03:28  130,009   global route        -190.5    -13,102.5  --       0         --   --          routing without timing weights
+GR3  03:28  130,009   global route        -220.8    -9,689.3   --       0         --   --          M6 not derated
+GR4  03:31  130,009   global route        -189.8    -8,794.5   --       127       --   --          M6 derated in the channels only, dropped
+GR5  03:31  130,009   global route        -217.6    -12,725.1  --       0         --   --          M6 not derated, no timing weights
+H1   03:33  130,009   final               +0.6      0          +1.1     0         0    58,547      GR2 to the ECO round, in a copy of
+                                                                                                   G2's build: taken
+H2   03:33  130,009   final               -3.1      -3.1       -6.7     0         0    58,542      GR3 to the ECO round: hold misses at
+                                                                                                   an SRAM input, dropped
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

@@ -2193,10 +2193,13 @@ module trough_cpc_tb;
   // edge at which an event reaches the queue is not fixed by the interface:
   // edge c + 4 with an issue straight from an empty queue, or edge c + 3
   // with issues only from events already waiting, give the same latencies.
-  // The slot after 31 event issues in a row goes to a forced sweep.
-  // Returns the drops of one reading.
+  // The slot after 31 event issues in a row goes to a forced sweep, or
+  // after force_after issues where a check asks what another cadence would
+  // give. Returns the drops of one reading.
+  localparam int FORCE_AFTER = 31;
+
   function automatic int predict_drops(int cycles[$], int arrival, bit bypass, output int first_drop,
-                                       output int last_drop);
+                                       output int last_drop, input int force_after = FORCE_AFTER);
     int waiting;
     int drops;
     int next;
@@ -2212,7 +2215,7 @@ module trough_cpc_tb;
       while (next < cycles.size() && cycles[next] + arrival == edge_at)
         arriving.push_back(cycles[next++]);
       if (edge_at % 2 == 0) begin
-        if (run == 31) begin
+        if (run == force_after) begin
           run = 0;
         end else if (waiting > 0) begin
           waiting--;
@@ -2815,6 +2818,104 @@ module trough_cpc_tb;
     check_value("full queues: EVENTS_DONE + EVENTS_DROPPED against flits taken",
                 counter_value[C_EVENTS_DONE] + counter_value[C_EVENTS_DROPPED], events_taken);
     check_value("full queues: FAULTS", counter_delta(C_FAULTS), 0);
+    sweep_cadence_every_bank(requester_line);
+  endtask
+
+  // Flood length, from shortest on, for one flit a cycle into an idle bank
+  // from cycle start. Both readings of predict_drops give the same drops
+  // there, and a forced sweep after other event issues instead of
+  // FORCE_AFTER gives other drops under either reading.
+  function automatic int cadence_flood(int start, int shortest, int other);
+    int cycles[$];
+    int first_drop;
+    int last_drop;
+    for (int length = shortest; length < shortest + 128; length++) begin
+      int right[2];
+      int wrong[2];
+      cycles.delete();
+      for (int k = 0; k < length; k++)
+        cycles.push_back(start + k);
+      right[0] = predict_drops(cycles, 4, 1, first_drop, last_drop);
+      right[1] = predict_drops(cycles, 3, 0, first_drop, last_drop);
+      wrong[0] = predict_drops(cycles, 4, 1, first_drop, last_drop, other);
+      wrong[1] = predict_drops(cycles, 3, 0, first_drop, last_drop, other);
+      if (right[0] == right[1] && wrong[0] != right[0] && wrong[1] != right[0])
+        return length;
+    end
+    fail($sformatf("bench: no flood from cycle %0d tells a forced sweep after %0d issues from one after %0d",
+                   start, other, FORCE_AFTER));
+    return shortest;
+  endfunction
+
+  // Forced-sweep cadence in every bank, still under the marks. Four banks
+  // at a time take one flit a cycle each, one bank a tap, in two floods of
+  // at least 300 cycles, so each queue stays full for more than 100 issue
+  // slots with several forced sweeps among them. The first flood ends where
+  // a sweep one slot late changes the drops, the second where one slot
+  // early does, and the queues empty between the two. The requests reuse
+  // the lines already open, so that they raise no conflict.
+  //
+  // Capacity records are off, which keeps the link free for the counter
+  // reads; drops are counted all the same.
+  task automatic sweep_cadence_every_bank(txn_t requester_line[NUM_BANKS]);
+    localparam int SHORTEST = 300;
+    localparam int GAP = 2 * QUEUE_DEPTH + 40;
+    int begins[2];
+    int lengths[2];
+    int expected[2];
+    int sent;
+    int drops;
+    int capacity_before;
+    string where;
+
+    write_reg(REG_CTRL, 32'h3);
+    capacity_before = capacity_seen.size();
+    read_counters();
+    keep_counters();
+    for (int group = 0; group < NUM_BANKS / 4; group++) begin
+      where = $sformatf("sweep cadence, banks %0d to %0d", 4 * group, 4 * group + 3);
+
+      // late sweep, then early sweep
+      begins[0] = cycle + 8;
+      lengths[0] = cadence_flood(begins[0], SHORTEST, FORCE_AFTER + 1);
+      begins[1] = begins[0] + lengths[0] + GAP;
+      lengths[1] = cadence_flood(begins[1], SHORTEST, FORCE_AFTER - 1);
+      expected = '{0, 0};
+      sent = 0;
+      for (int channel = 0; channel < 4; channel++) begin
+        int bank;
+        int cycles[$];
+        int first_drop;
+        int last_drop;
+        bank = 4 * group + channel;
+        for (int flood = 0; flood < 2; flood++)
+          for (int k = 0; k < lengths[flood]; k++) begin
+            send_at(begins[flood] + k, marked_filler(channel, bank, requester_line[bank]));
+            cycles.push_back(begins[flood] + k);
+          end
+        expected[0] += predict_drops(cycles, 4, 1, first_drop, last_drop);
+        expected[1] += predict_drops(cycles, 3, 0, first_drop, last_drop);
+        sent += cycles.size();
+      end
+      at = begins[1] + lengths[1];
+      drain();
+
+      // drops of the group
+      read_counters();
+      drops = counter_delta(C_EVENTS_DROPPED);
+      note($sformatf("%s: floods of %0d and %0d cycles, %0d dropped (%0d or %0d expected)", where,
+                     lengths[0], lengths[1], drops, expected[0], expected[1]));
+      if (drops != expected[0] && drops != expected[1])
+        fail($sformatf("%s: EVENTS_DROPPED expected %0d (or %0d) with a forced sweep after %0d event issues, seen %0d",
+                       where, expected[0], expected[1], FORCE_AFTER, drops));
+      check_value({where, ": EVENTS_DONE + EVENTS_DROPPED against flits sent"},
+                  counter_delta(C_EVENTS_DONE) + drops, sent);
+      check_value({where, ": FAULTS"}, counter_delta(C_FAULTS), 0);
+      check_value({where, ": CONFLICTS"}, counter_delta(C_CONFLICTS), 0);
+      keep_counters();
+    end
+    check_value("sweep cadence: capacity records while they are disabled", capacity_seen.size(), capacity_before);
+    write_reg(REG_CTRL, CTRL_RESET);
   endtask
 
   // ---------------------------------------------------------------------

@@ -53,3 +53,16 @@ routing and the ECO stage with its checks (overflow and the flow's setup
 estimate pending as listed); the early sign-off run on the placed DEF
 (sdc, constrained, exceptions and placement); and the equivalence of the
 routed netlist with the RTL.
+
+T3, commit a3548fa
+------------------
+
+A clean clone of commit a3548fa (global route without timing weights, and
+the bench's forced-sweep check), at CI's default of 8 threads, with the
+same bare environment, while the whole sign-off run N went on beside it.
+``.ci/run`` exited 0 in 17 min 39 s. The flow checks now pass
+``flow_overflow`` (0 gcells over capacity) and ``flow_setup_SS`` (WNS
++0.6 ps), with only ``flow_unconstrained`` pending; the flow's figures
+equal those of run N's flow. Design, bench (16 of 16), coverage (3 of 3)
+and mutants (2 of 2) passed, as did the early sign-off run on the placed
+DEF and the equivalence of the routed netlist with the RTL.

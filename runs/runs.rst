@@ -59,6 +59,9 @@ H1   03:33  130,009   final               +0.6      0          +1.1     0       
                                                                                                    G2's build: taken
 H2   03:33  130,009   final               -3.1      -3.1       -6.7     0         0    58,542      GR3 to the ECO round: hold misses at
                                                                                                    an SRAM input, dropped
+N    03:56  130,009   final, sign-off     +0.6      0          +1.1     0         0    58,547      make signoff from a clean clone of
+                                                                                                   6e7a277: SIGNOFF PASS, setup +126.0 ps
+                                                                                                   ("signoff_run_n")
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named
@@ -83,7 +86,9 @@ registers, 34 SRAMs and 1,795 clock gates. The grid takes 15.5% of the M6
 tracks and 13.2% of M7, the GDS and LEF hold nothing above M7, the 56 scan
 chains (315 to 1,081 flops) shift in the four-state simulation, no control
 output is unknown after reset, and the routed netlist was proved equal to
-the RTL. The layout picture ``doc/layout.png`` is run F's.
+the RTL. The layout picture ``doc/layout.png`` is run N's, drawn from its
+final DEF by flow/picture.py; run F's placement, which runs R and N keep,
+looked the same.
 
 Run 7 has 170,825 cells after routing (34 SRAMs, fill and taps left
 out), of which 17,784 are HB hold cells and 8,572 clock buffers, and 21.0%

@@ -15,44 +15,46 @@ at the SS corner, with 34 SRAM macros.
 Targets and results
 -------------------
 
-Each figure names the run that gave it. **R** is `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit db5b4df: the flow at
+Each figure names the run that gave it. **N** is `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 6e7a277: the flow at
 8 threads, the views, the own checks, then the whole sign-off run with
-four jobs, in both modes (runs/signoff_release.rst). **E** is `make
-equivalence` on the routed netlist of run G2, whose DEF and netlist are
-byte for byte those of run R (runs/signoff_release.rst). Run R's main
-figures are recorded in runs/signoff.csv. Slack and skew rest on SRAM views that are
-typical only (derated 10%), so they are estimates where a path meets an
-SRAM.
+four jobs, in both modes (runs/signoff_run_n.rst). Its main figures are
+recorded in runs/signoff.csv. **EN** is `make equivalence` on run N's
+routed netlist. **T3** is the CI trial from a clean clone of commit
+a3548fa, whose flow equals run N's byte for byte (runs/ci_trial.rst).
+**R**, at commit db5b4df, was the first whole run to pass, before the
+global route change (runs/signoff_release.rst). Slack and skew rest on
+SRAM views that are typical only (derated 10%), so they are estimates
+where a path meets an SRAM.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +131.3 ps in func, +457.2 ps in shift; slack check 42 of 42 items | R |
-| hold at FF and SS | >= 0 | +8.9 ps (FF), +24.3 ps (SS) | R |
-| `clk` insertion | <= 380 ps | 353.9 (SS), 270.4 (TT), 224.6 (FF) ps | R, own check |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.6 (SS), 39.7 (TT), 30.6 (FF) ps | R, own check |
-| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | R, goals |
-| events lost in the sustained workload | 0 | 0 | R, goals |
-| detection latency without contention | <= 9 cycles | 9 | R, goals |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +126.0 ps in func, +456.4 ps in shift; slack check 42 of 42 items | N |
+| hold at FF and SS | >= 0 | +9.0 ps (FF), +24.2 ps (SS) | N |
+| `clk` insertion | <= 380 ps | 354.2 (SS), 270.8 (TT), 225.1 (FF) ps | N, own check |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.1 (SS), 39.5 (TT), 30.8 (FF) ps | N, own check |
+| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | N, goals |
+| events lost in the sustained workload | 0 | 0 | N, goals |
+| detection latency without contention | <= 9 cycles | 9 | N, goals |
 | events lost, million-cycle reference runs | 0 | 0 over 8 seeds at 16 banks x 40 | runs/queue_sizing.rst |
-| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | R |
-| mutants | 26 of 30, 14 of 20 in control | 27 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | R |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13) | R |
-| SLVT share | <= 28% of cells | 19.3% of 178,483 logic cells | R, own check |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | R, own check |
-| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 282 mW, fed over the M7 supply pins | R |
-| global-route overflow, router DRC | 0, 0 | 3 gcell edges one track over the adjusted capacity, 0 | R (flow) |
-| outline and starting utilization | 1.6:1 at 62% | core 371.14 x 232.20 um at 61.9%, die 373.30 x 234.36 um (87,487 um2); 67.9% after routing | R (flow) |
-| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | E, R |
-| cells | about 80,000 planned, 110,000 for one sign-off run | 130,009 synthesized, 58,994 registers | R (flow) |
-| shapes above M7 in GDS and LEF | none | none | R, own check |
-| scan chains | <= about 1,100 flops | 56 chains of 315 to 1,081 flops, all shifting in the netlist simulation | R, own check |
+| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | N, T3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | N, T3 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13) | N |
+| SLVT share | <= 28% of cells | 19.2% of 178,556 logic cells | N, own check |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | N, own check |
+| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 282 mW, fed over the M7 supply pins | N |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | N (flow), T3 |
+| outline and starting utilization | 1.6:1 at 62% | core 371.14 x 232.20 um at 61.9%, die 373.30 x 234.36 um (87,487 um2); 67.9% after routing | N (flow) |
+| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EN, N, T3 |
+| cells | about 80,000 planned, 110,000 for one sign-off run | 130,009 synthesized, 58,994 registers | N (flow) |
+| shapes above M7 in GDS and LEF | none | none | N, own check |
+| scan chains | <= about 1,100 flops | 56 chains of 315 to 1,081 flops, all shifting in the netlist simulation | N, own check |
 
 State
 -----
 
-Run R, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-db5b4df, ended in **SIGNOFF PASS**: 28 checks passed (lock, size, design,
+Run N, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
+6e7a277, ended in **SIGNOFF PASS**: 28 checks passed (lock, size, design,
 structure, equiv, bench, placement, coverage, rtl, grid, crossings,
 gatesim, drc, lvs, mutants, power, electrical, parasitics, macros,
 corners, slack, exceptions, constrained, clocks, sdc, ir, routing and
@@ -60,44 +62,63 @@ goals), and frozen, antenna, rebuilt, levels, faults and record had
 nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
 view, no hardened block, no project fault listed, and record wrote its 19
 figures to runs/signoff.csv, which later runs are compared with). The run
-took 240 min, the flow, views and own checks 12 min of it
-(runs/signoff_release.rst). The project's own flow checks still list the
-items below as open.
+took 4 h 08 min, the flow, views and own checks 13 min of it
+(runs/signoff_run_n.rst). Every own check of the flow passes but the two
+rows below. The later commits change the bench's storm run and the
+records only: on commit a3548fa the design, bench, coverage and mutant
+checks passed, and CI trial T3 passed from a clean clone in 17 min 39 s
+(runs/ci_trial.rst).
 
 Closed: the specification and interface, the review table (every finding
 has its test or run and result), the protocol models, the reference model
 and queue sizing (16 banks, 40 entries), the RTL at full size, a bench that
 passes all 12 runs with 100% line and branch coverage and passes both
 mutant bars, the constraints for both modes, the seven-metal platform, a
-flow that routes the full design with no router violation and proves the
-routed netlist equal to the RTL, the views (GDS, LEF abstract with pins on
-M1 to M7, Liberty per corner, SPEF, netlist and the track-usage report),
-and the own checks that `make signoff` runs (clock insertion and skew,
-SLVT share, floorplan, grid tracks, no shape above M7, a four-state
-simulation with no unknown control output after reset, and a shift through
-every scan chain). The scan-enable slews that failed the electrical check
-at the RTL freeze are mended: the flow's timer had read them as constant
-nets, and the last slew repair now runs with `scan_en` free
-(runs/signoff_slew.rst).
+flow that routes the full design with no global-route overflow and no
+router violation and proves the routed netlist equal to the RTL, the views
+(GDS, LEF abstract with pins on M1 to M7, Liberty per corner, SPEF,
+netlist and the track-usage report), and the own checks that `make
+signoff` runs (clock insertion and skew, SLVT share, floorplan, grid
+tracks, no shape above M7, a four-state simulation with no unknown control
+output after reset, and a shift through every scan chain). Global routing
+now runs without timing weights. With them, the router had kept its
+slack-weighted nets on their shortest ways across the second SRAM column
+and left 3 gcell edges one track over capacity on M6; without them it
+ends with none, and the flow's own setup estimate at SS went from -15.1 ps
+to +0.6 ps (runs/flow_global_route_overflow.rst).
 
 Open, each in signoff/pending with its figure: the size (130,009
 synthesized cells against the 110,000 that one sign-off run fits, see
-runs/trial_synthesis.rst); 3 gcell edges of global-route overflow beside
-the second SRAM column's pin edge, each one track over the capacity that
-the flow's 10% derating leaves, which detailed routing clears; the flow's
-own setup estimate at SS (-15.1 ps, where sign-off reads +131.3 ps); and
-14 link data inputs that drive no logic. A CI trial from a clean clone of commit
-973681e passed in 14 min 40 s (runs/ci_trial.rst). Three mutants survive: a
-stamp compare seen only for stamps 2 million cycles old, an inverted bit of
-a sweeper's slot counter, and the link reset synchronizer's first stage
-without reset, whose one-cycle earlier release the interface leaves open.
+runs/trial_synthesis.rst), and 14 link data inputs that drive no logic.
+Both are rows of the project's own checks; the sign-off command ignores
+them.
+
+Weaknesses. Three mutants survive. The first is a stamp compare in bank
+3's read path that shows only for stamps about 2 million cycles old, which
+no short run reaches. The second, an inverted bit of bank 9's sweeper slot
+counter, is read inverted on the hold path too, so the stored bit flips in
+every cycle without an issue slot and the count at each slot is the true
+one. An exhaustive search of the sweeper and this mutant as one product
+machine found no difference in the forced sweeps over its 66 reachable
+states, given that issue slots come every other cycle and that the queue
+is empty in the cycle after a reset; those two conditions were read from
+the RTL and were not proved, and the sign-off command's own proof of the
+mutant stopped at its time limit. The bench's storm run now floods every
+bank past several forced sweeps and checks the drops exactly. A forced
+sweep after 27 to 30 issues, put into banks 0, 6, 9 or 15 of a copy of the
+RTL, fails it, where the bench before passed a sweep after 30. The third is
+the link reset synchronizer's first stage without reset, whose one-cycle
+earlier release the interface leaves open. The rtl check rests 28 of
+179,565 compare points on random cycles. DRC ran on 183 of the
+die's 912 windows. Slack and power through the SRAMs rest on typical views
+and the locked SRAM power.
 
 The RTL is frozen at commit 5686cf4; the RTL is unchanged since, and the
 commits after it change the bench, the flow, the configuration and the
 records. The die that 62% starting utilization gives at the frozen RTL is
-373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), from run R, so
-that it can join the limits as a goal. From here on, an RTL change needs a
-reason from a report, a review or a failing test.
+373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), from runs R and
+N, so that it can join the limits as a goal. From here on, an RTL change
+needs a reason from a report, a review or a failing test.
 
 The block is flat, so there is no timing across a hierarchy to run.
 

@@ -364,13 +364,18 @@ Configuration packets (island to block) have two words:
 =====  =====================================================
 word   content
 =====  =====================================================
-0      [31:28] type: 1 write, 2 read. [27:8] ignored. [7:0] register address
-1      write data, or ignored for a read
+0      [31:28] type: 1 write, 2 read. [27:8] reserved, 0. [7:0] register address
+1      write data: CTRL in [3:0] and TIMEOUT in [13:0], every bit above
+       the register's field reserved, 0. For a read, reserved, 0
 =====  =====================================================
 
-A packet of another type, or a write to any address but 0x00 and 0x01, is
-discarded and counted in ``RX_ERRORS``. Reads are never errors, and each is
-answered by a register packet. Only one read can wait for its answer. The
+A packet is malformed when it has another type, when it writes any address but
+0x00 and 0x01, or when one of its reserved bits is set. A malformed packet is
+discarded whole and counted in ``RX_ERRORS``: no register is written, no
+snapshot is taken and a read is not answered. The reserved bits guard the link
+against a corrupted word, which would otherwise change a register or go
+unnoticed. Every other read is answered by a register packet. Only one read
+can wait for its answer. The
 second word of a read is not taken until the previous read's register packet
 has been sent whole, so with ``link_tx_ready`` held low ``link_rx_ready`` can
 stay low for as long.
@@ -450,7 +455,24 @@ before it are ignored and not counted. The configuration registers take their
 reset values, the counters restart from 0 and the record store is emptied.
 
 Link reset (``link_rst_n``). The link domain's framers, the sequence number
-and both link outputs are reset.
+and both link outputs are reset. Let L be the first rising edge of
+``link_clk`` at which ``link_rst_n`` is sampled high.
+
+First configuration word after a reset. ``link_rx_ready`` rises right after
+the later of two ``link_clk`` edges, and the first word can be taken at the
+next rising edge:
+
+- after a link reset, edge L + 2, so the first word is taken at edge L + 3;
+- after a main reset, the second rising edge of ``link_clk`` after edge
+  E + 259, the first ``clk`` cycle out of the internal reset (the main
+  domain's ready crosses a two-stage synchronizer), so the first word is
+  taken at the third ``link_clk`` edge after edge E + 259.
+
+The main reset's term applies after a main reset alone and after both
+together, and it is the later one at the minimum reset length, since the line
+tables take 256 ``clk`` cycles to clear. A ``link_clk`` edge that falls within
+a flop's setup and hold window of edge E + 259 may count or not, as in any
+synchronizer; everywhere else the cycle is exact.
 
 Each asynchronous FIFO between the domains is held in reset while either reset
 is low, and each of its sides leaves reset only after both resets are high.

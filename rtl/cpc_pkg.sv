@@ -100,6 +100,14 @@ package cpc_pkg;
   localparam logic [3:0] PKT_READ = 4'd2;
   localparam logic [3:0] PKT_RECORD = 4'd5;
   localparam logic [3:0] PKT_REGISTER = 4'd6;
+  // the type that a malformed configuration packet crosses with, so that
+  // the error unit discards and counts it
+  localparam logic [3:0] PKT_DISCARD = 4'd0;
+
+  // writable registers and the width of their fields
+  localparam logic [7:0] CFG_ADDR_CTRL = 8'h00;
+  localparam logic [7:0] CFG_ADDR_TIMEOUT = 8'h01;
+  localparam int CTRL_W = 4;
 
   localparam logic [31:0] DESIGN_ID = 32'h4350_4301;
 

@@ -77,11 +77,6 @@ input_pct = [0.0, 40.0]
 name = "scan_out*"
 output_pct = [0.0, 40.0]
 
-[[allow]]
-what = "unread_input"
-names = ["link_rx_data[14]", "link_rx_data[15]", "link_rx_data[16]", "link_rx_data[17]", "link_rx_data[18]", "link_rx_data[19]", "link_rx_data[20]", "link_rx_data[21]", "link_rx_data[22]", "link_rx_data[23]", "link_rx_data[24]", "link_rx_data[25]", "link_rx_data[26]", "link_rx_data[27]"]
-reason = "bits 27 to 14 of a configuration word are never used: word 0 ignores bits 27 to 8, and the writable registers are at most 14 bits wide, so word 1 needs bits 13 to 0 alone"
-
 # clock-domain crossings, all in the link
 [[crossing]]
 scheme = "synchroniser"

@@ -27,4 +27,12 @@ module cpc_sweeper (
     end
   end
 
+  // The forced-sweep count assumes a slot every other cycle out of reset,
+  // and an empty queue in the first cycle after a reset.
+  slot_alternates: assert property (@(posedge clk) !rst && !$past(rst) |-> slot != $past(slot))
+    else $error("sweeper: two slots or two idle cycles in a row");
+
+  empty_after_reset: assert property (@(posedge clk) !rst && $past(rst) |-> queue_empty)
+    else $error("sweeper: queue not empty in the cycle after a reset");
+
 endmodule

@@ -672,12 +672,22 @@ Floorplan
 ---------
 
 The outline is a rectangle of 1.6:1 at a starting utilization of 62%, macros
-included. The 34 macros take 23,200 um\ :sup:`2`. The implementation plan
-estimates 20,000 um\ :sup:`2` of cells after scan, hold and clock buffers,
-which gives a core of about 70,000 um\ :sup:`2`, or 334 x 209 um. The queue
-flops alone take about 14,900 um\ :sup:`2` at depth 40, so we expect the outline
-from trial synthesis to be larger. The structure below scales with it. The
-outline, channel densities and placed figures are in the README and runs/.
+included. The 34 macros take 23,194 um\ :sup:`2`. The implementation plan
+estimated 20,000 um\ :sup:`2` of cells after scan, hold and clock buffers, but
+the queue flops alone take about 14,900 um\ :sup:`2` at depth 40. The outline was
+therefore derived once, at the RTL freeze, from the netlist of that freeze
+with its scan flops (run R): 30,175 um\ :sup:`2` of cells and the macros, over
+0.62, give 86,078 um\ :sup:`2` of core, or 371.12 x 231.95 um at 1.6:1. Rounded
+up to whole sites (0.054 um) and rows (0.27 um), the core is 371.14 x 232.20 um
+(86,179 um\ :sup:`2`, 61.9% at the start). With a margin of 1.08 um on each
+side the die is 373.30 x 234.36 um (87,487 um\ :sup:`2`).
+
+These figures are fixed. The floorplan script takes them as given and reports
+the starting utilization that the current netlist gives on them, and the
+floorplan check holds it at 62% within half a point. A change of the netlist
+that moves it further is a finding to be dealt with, not a reason for a new
+outline. The channel densities and placed figures are in the README and
+runs/.
 
 - The south band, about 25 um tall, holds the tap capture and decode
   registers right behind the 358 south pins (356 tap pins, ``clk`` and

@@ -20,6 +20,9 @@ _spec.loader.exec_module(seven_metal)
 
 # placed utilization may sit this far above the start, for taps and repair
 UTILIZATION_GROWTH = 0.10
+# The outline is frozen, so the netlist's area at the floorplan must keep
+# the starting utilization within this much of its target.
+START_TOLERANCE = 0.005
 ASPECT_TOLERANCE = 0.01
 CENTRE_TOLERANCE = 0.05
 SOUTH_PORTS = re.compile(r"^(tap_.*|clk|rst_n)$")
@@ -115,9 +118,13 @@ def check_outline(layout, settings, sizes, results):
     fill = f", {layout['fill']} fill cells left out" if layout["fill"] else ""
     results.item("cell views", not missing, f"{len(missing)} masters without a LEF size" if missing
                  else f"{len(layout['components'])} instances sized{fill}")
-    utilization = used / core_area
     target = settings["utilization_target"]
-    low = target - 0.005 if not settings.get("height_raised") else 0.0
+    start = settings["utilization_start"]
+    results.item("starting utilization", abs(start - target) <= START_TOLERANCE,
+                 f"{100 * start:.2f}% of the frozen core at the floorplan, against"
+                 f" {100 * target:.0f}% +- {100 * START_TOLERANCE:.1f} points")
+    utilization = used / core_area
+    low = target - START_TOLERANCE
     results.item("utilization", low <= utilization <= target + UTILIZATION_GROWTH,
                  f"{100 * utilization:.1f}% placed, from a start of {100 * target:.0f}%"
                  f" (window {100 * low:.0f} to {100 * (target + UTILIZATION_GROWTH):.0f}%)")

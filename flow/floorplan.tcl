@@ -109,22 +109,23 @@ set store_width [um [$store_master getWidth]]
 set store_height [um [$store_master getHeight]]
 set pairs [expr {($bank_count + $column_rows - 1) / $column_rows}]
 
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_area * $aspect)}]
-set core_height [expr {$core_width / $aspect}]
+# The outline was frozen with the RTL, at 62% starting utilization and
+# 1.6:1 from the netlist of the freeze: a core of 371.14 x 232.20 um. The die
+# keeps it, and the utilization that results is only reported, so that a
+# change of the netlist shows as a finding and never moves the die.
+set core_sites 6873
+set core_rows 860
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 
 # The columns must leave room for the tap band along the south edge, which
 # holds the capture and decode registers (some 25 um).
 set band_height 25.0
 set least_height [expr {$column_rows * $table_height + ($column_rows - 1) * $macro_gap + $keepout + $band_height}]
-set height_raised [expr {$core_height < $least_height}]
-if {$height_raised} {
-    puts "floorplan: height raised from [format %.1f $core_height] to $least_height um for the macro columns"
-    set core_height $least_height
-    set core_width [expr {$core_height * $aspect}]
+if {$core_height < $least_height} {
+    error "floorplan: core height $core_height um is below the $least_height um that the macro columns need"
 }
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set utilization_start [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 # Width budget: the west strip, the table columns in facing pairs with a
 # logic channel between each pair, a keep-out on every macro edge that
@@ -138,8 +139,8 @@ set channel_width [expr {($logic_width - $strip_width) / $pairs}]
 
 # Columns go on the site grid, which costs each pair up to two sites.
 set channel_width [expr {floor($channel_width / $site_width - 2) * $site_width}]
-puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
-    $core_width $core_height $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "floorplan: core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, starting utilization %.2f%%" \
+    $core_width $core_height $cell_area $macro_area [expr {100 * $utilization_start}]]
 puts [format "floorplan: %d banks in %d column pairs, strip %.2f um, channels %.2f um" \
     $bank_count $pairs $strip_width $channel_width]
 
@@ -283,8 +284,8 @@ tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_
 
 # settings for the checks
 set summary [open [file join $out_dir floorplan.json] w]
-puts $summary [format {{"utilization_target": %.3f, "aspect_target": %.2f, "height_raised": %s, "keepout_um": %.2f, "core_um": [%.3f, %.3f, %.3f, %.3f], "pairs": %d, "banks": %d, "strip_um": %.3f, "channels_um": [%s], "chains": %d, "chain_limit": %d}} \
-    $utilization $aspect [expr {$height_raised ? "true" : "false"}] $keepout $x0 $y0 $x1 $y1 $pairs $bank_count $strip_width \
+puts $summary [format {{"utilization_target": %.3f, "utilization_start": %.4f, "aspect_target": %.2f, "keepout_um": %.2f, "core_um": [%.3f, %.3f, %.3f, %.3f], "pairs": %d, "banks": %d, "strip_um": %.3f, "channels_um": [%s], "chains": %d, "chain_limit": %d}} \
+    $utilization $utilization_start $aspect $keepout $x0 $y0 $x1 $y1 $pairs $bank_count $strip_width \
     [join [lmap c $channels { format {[%.3f, %.3f]} {*}$c }] ", "] $chains $scan_chain_limit]
 close $summary
 

@@ -16,7 +16,7 @@ _spec = importlib.util.spec_from_file_location("check_floorplan", ROOT / "flow" 
 check_floorplan = importlib.util.module_from_spec(_spec)
 _spec.loader.exec_module(check_floorplan)
 
-SETTINGS = {"utilization_target": 0.62, "aspect_target": 1.6, "height_raised": False, "keepout_um": 1.0,
+SETTINGS = {"utilization_target": 0.62, "utilization_start": 0.6213, "aspect_target": 1.6, "keepout_um": 1.0,
             "core_um": [0.0, 0.0, 80.0, 50.0], "banks": 1, "channels_um": [[18.72, 29.0]],
             "chains": 2, "chain_limit": 1100}
 
@@ -47,7 +47,7 @@ MACROS = [("table_a", "fakeram_256x64", 1.0, 1.0, "FN"), ("table_b", "fakeram_25
           ("record_lo", "fakeram7_128x64", 55.0, 1.0, "FN"), ("record_hi", "fakeram7_128x64", 55.0, 25.0, "FN")]
 
 
-def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4):
+def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4, settings=None):
     um = 1000
     components = [(name, master, x, y, orient) for name, master, x, y, orient in macros]
     components += [(f"logic_{n}", "AND2x2_ASAP7_75t_L", 20.0, 1.0 + 12 * n, "N") for n in range(logic)]
@@ -85,7 +85,7 @@ def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4):
 
     (tmp_path / "cells.lef").write_text(CELL_LEF)
     (tmp_path / "macros.lef").write_text(MACRO_LEF)
-    (tmp_path / "floorplan.json").write_text(json.dumps(SETTINGS))
+    (tmp_path / "floorplan.json").write_text(json.dumps({**SETTINGS, **(settings or {})}))
     (tmp_path / "platform.mk").write_text(f"TECH_LEF := {CASES / 'tech_seven_metal.lef'}\n"
                                           f"SC_LEF_LVT := {tmp_path / 'cells.lef'}\nMAX_ROUTING_LAYER := M7\n")
     return ["--def", str(tmp_path / "final.def"), "--settings", str(tmp_path / "floorplan.json"),
@@ -96,6 +96,7 @@ def test_final_layout_passes_with_fill_left_out(tmp_path, capsys):
     assert check_floorplan.main(layout(tmp_path)) == 0
     output = capsys.readouterr().out
     assert "10 fill cells left out" in output
+    assert "PASS starting utilization: 62.13% of the frozen core" in output
     assert "PASS utilization: 65.2% placed" in output
     assert "PASS scan chains: 2 chains of 3 to 3 flops, 6 flops" in output
 
@@ -107,10 +108,21 @@ def test_final_layout_passes_with_fill_left_out(tmp_path, capsys):
                "scan_out[0]": (0.0, 20.0), "scan_out[1]": (70.0, 50.0)}},
      "FAIL pin sides: scan_out[1] on the north edge"),
     ({"logic": 1}, "FAIL utilization: 58.0% placed"),
+    ({"settings": {"utilization_start": 0.6258}}, "FAIL starting utilization: 62.58% of the frozen core"),
+    ({"settings": {"utilization_start": 0.6144}}, "FAIL starting utilization: 61.44% of the frozen core"),
 ])
 def test_each_fault_fails(tmp_path, capsys, change, message):
     assert check_floorplan.main(layout(tmp_path, **change)) == 1
     assert message in capsys.readouterr().out
+
+
+def test_settings_without_starting_utilization_cannot_run(tmp_path, capsys):
+    args = layout(tmp_path)
+    settings = dict(SETTINGS)
+    del settings["utilization_start"]
+    (tmp_path / "floorplan.json").write_text(json.dumps(settings))
+    assert check_floorplan.main(args) == 1
+    assert "FAIL check could not run: KeyError('utilization_start')" in capsys.readouterr().out
 
 
 def test_layout_without_nets_cannot_run(tmp_path, capsys):

@@ -3,8 +3,8 @@ Trough-CPC design specification
 
 Trough-CPC checks the coherence protocol of one home node and reports faults
 to the safety island. It is one flat block, ``trough_cpc``, closed on ASAP7
-with M8 and M9 removed, at 869.5 ps (1.15 GHz) at SS. It has about 80,000
-cells (an estimate until trial synthesis) and 34 SRAM macros. Everything seen
+with M8 and M9 removed, at 869.5 ps (1.15 GHz) at SS. It has about 130,000
+synthesized cells and 34 SRAM macros. Everything seen
 at its ports and registers is given in Trough-CPC interface, and the findings
 that shaped the design are kept in Trough-CPC design review. Here we describe
 how the block is built inside, with the sizes and margins that follow from it.
@@ -451,13 +451,16 @@ data headers. The losses come from these rare repeated bursts and fall slowly
 with depth. The depth is therefore set by a model of whole transactions, which
 is also the testbench's traffic generator: one request a cycle, with its
 snoop, response and data header 6, 26 and 40 cycles later, run for a million
-cycles over eight seeds at 16 to 20 banks and depths up to 64. The figures
+cycles over eight seeds at 10 to 20 banks and depths up to 512. The figures
 below come from the run record Queue sizing with whole transactions, at 4
 events a cycle, or 4.6 G events a second at 1.15 GHz.
 
 =====  =====  ===================  ==================  ==============
 banks  depth  lost per M events    lost per second     largest occ.
 =====  =====  ===================  ==================  ==============
+10     116    none in 32 M         none seen           115
+12     68     none in 32 M         none seen           65
+14     52     none in 32 M         none seen           50
 16     24     6.28                 about 29,000        24
 16     32     0.19                 about 870           32
 16     36     0.03                 about 140           36
@@ -466,8 +469,13 @@ banks  depth  lost per M events    lost per second     largest occ.
 20     36     none in 32 M         none seen           33
 =====  =====  ===================  ==================  ==============
 
-We take 16 banks with depth 40, the smallest depth at 16 banks that lost
-nothing, with three places to spare. 18 banks with depth 32 holds fewer queue
+The depth must be a multiple of four, the number of lanes, because entry k
+loads from lane k mod 4 and the lanes turn with the count of events written.
+Since a queue holds the same events at every depth until its first drop,
+the largest occupancy of a run without loss is the smallest depth without
+loss, and the table gives the next multiple of four. We take 16 banks with
+depth 40, the smallest depth at 16 banks that lost nothing, with three
+places to spare. 18 banks with depth 32 holds fewer queue
 places (576 against 640) but has one place to spare and adds two banks of
 macros and logic. Eight seeds can't bound the loss at depth 40 below about one event in
 32 million.
@@ -479,13 +487,38 @@ marks its bank for T + 258 units (36,992 cycles, 32.2 us at the reset value
 of T). Drops come in bursts and a burst marks once, so the fraction of time a
 bank is blind is at most its drops per second times 32.2 us.
 
-The storage per entry is 64 bits, which is 64 scan flops (about 23.3 um\ :sup:`2`
-of SDFHx1) and two clock gates (0.5 um\ :sup:`2`). The head select adds about
-one two-input AND-OR cell for each entry bit, about 8 um\ :sup:`2`. That gives
-about 32 um\ :sup:`2` and 100 to 130 cells an entry (estimate). At depth 40 the
-640 entries of 16 banks hold 40,960 flops, about half the planned 80,000
-cells before any select logic, and take about 20,500 um\ :sup:`2`. After
-``NUM_BANKS`` the depth is therefore the largest lever on the cell count.
+The design synthesizes to about 130,000 cells at 16 banks and depth 40
+(130,009 with the SRAM macros, runs Q in Queue sizing with whole
+transactions), and the queue entries are the largest part. An entry holds
+the 64-bit event in 64 flops (about 23.3 um\ :sup:`2` of SDFHx1 after scan)
+behind two clock gates, with three pointer flops and about 36 cells of write
+enable and head select, so it costs about 105 cells. The 640 entries of 16
+banks hold 40,960 storage flops and take about 67,200 cells. The rest of a
+bank (pipeline, held-request table, sweeper, macro wrappers and the queue's
+lane rotation) adds about 3,300 cells, 52,800 for 16 banks. Fault collection
+takes about 190 cells a bank plus 300, which gives 3,340, since fault
+records wait in their banks. The error unit, link, decode, tap capture and
+the top's dispatch and clear controller are a fixed 6,700. The sum is about
+130,000, and that is the planned size.
+
+=====  =====  ==================  ==============
+banks  depth  cells (estimate)    cells (run Q)
+=====  =====  ==================  ==============
+10     116    163,700             164,899
+12     68     134,600             133,845
+14     52     132,300             132,345
+16     40     130,000             130,009
+18     32     130,300             130,146
+20     36     152,400             152,267
+=====  =====  ==================  ==============
+
+The bank count hardly moves the size near 16 banks, because two more banks
+cost about as many cells as the 64 entries that they save, and no pair
+without loss synthesizes to fewer cells than 16 x 40. The count can come
+down only through the cost of an entry beyond its flops (41 cells, about
+26,000 in all) or through the bank logic. The 110,000 cells that the plan
+took for one sign-off run were not a limit in practice: run N signed off the
+whole block at 130,009 cells, in 4 h 08 min and 22.3 GB.
 
 The one-hot read pointer is kept in two equal copies, one for each 32-bit
 half of the head, so that no pointer bit drives all 64 bits of the select.

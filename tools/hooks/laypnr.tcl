@@ -1,8 +1,13 @@
 # Settings of laypnr's own, sourced by each stage after its constraints
 
 # Steps and reports foretell sign-off's extracted timing, so that placed
-# slack is read as the sign-off run will read it.
-set_signoff_aim
+# slack is read as the sign-off run will read it. Sign-off times the layout
+# by the Liberty tables on one extraction a corner, with no crosstalk, so
+# the aim takes no factor on late data, no coupling and no stack effect
+# (-placed). Its default read setup 79 to 301 ps worse than sign-off on run
+# N's layout and hold at FF 5 to 30 ps worse, so the flow repaired against
+# a figure that sign-off never reaches.
+set_signoff_aim -placed
 
 # Setup repair at high effort also places again on the new logic.
 set_effort high

@@ -27,12 +27,15 @@ module cpc_sweeper (
     end
   end
 
-  // The forced-sweep count assumes a slot every other cycle out of reset,
-  // and an empty queue in the first cycle after a reset.
-  slot_alternates: assert property (@(posedge clk) !rst && !$past(rst) |-> slot != $past(slot))
+  // The forced-sweep count assumes no slot in reset, a slot every other
+  // cycle out of reset, and an empty queue in the first cycle after a reset.
+  slot_idle_in_reset: assert property (@(posedge clk) !rst || !slot)
+    else $error("sweeper: a slot while in reset");
+
+  slot_alternates: assert property (@(posedge clk) rst || $past(rst) || slot != $past(slot))
     else $error("sweeper: two slots or two idle cycles in a row");
 
-  empty_after_reset: assert property (@(posedge clk) !rst && $past(rst) |-> queue_empty)
+  empty_after_reset: assert property (@(posedge clk) rst || !$past(rst) || queue_empty)
     else $error("sweeper: queue not empty in the cycle after a reset");
 
 endmodule

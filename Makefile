@@ -2,6 +2,7 @@
 #
 #   make ci          what CI runs on every landing
 #   make model       protocol models (outside CI)
+#   make proof       formal proofs of the sweeper's slot count
 #   make signoff     every stage from a clean checkout, then the whole sign-off
 
 SHELL := /bin/bash
@@ -10,6 +11,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/checks.mk
 include model/model.mk
+include formal/formal.mk
 
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/trough_cpc.toml
@@ -34,7 +36,7 @@ equivalence-ci: $(FLOW_OUT)/final.odb
 	  else echo "FAIL equivalence"; exit 1; fi; \
 	fi
 
-ci: test function flow equivalence-ci early
+ci: test proof function flow equivalence-ci early
 
 # Every step runs even after one fails, so that a miss in the flow's or
 # the own checks still leaves a sign-off report; the target fails at the end.

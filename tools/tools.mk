@@ -168,22 +168,83 @@ layout_picture: $(FLOW_OUT)/final.odb
 	$(KLAYOUT_PYTHON) $(FLOW)/picture.py --def $(FLOW_OUT)/$(or $(STAGE),final).def --tech $(KLAYOUT_TECH_FILE) \
 	  --out $(FLOW_OUT)/layout.png
 
-# hand-off views: GDS, LEF abstract, Liberty and SPEF a corner, netlist, SDC
+# hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF a corner,
+# SDC a mode, track use, and a manifest of them
+# The views of a finished run elsewhere need -o $(FLOW_OUT)/final.odb on
+# make's command line, or make rebuilds every stage that it finds out of
+# date in that run; BUILD_DIR then names a folder of one's own, since make
+# also rebuilds the included platform.mk there.
 VIEW_CORNERS = SS TT FF
-views: $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEW_CORNERS:%=$(VIEWS_OUT)/$(TOP)_%.lib) check_views
-$(VIEWS_OUT)/$(TOP).lef: $(FLOW_OUT)/final.odb $(FLOW)/views.tcl
+VIEW_MODES = func shift
+VIEWS_LOG = $(VIEWS_OUT)/logs
+# the run that the manifest names; the commit by default
+RUN_NAME ?= $(shell git -C $(PROJECT_ROOT) rev-parse --short HEAD)
+VIEW_FILES = $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.lib) $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) \
+             $(VIEWS_OUT)/track_usage.rpt
+.PHONY: check_liberty manifest
+
+# $(call views_session,SCRIPT,SETTINGS,LOG): a session in the views folder,
+# which reads final.odb from FLOW_OUT and writes nothing there
+views_session = mkdir -p $(VIEWS_LOG) && cd $(VIEWS_OUT) && VIEWS_OUT=$(VIEWS_OUT) $(2) $(LAYPNR_CMD) -log $(VIEWS_LOG)/$(3).log $(1)
+
+views: $(VIEW_FILES) check_views check_liberty manifest
+
+# The abstract's OBS also carries the cells' threshold-voltage marker
+# layers, which no router reads, so they are trimmed off.
+$(VIEWS_OUT)/$(TOP).lef $(VIEWS_OUT)/$(TOP).v &: $(FLOW_OUT)/final.odb $(FLOW)/views.tcl $(FLOW)/abstract.py $(PNR_COMMON)
+	$(call views_session,$(FLOW)/views.tcl,VIEW=abstract,abstract)
+	$(PYTHON) $(FLOW)/abstract.py trim --lef $(VIEWS_LOG)/$(TOP).raw.lef --tech-lef $(TECH_LEF) --out $(VIEWS_OUT)/$(TOP).lef
+
+$(VIEWS_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb $(FLOW)/views.tcl $(PNR_COMMON)
+	$(call views_session,$(FLOW)/views.tcl,VIEW=model CORNER=$*,model_$*)
+
+# The kit has one set of extraction rules, so the corners share one
+# extraction; each corner still gets its file under its own name.
+$(VIEWS_OUT)/$(TOP)_%.spef: $(FLOW_OUT)/final.odb
 	mkdir -p $(VIEWS_OUT)
-	cd $(FLOW_OUT) && VIEWS_OUT=$(VIEWS_OUT) $(LAYPNR_CMD) -log logs/views.log $(FLOW)/views.tcl
-$(VIEWS_OUT)/$(TOP)_%.lib: $(FLOW_OUT)/final.odb $(FLOW)/views.tcl
-	mkdir -p $(VIEWS_OUT)
-	cd $(FLOW_OUT) && VIEWS_OUT=$(VIEWS_OUT) CORNER=$* $(LAYPNR_CMD) -log logs/views_$*.log $(FLOW)/views.tcl
+	cp $(FLOW_OUT)/final.spef $@
+
+# each mode's constraints with the tree built, and read back in a session of their own
+$(VIEWS_OUT)/$(TOP)_%.sdc: $(FLOW_OUT)/final.odb $(FLOW)/views.tcl $(PNR_COMMON)
+	$(call views_session,$(FLOW)/views.tcl,VIEW=sdc MODE=$* SDC_FILE=$(PROJECT_ROOT)/constraints/$*.sdc,sdc_$*)
+$(VIEWS_LOG)/sdc_%.readback.sdc: $(VIEWS_OUT)/$(TOP)_%.sdc
+	$(call views_session,$(FLOW)/views.tcl,VIEW=sdc_readback MODE=$*,sdc_readback_$*)
+
 $(VIEWS_OUT)/$(TOP).gds: $(FLOW_OUT)/final.odb $(FLOW)/stream_gds.py
 	mkdir -p $(VIEWS_OUT)
 	$(KLAYOUT_PYTHON) $(FLOW)/stream_gds.py --def $(FLOW_OUT)/final.def --tech $(KLAYOUT_TECH_FILE) \
 	  --gds $(SC_GDS) --empty 'fakeram.*' --top $(TOP) --out $@
-check_views: $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef
-	$(KLAYOUT_PYTHON) $(FLOW)/check_views.py --gds $(VIEWS_OUT)/$(TOP).gds --lef $(VIEWS_OUT)/$(TOP).lef
-	$(PYTHON) $(FLOW)/platform.py tracks --def $(FLOW_OUT)/final.def --lef $(TECH_LEF) --out $(VIEWS_OUT)/track_usage.rpt
+
+$(VIEWS_OUT)/track_usage.rpt: $(FLOW_OUT)/final.odb $(FLOW)/platform.py
+	mkdir -p $(VIEWS_OUT)
+	$(PYTHON) $(FLOW)/platform.py tracks --def $(FLOW_OUT)/final.def --lef $(TECH_LEF) --out $@
+
+# Both checks run, so that one failure does not hide the other.
+check_views: $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEW_MODES:%=$(VIEWS_LOG)/sdc_%.readback.sdc)
+	@status=0; \
+	$(KLAYOUT_PYTHON) $(FLOW)/check_views.py --gds $(VIEWS_OUT)/$(TOP).gds --lef $(VIEWS_OUT)/$(TOP).lef \
+	  --sdc-dir $(VIEWS_OUT) --modes $(VIEW_MODES) || status=1; \
+	$(PYTHON) $(FLOW)/abstract.py check --lef $(VIEWS_OUT)/$(TOP).lef --def $(FLOW_OUT)/final.def || status=1; \
+	exit $$status
+
+# Each Liberty model against the block, in a wrapper that holds one
+# instance of the model, at the slow and the fast corner.
+LIBERTY_CHECK_CORNERS = SS FF
+LIBERTY_TOLERANCE_PS ?= 5
+$(VIEWS_LOG)/liberty_block_%.rpt: $(FLOW_OUT)/final.odb $(FLOW)/liberty_timing.tcl $(PNR_COMMON)
+	$(call views_session,$(FLOW)/liberty_timing.tcl,SIDE=block CORNER=$* PORTS_OUT=$@,liberty_block_$*)
+$(VIEWS_LOG)/liberty_model_%.rpt: $(VIEWS_OUT)/$(TOP)_%.lib $(VIEWS_OUT)/$(TOP).lef $(FLOW)/liberty_timing.tcl $(FLOW)/check_liberty.py $(PNR_COMMON)
+	mkdir -p $(VIEWS_LOG)
+	$(PYTHON) $(FLOW)/check_liberty.py wrapper --lib $(VIEWS_OUT)/$(TOP)_$*.lib --top $(TOP) --out $(VIEWS_LOG)/wrapper_$*.v
+	$(call views_session,$(FLOW)/liberty_timing.tcl,SIDE=model CORNER=$* MODEL_LIB=$(VIEWS_OUT)/$(TOP)_$*.lib \
+	  MODEL_LEF=$(VIEWS_OUT)/$(TOP).lef WRAPPER=$(VIEWS_LOG)/wrapper_$*.v PORTS_OUT=$@,liberty_model_$*)
+check_liberty: $(foreach corner,$(LIBERTY_CHECK_CORNERS),$(VIEWS_LOG)/liberty_block_$(corner).rpt $(VIEWS_LOG)/liberty_model_$(corner).rpt)
+	$(PYTHON) $(FLOW)/check_liberty.py compare --dir $(VIEWS_LOG) --corners $(LIBERTY_CHECK_CORNERS) \
+	  --tolerance $(LIBERTY_TOLERANCE_PS) --out $(VIEWS_OUT)/liberty_check.rpt
+
+# every view's size and sha256, with the commit and the run
+manifest: $(VIEW_FILES)
+	$(PYTHON) $(FLOW)/manifest.py --root $(PROJECT_ROOT) --run $(RUN_NAME) --views $(VIEW_FILES) --out $(VIEWS_OUT)/manifest.json
 
 # equivalence of the flow's last netlist with the RTL, by way of the synthesized netlist
 EQ_WALL ?= 1800

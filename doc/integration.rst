@@ -7,25 +7,68 @@ and has its own link to the safety island. The ID register reads 0x43504301 in
 all four, so the island tells the instances apart by the link that a packet
 comes on. The ports, registers and packets are given in Trough-CPC interface.
 
+For each instance the island does three things. It collects
+``fault_pulse`` and must act on it, typically by taking the home node or the
+SoC to a safe state. It works the instance's link: it writes the
+configuration, reads registers and takes the fault records that the block
+reports. After a reset of either domain it sends again any configuration or
+read that was in flight (see Resets).
+
+Unless a figure names another source, it comes from run N, the whole
+sign-off run of commit 6e7a277, or from view run VN, which made the views
+below from run N's layout (the run records "Whole sign-off run N" and
+"Hand-off views of run N").
+
 Views
 -----
 
-The Makefile builds the hand-off views from the signed-off layout.
+``make views`` builds the hand-off views from the signed-off layout, checks
+them, and writes ``manifest.json`` with each file's size and sha256, the
+commit, whether the tree was dirty and the name of the run.
 
-=========  ==================================================================
-view       content
-=========  ==================================================================
-GDS        the block on M1 to M7, with no M8 or M9 shape
-LEF        abstract with pins and obstructions on M1 to M7 only, and the
-           supply pins as M7 straps
-Liberty    timing model of the block at SS, TT and FF
-netlist    signed-off Verilog netlist
-SPEF       extracted parasitics
-SDC        constraints of the ``func`` and ``shift`` modes
-=========  ==================================================================
+=====================  ====================================  =====================================================
+view                   file                                  content
+=====================  ====================================  =====================================================
+GDS                    ``trough_cpc.gds``                    the block on M1 to M7, with no M8 or M9 shape; the
+                                                             SRAMs are empty cells (see SRAMs)
+LEF                    ``trough_cpc.lef``                    abstract with pins and obstructions on M1 to M7 only,
+                                                             and the supply pins as M7 straps
+Liberty                ``trough_cpc_SS.lib``, ``_TT``,       timing model of the block, one corner a file
+                       ``_FF``
+netlist                ``trough_cpc.v``                      signed-off Verilog netlist, without fill and taps
+SPEF                   ``trough_cpc_SS.spef``, ``_TT``,      extracted parasitics; the kit has one extraction,
+                       ``_FF``                               so the three files are the same
+SDC                    ``trough_cpc_func.sdc``,              constraints of each mode with the clock tree built
+                       ``trough_cpc_shift.sdc``
+track use              ``track_usage.rpt``                   share of each layer's tracks taken by the grid and
+                                                             by signal wires
+=====================  ====================================  =====================================================
 
-Paths through the SRAM macros rest on their typical timing view with a 10%
-derate, so the Liberty figures for those paths are estimates.
+Outline and pins
+----------------
+
+In view run VN the abstract is 373.302 by 234.360 um (87,487 um\ :sup:`2`),
+with its origin at the lower left corner. Every signal pin lies on the south or the west edge:
+the taps come from the abutting home node on the south edge, and everything
+that goes to the safety island or the tester leaves on the west edge. Pins
+are 24 nm wide and about 1 um apart. The north and east edges have no signal
+pins.
+
+=====  =====  =====  =======================================================  ==================
+edge   layer  pins   groups, in order along the edge                          span (um)
+=====  =====  =====  =======================================================  ==================
+south  M5     358    ``tap_req_flit``, ``tap_req_valid``, ``tap_snp_flit``    x 5.1 to 367.2
+                     (with ``clk`` and ``rst_n`` among its bits, at x 185.7
+                     and 186.6), ``tap_snp_valid``, ``tap_rsp_flit``,
+                     ``tap_rsp_valid``, ``tap_dat_hdr``, ``tap_dat_valid``
+west   M4     184    ``scan_in`` and ``scan_out`` interleaved, ``scan_en``,   y 3.1 to 185.6
+                     ``fault_pulse``, ``link_clk``, ``link_rst_n``,
+                     ``link_rx_valid``, ``link_rx_data``, ``link_rx_ready``,
+                     ``link_tx_ready``, ``link_tx_valid``, ``link_tx_data``
+=====  =====  =====  =======================================================  ==================
+
+The LEF check of the views compares every pin's layer, edge and position with
+the routed DEF to within 1 nm.
 
 Clocks and modes
 ----------------
@@ -38,41 +81,42 @@ clock         func                             shift
 ============  ===============================  =====================
 
 The setup uncertainty is 26 ps on ``clk`` and 75 ps on ``link_clk``, and the
-hold uncertainty 8 ps on both. The block's ``clk`` insertion delay is at most
-380 ps with a skew within 60 ps, to match the home node and the interconnect
-that drive the taps. In functional mode ``scan_en`` must be held at 0. In
-shift mode it is 1, the SRAMs are disabled, and the K = 56 chains
+hold uncertainty 8 ps on both. In functional mode ``scan_en`` must be held at
+0. In shift mode it is 1, the SRAMs are disabled, and the K = 56 chains
 (``SCAN_CHAINS``, which CONFIG reports) shift from ``scan_in`` to
-``scan_out``. Chain 0 is on ``link_clk`` and the
-others on ``clk``.
+``scan_out``. Chain 0 is on ``link_clk`` and the others on ``clk``.
 
-Port budgets
-------------
+The block holds its ``clk`` insertion delay to at most 380 ps and its skew to
+within 60 ps, to match the home node and the interconnect that drive the
+taps. Run N's figures, from the project's own clock check over 58,675
+registers and 34 SRAMs, are:
 
-Budgets are measured from the mean clock arrival at the block's port
-registers, and the minimum input and output delays are 0.
-
-=========================================  ============  =============  ==========
-ports                                      clock         direction      delay
-=========================================  ============  =============  ==========
-``tap_*`` (south edge, home node abuts)    ``clk``       input          350 ps
-``fault_pulse`` (west edge)                ``clk``       output         390 ps
-``link_rx_*``, ``link_tx_*`` (west edge)   ``link_clk``  input, output  1.25 ns
-=========================================  ============  =============  ==========
-
-``clk`` and ``rst_n`` are at the centre of the south edge. ``link_clk``,
-``link_rst_n``, ``scan_en`` and the scan ports are on the west edge.
+======  ===============  ==========
+corner  clk insertion    clk skew
+======  ===============  ==========
+SS      354.2 ps         54.1 ps
+TT      270.8 ps         39.5 ps
+FF      225.1 ps         30.8 ps
+======  ===============  ==========
 
 Resets
 ------
 
-``rst_n`` and ``link_rst_n`` are asynchronous and active low. Each must be low
-for at least 10 ns (4 ``link_clk`` periods), and both clocks must run while
-either is low. After the main reset ends, tap flits are ignored while the
-line tables are cleared, and the first flit is taken at the 260th ``clk``
-edge after ``rst_n`` is sampled high. Every bank is then marked for T + 258
-units of 64 cycles (about 37,000 cycles at the reset value of TIMEOUT), so
-that no fault is raised from history lost in the reset.
+``rst_n`` and ``link_rst_n`` are asynchronous and active low, and both clocks
+must run while either is low.
+
+==============  ==================  ==========================================
+reset           synchronized into   minimum length
+==============  ==================  ==========================================
+``rst_n``       both clocks         10 ns (4 ``link_clk`` periods)
+``link_rst_n``  both clocks         10 ns (4 ``link_clk`` periods)
+==============  ==================  ==========================================
+
+After the main reset ends, tap flits are ignored while the line tables are
+cleared, and the first flit is taken at the 260th ``clk`` edge after ``rst_n``
+is sampled high. Every bank is then marked for T + 258 units of 64 cycles
+(about 37,000 cycles at the reset value of TIMEOUT), so that no fault is
+raised from history lost in the reset.
 
 A main reset alone leaves the link in step. A report that has started is sent
 whole, and the island needs no resynchronization. A link reset alone restarts
@@ -82,6 +126,60 @@ not yet applied, and register answers not yet sent, none of which is counted.
 The island must therefore send again any configuration or read that was in
 flight at a reset. The details are in Trough-CPC interface, section Resets.
 
+Port budgets
+------------
+
+Budgets are measured from the mean clock arrival at the block's registers,
+so a top adds the block's insertion delay to them. The minimum input and
+output delays are 0. Every input, the clocks included, is driven as by a
+``BUFx4_ASAP7_75t_L``, and every output sees 5 fF.
+
+================================================  ============  =========  ============================
+ports                                             clock         direction  delay
+================================================  ============  =========  ============================
+``tap_*``                                         ``clk``       input      350 ps
+``fault_pulse``                                   ``clk``       output     390 ps
+``link_rx_valid``, ``link_rx_data``,              ``link_clk``  input      1.25 ns
+``link_tx_ready``
+``link_rx_ready``, ``link_tx_valid``,             ``link_clk``  output     1.25 ns
+``link_tx_data``
+``scan_in[0]``, ``scan_out[0]``                   ``link_clk``  both       40% of the period
+``scan_in[1..55]``, ``scan_out[1..55]``           ``clk``       both       40% of the period
+``rst_n``, ``link_rst_n``                         none          input      at most 869.5 ps to their
+                                                                           synchronizers, no hold check
+================================================  ============  =========  ============================
+
+In the SDC views each budget names a reference register, the one nearest the
+mean arrival at SS in view run VN (``clk``: a queue word register of bank 13;
+``link_clk``: ``u_link.u_tx.payload[81]``). Sign-off chooses its own at each
+corner, again one near the mean, so the two readings differ by the spread of
+these registers' arrivals.
+
+Timing models
+-------------
+
+Each Liberty file holds one corner and was written in a session of its own,
+without the input drivers, since a top brings its own. The models' setup and
+hold checks hold the block's 5% derates, but their clock-to-output arcs do not,
+so a top must time them with the derates of the SDC views in force. View run
+VN checked the SS and FF models against the block in a wrapper under the func
+budgets. Every figure was within 1.4 ps, against a tolerance of 5 ps.
+
+=============  ===============================  ==============  ==============
+ports          figure (model, ps)               SS              FF
+=============  ===============================  ==============  ==============
+taps           setup / hold slack               179.0 / 50.8    329.4 / 19.9
+link inputs    setup / hold slack               709.7 / 81.7    927.2 / 38.5
+fault_pulse    clock to output, late / early    514.3 / 440.9   313.0 / 270.5
+link outputs   clock to output, late / early    651.8 / 241.6   365.1 / 142.9
+=============  ===============================  ==============  ==============
+
+A top reads the block's output slack lower than the block's own report, by
+the reconvergence credit that the block takes between the launching and the
+reference register (7.6 ps on ``fault_pulse`` and 10.8 ps on the link outputs
+at SS). The figures and the method are in the run record "Liberty models
+against the block".
+
 Power and metal stack
 ---------------------
 
@@ -90,9 +188,53 @@ The block uses ASAP7 with M8 and M9 removed. The stack-reduction script
 and M9 from the technology LEF, the RC data and the routing grid, writing its
 copies under build/. The chip must be built on the same seven-metal stack.
 
-VDD and VSS are the block's M7 straps, which cover the whole outline and take
-at most 30% of the M7 tracks. The chip grid connects to them on M7. Every
-layer of the stack is used inside the block, so no chip wiring can cross it.
-The static IR limit of 3% a rail is the block's own, measured from its M7
-pins, and the chip grid's drop to those pins adds to it. A per-layer
-track-usage report of the routed block comes with the views.
+VDD and VSS are the block's supply pins. In view run VN's abstract they are M7
+straps 0.544 um wide that run the whole height of the outline. VSS has 35 straps from x = 3.208 um and VDD 34
+from x = 8.608 um, each at a pitch of 10.8 um, so the two alternate 5.4 um
+apart over the whole width, and the last VSS strap ends 2.35 um from the east
+edge. The chip grid connects to them on M7. In run N the grid takes 13.2% of the
+M7 tracks (budget 30%) and 15.4% of M6 (budget 20%). Every layer of the stack is
+used inside the block, so no chip wiring can cross it. ``track_usage.rpt``
+comes with the views.
+
+==================================  ==================  =========================
+figure                              value               source
+==================================  ==================  =========================
+power, sustained workload, TT       282.1 mW            run N
+of it, the 34 SRAMs                 229.2 mW            run N
+static IR drop, VDD                 1.45% (10.1 mV)     run N
+static IR drop, VSS                 1.12% (7.85 mV)     run N
+IR limit, each rail                 3% (18.9 mV)        the block's own budget
+==================================  ==================  =========================
+
+The power and the drop rest on an assumed SRAM power: sign-off adds 3.5 mW a
+macro at full activity to the macros' Liberty power, for both SRAM types (the
+sign-off configuration, section power). The worst drop of both
+rails is at the record store's upper SRAM. The drop is the block's own,
+measured from its M7 pins, and the chip grid's drop to those pins adds to it.
+
+SRAMs
+-----
+
+The block holds 34 SRAM macros: 32 ``fakeram_256x64`` (the banks' line
+tables, two a bank) and 2 ``fakeram7_128x64`` (the record store), as the DEF
+of run N counts them. The kit ships no layout for either, so both are empty
+cells in the GDS, placed with their names and outlines. The integrator must
+fill these two cells with the real memories' layouts before the chip's DRC
+and LVS.
+
+The SRAMs also have a typical timing view only. Every corner times them from
+it, with a 10% derate each way, so these figures rest on it: the block's
+internal setup and hold slack where a path starts or ends at an SRAM (run N's
+worst setup path, +126.0 ps at SS, ends at an SRAM address pin), and the
+SRAM power above. None of the port groups in the
+timing models passes through an SRAM.
+
+What was run
+------------
+
+Run N passed the whole sign-off. Its DRC deck ran on 183 of the die's 912
+windows, not on the whole die. View run VN made and checked every view. The
+TT timing model and the shift mode's port timing were not compared with the
+block, and no check compares the GDS with the LEF. The SRAM figures above
+rest on typical views and an assumed power.

@@ -1,0 +1,131 @@
+Liberty models against the block
+================================
+
+The block's timing models at SS and FF were checked against the block's own
+timing of run N's layout in view run VN (Hand-off views of run N). The TT
+model was written but not checked.
+
+For each corner, one session times the block (``final.odb`` with
+``final.spef``) under the func constraints, as the flow's final reports do.
+A second session reads the model and the abstract into a wrapper netlist
+that holds one instance of the model's cell, and times it under the same
+SDC, with its drivers, loads, uncertainties and derates. Both report the
+worst path of four port groups, each way: the taps (``tap_*``), the link
+inputs (``link_rx_valid``, ``link_rx_data``, ``link_tx_ready``),
+``fault_pulse`` and the link outputs (``link_rx_ready``, ``link_tx_valid``,
+``link_tx_data``). ``make check_liberty`` compares them and fails where a
+figure differs by more than 5 ps. That bound keeps a model's error well
+inside the 8 ps hold uncertainty that the top puts on every ``clk`` and
+``link_clk`` path, and it is more than three times the largest difference
+seen here (1.4 ps).
+
+Two things have to be evened out before the figures compare:
+
+- The block's budgets count from a reference register near the mean clock
+  arrival (323.5 ps late at SS for ``clk``), but the wrapper has no
+  registers, so its budgets count from the clock pin. We move the model's
+  input slack by the block's launch clock delay and its output slack by the
+  block's capture clock delay. A top does the same when it adds the block's
+  insertion delay to the budgets.
+- The block's output slack takes a reconvergence credit between the
+  launching register and the reference register (7.6 ps on ``fault_pulse``
+  and 10.8 ps on the link outputs at SS, 4.7 and 6.3 ps at FF). No top
+  shares that clock path, so the credit is taken out of the block's figure.
+  A top therefore reads the output slack lower than the block's own report
+  by that much.
+
+The clock-to-output figures are the data arrival at the port from the clock
+edge at ``clk`` or ``link_clk``, late for setup and early for hold.
+
+Results
+-------
+
+The block column is the place and route tool's timing of the layout. The
+sign-off column is the slack of run N's sign-off at the same corner, from its
+per-endpoint table: exact for the outputs, and for the inputs the worst of
+the endpoints whose worst path starts at the group. All figures are in ps.
+
+SS:
+
+=============  ======================  =======  =======  ==========  ========
+ports          figure                  model    block    difference  sign-off
+=============  ======================  =======  =======  ==========  ========
+taps           setup slack             179.0    179.0    +0.1        177.2
+taps           hold slack              50.8     51.0     -0.1        50.4
+link inputs    setup slack             709.7    709.4    +0.3        717.6
+link inputs    hold slack              81.7     82.3     -0.6        81.3
+fault_pulse    setup slack             214.2    214.5    -0.3        261.4
+fault_pulse    hold slack              109.4    109.7    -0.3        158.9
+fault_pulse    clock to output, late   514.3    513.9    +0.3
+fault_pulse    clock to output, early  440.9    441.1    -0.3
+link outputs   setup slack             647.0    648.2    -1.2        678.6
+link outputs   hold slack              85.7     85.3     +0.4        105.9
+link outputs   clock to output, late   651.8    650.6    +1.2
+link outputs   clock to output, early  241.6    241.2    +0.4
+=============  ======================  =======  =======  ==========  ========
+
+FF:
+
+=============  ======================  =======  =======  ==========  ========
+ports          figure                  model    block    difference  sign-off
+=============  ======================  =======  =======  ==========  ========
+taps           setup slack             329.4    329.4    0.0         326.7
+taps           hold slack              19.9     19.9     -0.1        19.6
+link inputs    setup slack             927.2    926.8    +0.5        930.4
+link inputs    hold slack              38.5     39.3     -0.9        39.4
+fault_pulse    setup slack             319.5    319.6    -0.1        345.8
+fault_pulse    hold slack              55.9     56.2     -0.3        84.7
+fault_pulse    clock to output, late   313.0    312.9    +0.1
+fault_pulse    clock to output, early  270.5    270.8    -0.3
+link outputs   setup slack             888.8    890.2    -1.4        906.6
+link outputs   hold slack              42.0     41.4     +0.6        53.5
+link outputs   clock to output, late   365.1    363.7    +1.4
+link outputs   clock to output, early  142.9    142.2    +0.6
+=============  ======================  =======  =======  ==========  ========
+
+.. code-block:: text
+
+   PASS liberty: every figure within 5 ps of the block
+
+The input figures of the model and the block agree with sign-off to within
+8.2 ps. At the outputs, sign-off reads 12 to 49 ps more slack than either.
+On the one output path that sign-off's report shows (``link_rx_ready`` at
+SS), the capture arrival at the reference register is 148.3 ps, with no
+early derate and no reconvergence credit, where the place and route tool
+takes the derated early arrival (123.8 ps) and adds the credit. We have not
+settled which of the two a top will see; the model is on the side of the
+lower figure.
+
+Findings
+--------
+
+The model's clock-to-output arcs carry no derate, while its setup and hold
+checks already hold the block's. A first wrapper that set the model's own
+derates to 1.0 read the clock-to-output 24 ps short at SS. With the SDC's
+5% derates acting on the model, as they do at a top, it matches the block
+within 1.4 ps. A top must therefore time the model with the views' derates
+in force.
+
+The models in run N's own views were written under the place and route
+tool's earlier timing aim, which commit ``61a4118`` replaced. In the
+same wrapper they read 8 to 181 ps more pessimistic than the block does now
+(the link inputs' setup slack at SS is 528.0 against 709.4), so the check
+fails on them with 24 of 24 figures over. The models of run VN replace them.
+
+Seen to fail: a copy of VN's SS model with the late ``fault_pulse`` rise arc
+raised by 20 ps at every table point.
+
+.. code-block:: text
+
+   fault_pulse   setup slack                  193.2     214.5   -21.3  over
+   fault_pulse   clock to output, late        535.3     513.9    21.3  over
+   FAIL liberty: 2 figures differ from the block by more than 5 ps
+
+Not checked
+-----------
+
+Only the worst path of each group and side is compared, so an arc of one port
+that is wrong but not the worst in its group goes unseen. The TT model and the
+shift mode are not checked. Paths through the SRAMs rest on their
+typical-only view at every corner, but none of the four groups passes
+through one.

@@ -300,7 +300,10 @@ suppress them.
 Ages are in units of 64 cycles and count from the check of the request, also for a
 held request and for a held request that became the open transaction. A
 timeout fault is therefore raised at least 64·T + 1 cycles and at most
-64·(T + 1) + 16,384 + 1 cycles after that check.
+64·(T + 1) + 16,384 + 1 cycles after that check. Ages are counted modulo 2^15
+units (2,097,152 cycles). A transaction or held request left open that long,
+which is possible only while the timeout enable is cleared, is judged by its
+age modulo that range.
 
 Records
 -------
@@ -374,11 +377,12 @@ A packet is malformed when it has another type, when it writes any address but
 discarded whole and counted in ``RX_ERRORS``: no register is written, no
 snapshot is taken and a read is not answered. The reserved bits guard the link
 against a corrupted word, which would otherwise change a register or go
-unnoticed. Every other read is answered by a register packet. Only one read
-can wait for its answer. The
-second word of a read is not taken until the previous read's register packet
-has been sent whole, so with ``link_tx_ready`` held low ``link_rx_ready`` can
-stay low for as long.
+unnoticed. Every other read is answered by a register packet. Packets are
+applied and answered in the order in which their last words are taken, so a
+read sees every write taken before it. Only one read can wait for its
+answer. The second word of a read, malformed or not, is not taken until the
+register packet of the last answered read has been sent whole, so with
+``link_tx_ready`` held low ``link_rx_ready`` can stay low for as long.
 
 Report packets (block to island) have five words:
 
@@ -464,7 +468,7 @@ next rising edge:
 
 - after a link reset, edge L + 2, so the first word is taken at edge L + 3;
 - after a main reset, the second rising edge of ``link_clk`` after edge
-  E + 259, the first ``clk`` cycle out of the internal reset (the main
+  E + 259, which starts the first ``clk`` cycle out of the internal reset (the main
   domain's ready crosses a two-stage synchronizer), so the first word is
   taken at the third ``link_clk`` edge after edge E + 259.
 

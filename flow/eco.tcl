@@ -29,7 +29,10 @@ report_tns -min -digits 1
 global_route -start_incremental
 repair_timing -setup {*}[tool_options repair_timing_setup]
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-repair_timing -hold {*}[tool_options repair_timing_hold]
+# The timer reads hold as sign-off does, within a picosecond, so the repair
+# keeps 10 ps in hand: the block's margin at the RTL freeze, for a top that
+# reads hold inside the block a few picoseconds worse than the block alone.
+repair_timing -hold -hold_margin 10 {*}[tool_options repair_timing_hold]
 
 # Hold cells and the scan enable's buffers can leave slews over the
 # library's 320 ps once wired (an HB1 before an SRAM pin, a BUFx12 on 65

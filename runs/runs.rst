@@ -62,6 +62,11 @@ H2   03:33  130,009   final               -3.1      -3.1       -6.7     0       
 N    03:56  130,009   final, sign-off     +0.6      0          +1.1     0         0    58,547      make signoff from a clean clone of
                                                                                                    6e7a277: SIGNOFF PASS, setup +126.0 ps
                                                                                                    ("signoff_run_n")
+P    08:57  129,909   final               +80.0     0          +11.9    0         0    57,186      reserved link bits in the RTL, frozen
+                                                                                                   outline, table-based timing aim, hold
+                                                                                                   margin 10 ps ("flow_timing")
+PS   09:04  129,909   sign-off slack      +90.4     0          +8.3     --        --   --          signoff run --only slack,electrical on
+                                                                                                   P's layout; hold +26.3 ps at SS
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

@@ -87,3 +87,23 @@ sim_x_after_reset: $(SIM_OUT)/netlist.f
 sim_scan_shift: $(SIM_OUT)/netlist.f
 	$(PYTHON) $(FLOW)/netlist_sim.py chains --netlist $(FINAL_NETLIST) --kit $(CELL_MODELS) --out $(SIM_OUT)/chains.memh
 	$(call run_bench,scan_shift,+chains=$(SIM_OUT)/chains.memh)
+
+# The stamp wrap run of the bench, on the RTL. It holds transactions open
+# across cycle 2^21, so it is too long for the sign-off runs.
+BENCH_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['bench']['files']))"))
+BENCH_PERIOD_NS = $(shell $(PYTHON) -c "import json; print(json.load(open('$(PROJECT_ROOT)/design.json'))['clocks'][0]['period_ns'])")
+STAMP_WRAP_WALL ?= 900
+
+.PHONY: sim_stamp_wrap
+sim_stamp_wrap:
+	mkdir -p $(SIM_OUT)
+	printf '%s\n' $(RTL_FILES) $(wildcard $(PROJECT_ROOT)/models/*.sv) $(wildcard $(PROJECT_ROOT)/tb/models/*.sv) \
+	  $(BENCH_FILES) > $(SIM_OUT)/stamp_wrap.f
+	cd $(PROJECT_ROOT) && status=0; start=$$(date +%s); \
+	timeout $(STAMP_WRAP_WALL) $(SIM) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) -f $(SIM_OUT)/stamp_wrap.f \
+	  --top trough_cpc_tb +test=stamp_wrap +period_ns=$(BENCH_PERIOD_NS) > $(SIM_OUT)/stamp_wrap.log 2>&1 || status=$$?; \
+	grep -E '^(BENCH |FIGURE |ERROR)' $(SIM_OUT)/stamp_wrap.log | head -20; \
+	echo "(sim_stamp_wrap: $$(( $$(date +%s) - start )) s)"; \
+	if [ $$status -ne 0 ] || grep -q '^BENCH FAIL' $(SIM_OUT)/stamp_wrap.log || [ "$$(tail -n 1 $(SIM_OUT)/stamp_wrap.log)" != "BENCH PASS" ]; then \
+	  echo "FAIL sim_stamp_wrap: the simulator ended with status $$status, see $(SIM_OUT)/stamp_wrap.log"; exit 1; \
+	fi

@@ -36,7 +36,7 @@ equivalence-ci: $(FLOW_OUT)/final.odb
 	  else echo "FAIL equivalence"; exit 1; fi; \
 	fi
 
-ci: test proof function flow equivalence-ci early
+ci: test proof sim_stamp_wrap function flow equivalence-ci early
 
 # Every step runs even after one fails, so that a miss in the flow's or
 # the own checks still leaves a sign-off report; the target fails at the end.

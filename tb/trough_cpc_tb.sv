@@ -719,6 +719,9 @@ module trough_cpc_tb;
   bit rx_offered;
   bit rx_ready_seen;
   real rx_last_taken_ns;
+  bit rx_watch;
+  real rx_watch_edge_ns;
+  real link_release_ns;
 
   bit tx_hold;
   int tx_stall_percent;
@@ -772,6 +775,10 @@ module trough_cpc_tb;
         rx_taken++;
         rx_offered = 0;
         rx_last_taken_ns = $realtime;
+        if (rx_watch) begin
+          rx_watch = 0;
+          rx_watch_edge_ns = $realtime - LINK_HALF_NS;
+        end
         if (word.hold_after)
           rx_hold = 1;
       end
@@ -928,6 +935,8 @@ module trough_cpc_tb;
   endtask
 
   task automatic write_reg(bit [7:0] addr, bit [31:0] data);
+    if (!write_legal(addr, data))
+      fail($sformatf("bench: write of %h to %02h is malformed", data, addr));
     push_packet({PKT_WRITE, 20'h0, addr}, data);
     wait_rx_taken(rx_pushed, $sformatf("write of %h to %02h", data, addr));
     repeat (13) @(posedge clk);
@@ -940,7 +949,7 @@ module trough_cpc_tb;
     read.addr = addr;
     read.ticket = next_ticket++;
     pending_reads.push_back(read);
-    push_packet({PKT_READ, 20'h0, addr}, $urandom);
+    push_packet({PKT_READ, 20'h0, addr}, 32'h0);
     return read.ticket;
   endfunction
 
@@ -1051,8 +1060,11 @@ module trough_cpc_tb;
   // resets
 
   // Both resets start low at time zero and are released apart from the
-  // clock edges, so that edge E is well defined.
+  // clock edges, so that edge E is well defined. The design's assertions
+  // are held off until then, because in the first cycles their $past terms
+  // read the start values of flops that no reset has reached yet.
   task automatic power_on();
+    $assertoff;
     rst_n = 1'b0;
     link_rst_n = 1'b0;
     #(clear_of_edges(next_link_negedge(25.0 + link_offset_ns)) - $realtime);
@@ -1060,6 +1072,7 @@ module trough_cpc_tb;
     #(next_clk_negedge($realtime + 3.0) - $realtime);
     rst_n = 1'b1;
     wait_main_up();
+    $asserton;
     link_checks = 1;
   endtask
 
@@ -1081,6 +1094,7 @@ module trough_cpc_tb;
     rx_taken = rx_pushed;
     #(length_ns);
     link_rst_n = 1'b1;
+    link_release_ns = $realtime;
   endtask
 
   // Main reset of the minimum length, released at a falling clk edge
@@ -1095,9 +1109,94 @@ module trough_cpc_tb;
   // Link reset of the minimum length, asserted just after a falling
   // link_clk edge so that no word moves at the next rising edge
   task automatic link_reset(real length_ns = RESET_MIN_NS);
+    real release_at;
     @(negedge link_clk);
-    #0.2;
-    link_reset_at($realtime, length_ns);
+    release_at = clear_of_edges($realtime + 0.2 + length_ns);
+    link_reset_at(release_at - length_ns, length_ns);
+  endtask
+
+  // first configuration word after a reset
+
+  function automatic longint link_edge_after(real at);
+    return floor_of((at - link_offset_ns) / (2.0 * LINK_HALF_NS)) + 1;
+  endfunction
+
+  function automatic real link_edge_time(longint index);
+    return link_offset_ns + index * 2.0 * LINK_HALF_NS;
+  endfunction
+
+  function automatic real clk_edge_after(real at);
+    return (floor_of((at - period_ns / 2.0) / period_ns) + 1) * period_ns + period_ns / 2.0;
+  endfunction
+
+  // A main reset release clear of both clocks' edges, whose edge E + 259
+  // is also at least 100 ps from every rising link_clk edge.
+  function automatic real main_release_clear(real at);
+    real result;
+    result = clear_of_edges(at);
+    for (int round = 0; round < 40; round++) begin
+      real edge_259;
+      real phase;
+      edge_259 = clk_edge_after(result) + (CLEAR_CYCLES - 1) * period_ns;
+      phase = edge_259 - link_edge_time(link_edge_after(edge_259) - 1);
+      if (phase >= 0.1 && phase <= 2.0 * LINK_HALF_NS - 0.1)
+        break;
+      result = clear_of_edges(result + 0.3);
+    end
+    return result;
+  endfunction
+
+  // The link term is edge L + 3, L being the first rising link_clk edge
+  // after the release of link_rst_n. The main term is the third rising
+  // link_clk edge after edge E + 259.
+  function automatic longint first_word_edge(bit after_link, bit after_main);
+    longint taken_edge;
+    longint main_edge;
+    taken_edge = 0;
+    if (after_link)
+      taken_edge = link_edge_after(link_release_ns) + 3;
+    if (after_main) begin
+      main_edge = link_edge_after(edge_e_ns + (CLEAR_CYCLES - 1) * period_ns) + 2;
+      if (main_edge > taken_edge)
+        taken_edge = main_edge;
+    end
+    return taken_edge;
+  endfunction
+
+  // The island offers its word from before the reset ends, so the word is
+  // taken at the first edge at which link_rx_ready is high.
+  task automatic check_first_word(string where, bit after_link, bit after_main);
+    longint want;
+    longint seen;
+    wait_rx_taken(rx_pushed, {where, ": first word after the reset"});
+    if (rx_watch) begin
+      fail($sformatf("%s: first word after the reset not taken", where));
+      return;
+    end
+    want = first_word_edge(after_link, after_main);
+    seen = link_edge_after(rx_watch_edge_ns - LINK_HALF_NS);
+    if (seen != want)
+      fail($sformatf("%s: first word after the reset taken at the link_clk edge at %0.3f ns, expected at %0.3f ns (%0d link cycle%s %s)",
+                     where, rx_watch_edge_ns, link_edge_time(want), seen > want ? seen - want : want - seen,
+                     (seen - want == 1 || want - seen == 1) ? "" : "s", seen > want ? "late" : "early"));
+  endtask
+
+  // Main reset of the minimum length, with a read offered from before its
+  // release
+  task automatic main_reset_offering(bit [7:0] addr, output int ticket);
+    real release_at;
+    release_at = main_release_clear(next_clk_negedge($realtime + RESET_MIN_NS + 0.1));
+    fork
+      main_reset_at(release_at - RESET_MIN_NS, RESET_MIN_NS);
+      begin
+        wait (rst_n === 1'b0);
+        #0.1;
+        rx_watch = 1;
+        ticket = post_read(addr);
+      end
+    join
+    forgive_outstanding(0);
+    wait_main_up();
   endtask
 
   // Every bank is marked in cycle 259, and a bank mark lasts T + 258 units
@@ -2919,6 +3018,115 @@ module trough_cpc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // reserved bits of configuration packets
+
+  typedef struct {
+    bit [31:0] word0;
+    bit [31:0] word1;
+  } config_packet_t;
+
+  // Every reserved bit, one at a time, the five kinds taken in turn. A
+  // malformed write carries a field value that differs from the register's,
+  // so that applying it would show.
+  function automatic void reserved_packets(ref config_packet_t packets[$]);
+    config_packet_t kinds[5][$];
+    for (int b = 8; b < 28; b++) begin
+      kinds[0].push_back('{{PKT_WRITE, 20'(1 << (b - 8)), (b % 2) ? REG_CTRL : REG_TIMEOUT}, 32'h8});
+      kinds[1].push_back('{{PKT_READ, 20'(1 << (b - 8)), REG_CONFIG}, 32'h0});
+    end
+    for (int b = CTRL_WIDTH; b < 32; b++)
+      kinds[2].push_back('{{PKT_WRITE, 20'h0, REG_CTRL}, (32'h1 << b) | ((b % 2) ? 32'h8 : 32'h0)});
+    for (int b = TIMEOUT_WIDTH; b < 32; b++)
+      kinds[3].push_back('{{PKT_WRITE, 20'h0, REG_TIMEOUT}, 32'h1 << b});
+    for (int b = 0; b < 32; b++)
+      kinds[4].push_back('{{PKT_READ, 20'h0, REG_CONFIG}, 32'h1 << b});
+    for (int round = 0; round < 32; round++)
+      for (int kind = 0; kind < 5; kind++)
+        if (round < kinds[kind].size())
+          packets.push_back(kinds[kind][round]);
+  endfunction
+
+  // Each malformed packet is followed at once by a good one. A malformed
+  // write is followed by a read of its register, and a malformed read by
+  // a write of TIMEOUT or CTRL or by a read of SNAP_CYCLE or ID in turn.
+  // Malformed reads address CONFIG, which no good read here does, so an
+  // answer to one shows as a register packet of the wrong address.
+  task automatic reserved_bits(int timeout_now, inout int rx_errors);
+    config_packet_t packets[$];
+    bit [31:0] ctrl_value;
+    bit [31:0] timeout_value;
+    bit [31:0] snap_value;
+    bit [31:0] value;
+    int tickets[$];
+    bit [31:0] wants[$];
+    string whats[$];
+    int registers_before;
+    int turn;
+
+    read_reg(REG_SNAP_CYCLE, snap_value);
+    ctrl_value = ctrl_shadow;
+    timeout_value = timeout_now;
+    registers_before = registers_received;
+    reserved_packets(packets);
+
+    turn = 0;
+    foreach (packets[i]) begin
+      config_packet_t bad;
+      string what;
+      bad = packets[i];
+      what = $sformatf("after malformed packet %h %h", bad.word0, bad.word1);
+      if (bad.word0[31:28] == PKT_WRITE && bad.word0[7:0] == REG_CTRL)
+        bad.word1[2:0] = ~ctrl_value[2:0];
+      else if (bad.word0[31:28] == PKT_WRITE)
+        bad.word1[13:0] = timeout_value[13:0] ^ 14'h1555;
+      push_packet(bad.word0, bad.word1);
+
+      if (bad.word0[31:28] == PKT_WRITE) begin
+        tickets.push_back(post_read(bad.word0[7:0]));
+        wants.push_back(bad.word0[7:0] == REG_CTRL ? ctrl_value : timeout_value);
+        whats.push_back({bad.word0[7:0] == REG_CTRL ? "CTRL " : "TIMEOUT ", what});
+      end else begin
+        case (turn % 4)
+          0: begin
+            timeout_value = 2 + (timeout_value + 5) % 40;
+            push_packet({PKT_WRITE, 20'h0, REG_TIMEOUT}, timeout_value);
+          end
+          1: begin
+            tickets.push_back(post_read(REG_SNAP_CYCLE));
+            wants.push_back(snap_value);
+            whats.push_back({"SNAP_CYCLE ", what});
+          end
+          2: begin
+            ctrl_value = (ctrl_value + 3) & 7;
+            push_packet({PKT_WRITE, 20'h0, REG_CTRL}, ctrl_value);
+          end
+          default: begin
+            tickets.push_back(post_read(REG_ID));
+            wants.push_back(ID_VALUE);
+            whats.push_back({"ID ", what});
+          end
+        endcase
+        turn++;
+      end
+    end
+    rx_errors += packets.size();
+
+    foreach (tickets[i]) begin
+      wait_answer(tickets[i], value, whats[i]);
+      if (value !== wants[i])
+        fail($sformatf("link: %s: expected %h, seen %h", whats[i], wants[i], value));
+    end
+    wait_rx_taken(rx_pushed, "packets with reserved bits");
+    repeat (100) @(negedge link_clk);
+    check_value("link: register packets for the good reads among malformed packets",
+                registers_received - registers_before, tickets.size());
+    expect_reg(REG_CTRL, ctrl_value, "CTRL after the last good write among malformed packets");
+    expect_reg(REG_TIMEOUT, timeout_value, "TIMEOUT after the last good write among malformed packets");
+    write_reg(REG_CTRL, CTRL_RESET);
+    write_reg(REG_TIMEOUT, timeout_now);
+  endtask
+
+  // ---------------------------------------------------------------------
   // test: link
 
   task automatic test_link();
@@ -2954,7 +3162,7 @@ module trough_cpc_tb;
     // writes and read-back
     write_reg(REG_TIMEOUT, 32'h1234);
     expect_reg(REG_TIMEOUT, 32'h1234, "TIMEOUT after a write");
-    write_reg(REG_TIMEOUT, 32'hffff_ffff);
+    write_reg(REG_TIMEOUT, 32'h3fff);
     expect_reg(REG_TIMEOUT, 32'h3fff, "TIMEOUT after writing all ones");
     write_reg(REG_CTRL, 32'hf);
     expect_reg(REG_CTRL, 32'h7, "CTRL after a write with snapshot");
@@ -2979,14 +3187,11 @@ module trough_cpc_tb;
     push_packet({PKT_WRITE, 20'h0, 8'h20}, 32'h1);
     rx_errors = 12;
     wait_rx_taken(rx_pushed, "discarded packets");
-    ticket = post_read(REG_ID);
-    rx_queue[rx_queue.size() - 2].data[27:8] = 20'hfa5a5;
-    wait_answer(ticket, value, "read with bits 27 to 8 set");
-    check_value("link: ID read with bits 27 to 8 set", value, ID_VALUE);
     expect_reg(REG_TIMEOUT, 1, "TIMEOUT after discarded packets");
     expect_reg(REG_CTRL, CTRL_RESET, "CTRL after discarded packets");
     expect_reg(REG_ID, ID_VALUE, "ID after a write");
     expect_reg(REG_CONFIG, config_word, "CONFIG after a write");
+    reserved_bits(1, rx_errors);
     read_counters();
     check_value("link: RX_ERRORS", counter_value[C_RX_ERRORS], rx_errors);
     check_value("link: EVENTS_DONE after a write to it", counter_value[C_EVENTS_DONE], 0);
@@ -3089,6 +3294,8 @@ module trough_cpc_tb;
     int first_record;
     int banks[4];
     real assert_at;
+    int ticket;
+    bit [31:0] value;
 
     wait_until(FIRST_TAKEN + 4);
     write_reg(REG_TIMEOUT, 5);
@@ -3164,10 +3371,10 @@ module trough_cpc_tb;
     check_value("reset_main: FAULTS after the reset", counter_value[C_FAULTS], 1);
     check_value("reset_main: RECORDS_WRITTEN after the reset", counter_value[C_RECORDS_WRITTEN], 1);
 
-    // A second reset at the minimum length, with the link idle. Four faults
-    // of one cycle, in banks out of tap order, go to the store round-robin
-    // from bank 0.
-    main_reset();
+    // A second reset at the minimum length, with the link idle but for a
+    // read offered during the reset. Four faults of one cycle, in banks out
+    // of tap order, go to the store round-robin from bank 0.
+    main_reset_offering(REG_TIMEOUT, ticket);
     banks = '{11, 3, 14, 6};
     first_flits("reset_main again", banks[0]);
     first_record = fault_seen.size();
@@ -3187,6 +3394,9 @@ module trough_cpc_tb;
           fail($sformatf("reset_main: fault records of one cycle in bank order %0d %0d %0d %0d, expected rising from bank 0",
                          order[0], order[1], order[2], order[3]));
     end
+    wait_answer(ticket, value, "read offered during the second main reset");
+    check_value("reset_main again: TIMEOUT after the reset", value, TIMEOUT_RESET);
+    check_first_word("reset_main again", 0, 1);
     read_counters();
     check_value("reset_main again: EVENTS_DONE", counter_value[C_EVENTS_DONE], events_taken);
     check_value("reset_main again: FAULTS", counter_value[C_FAULTS], 4);
@@ -3245,12 +3455,14 @@ module trough_cpc_tb;
       begin
         wait (link_rst_n === 1'b0);
         #0.1;
+        rx_watch = 1;
         ticket = post_read(REG_TIMEOUT);
       end
     join
     tx_hold = 0;
     wait_answer(ticket, value, "read in the first cycle after the link reset");
     check_value("reset_link: TIMEOUT after a write cut by the link reset", value, 40);
+    check_first_word("reset_link", 1, 0);
     traffic_stop = 1;
     wait_cycles(40);
 
@@ -3314,12 +3526,12 @@ module trough_cpc_tb;
 
       // steps 0 to 3 assert both resets together, one clk cycle apart over
       // a link_clk period; steps 4 and 5 overlap them
-      main_at = clear_of_edges(taken_at + (step_index % 4) * period_ns + 0.05);
+      main_at = main_release_clear(taken_at + (step_index % 4) * period_ns + 0.05 + RESET_MIN_NS) - RESET_MIN_NS;
       link_at = main_at;
       if (step_index == 4)
-        link_at = clear_of_edges(main_at + RESET_MIN_NS / 2.0);
+        link_at = clear_of_edges(main_at + RESET_MIN_NS / 2.0 + RESET_MIN_NS) - RESET_MIN_NS;
       if (step_index == 5)
-        main_at = clear_of_edges(link_at + RESET_MIN_NS / 2.0);
+        main_at = main_release_clear(link_at + RESET_MIN_NS / 2.0 + RESET_MIN_NS) - RESET_MIN_NS;
       reset_noise = 1;
       fork
         main_reset_at(main_at, RESET_MIN_NS);
@@ -3327,6 +3539,7 @@ module trough_cpc_tb;
         begin
           wait (link_rst_n === 1'b0);
           #0.1;
+          rx_watch = 1;
           ticket = post_read(REG_TIMEOUT);
         end
         begin
@@ -3339,6 +3552,7 @@ module trough_cpc_tb;
       first_flits($sformatf("reset_both step %0d", step_index));
       wait_answer(ticket, value, "read in the first cycle after both resets");
       check_value($sformatf("reset_both step %0d: TIMEOUT after both resets", step_index), value, TIMEOUT_RESET);
+      check_first_word($sformatf("reset_both step %0d", step_index), 1, 1);
       wait_until(FIRST_TAKEN + 2);
       reset_noise = 0;
       drain();
@@ -3838,8 +4052,7 @@ module trough_cpc_tb;
     string names[$];
     fd = $fopen({CASE_DIR, "index.txt"}, "r");
     if (fd == 0) begin
-      note("cases: tests/cases/index.txt is missing, so no case runs");
-      settle(1);
+      fail("cases: tests/cases/index.txt is missing");
       return;
     end
     while ($fgets(text, fd) > 0) begin
@@ -3853,8 +4066,7 @@ module trough_cpc_tb;
     end
     $fclose(fd);
     if (names.size() == 0) begin
-      note("cases: tests/cases/index.txt lists no case, so no case runs");
-      settle(1);
+      fail("cases: tests/cases/index.txt lists no case");
       return;
     end
     capacity_allowed = 1;
@@ -3862,6 +4074,52 @@ module trough_cpc_tb;
     foreach (names[i])
       run_case(names[i]);
     note($sformatf("cases: %0d cases run", names.size()));
+  endtask
+
+  // ---------------------------------------------------------------------
+  // test: stamp_wrap
+
+  // The stamps have 15 bits in units of 64 cycles and wrap at cycle 2^21.
+  // Two transactions are held open across that cycle with the timeout
+  // enable cleared, one opened about two million cycles before it and one
+  // two units before it. The enable is set again 16 units after the wrap,
+  // when both are older than T, so both must time out within an idle
+  // sweeper pass. This run takes about 1.8 ms of simulated time and is not
+  // one of the sign-off runs.
+  localparam int STAMP_WRAP_CYCLE = 1 << 21;
+
+  task automatic test_stamp_wrap();
+    localparam int T = 4;
+    txn_t old_txn;
+    txn_t young_txn;
+    int pushed_at;
+
+    settle(T);
+    write_reg(REG_CTRL, 32'h5);
+    old_txn = make_txn(fresh_line(5), 1);
+    young_txn = make_txn(fresh_line(9), 2);
+    at = cycle + 4;
+    step(req(OP_READ_UNIQUE, old_txn));
+    drain();
+
+    // checked in cycle 2^21 - 98, stamp 2^15 - 2
+    wait_until(STAMP_WRAP_CYCLE - 110);
+    at = cycle + 4;
+    step(req(OP_READ_UNIQUE, young_txn));
+    drain();
+
+    wait_until(STAMP_WRAP_CYCLE + 64 * 16);
+    pushed_at = cycle;
+    expect_window(CLASS_TIMEOUT, 1, old_txn.line, old_txn.requester, old_txn.txn, OP_READ_UNIQUE,
+                  pushed_at + 1, pushed_at + 64 + IDLE_PASS + 32, F_ALL,
+                  "transaction opened about two million cycles before the timeout enable is set");
+    expect_window(CLASS_TIMEOUT, 1, young_txn.line, young_txn.requester, young_txn.txn, OP_READ_UNIQUE,
+                  pushed_at + 1, pushed_at + 64 + IDLE_PASS + 32, F_ALL,
+                  "transaction opened two units before the stamp wraps");
+    write_reg(REG_CTRL, CTRL_RESET);
+    at = pushed_at + 64 + IDLE_PASS + 32;
+    drain();
+    check_fault_counters("stamp_wrap", 0, 2, 0, 0, 0);
   endtask
 
   // ---------------------------------------------------------------------
@@ -3875,6 +4133,7 @@ module trough_cpc_tb;
       "sweep": return 80000.0;
       "link": return 80000.0;
       "capacity": return 60000.0;
+      "stamp_wrap": return 1900000.0;
       default: return 40000.0;
     endcase
   endfunction
@@ -3903,6 +4162,9 @@ module trough_cpc_tb;
     rx_offered = 0;
     rx_ready_seen = 0;
     rx_last_taken_ns = 0.0;
+    rx_watch = 0;
+    rx_watch_edge_ns = 0.0;
+    link_release_ns = 0.0;
     tx_hold = 0;
     tx_stall_percent = 0;
     tx_ready_given = 0;
@@ -3978,6 +4240,7 @@ module trough_cpc_tb;
       "reset_both": test_reset_both();
       "held": test_held();
       "cases": test_cases();
+      "stamp_wrap": test_stamp_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

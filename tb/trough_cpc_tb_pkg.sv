@@ -63,6 +63,10 @@ package trough_cpc_tb_pkg;
   localparam bit [31:0] CTRL_RESET = 32'h7;
   localparam bit [31:0] TIMEOUT_RESET = 32'd320;
 
+  // writable fields
+  localparam int CTRL_WIDTH = 4;
+  localparam int TIMEOUT_WIDTH = 14;
+
   // link packet types
   localparam bit [3:0] PKT_WRITE = 4'd1;
   localparam bit [3:0] PKT_READ = 4'd2;
@@ -280,6 +284,15 @@ package trough_cpc_tb_pkg;
     return $sformatf("class %0d code %0d time %0d bank %0d entry %02h tag %08h requester %0d cluster %0d txn %02h opcode %0d channel %0d state %0d count %0d",
                      r.class_id, r.code, r.stamp, r.bank, r.entry, r.tag, r.requester, r.cluster,
                      r.txn, r.opcode, r.channel, r.state, r.count);
+  endfunction
+
+  // Word 1 of a write may use only the register's field.
+  function automatic bit write_legal(bit [7:0] addr, bit [31:0] data);
+    case (addr)
+      REG_CTRL: return (data >> CTRL_WIDTH) == 0;
+      REG_TIMEOUT: return (data >> TIMEOUT_WIDTH) == 0;
+      default: return 0;
+    endcase
   endfunction
 
   // Word 0 checksum of a report packet

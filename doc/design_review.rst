@@ -166,7 +166,7 @@ Plan review
        synthesis. Hold and clock buffers are their own lines, with their area
        at the macro pin edges.
      - cell count at trial synthesis (runs/)
-     - fail, open: 130,009 synthesized cells at the RTL freeze (RTL of commit 5686cf4, run R at commit db5b4df) against 110,000 (signoff/pending cells_fit)
+     - closed by RV-1: 130,009 synthesized cells at the RTL freeze against 110,000, but run N fitted the whole sign-off run at that size (22.3 GB, 4 h 08 min), so the limit was retired and the planned size corrected to about 130,000
    * - DR-12
      - The 380 ps insertion limit left about 50 ps over an ideal tree. From
        the south-edge root to the far corners of the first outline is 353 um,
@@ -357,3 +357,119 @@ the two differ.
        design doesn't do.
      - model/message.m (``MARK_COVERS_MISMATCH``), case conflict_lost_request
      - pass: conflict_lost_request in ``test=cases`` (bench check of run R, commit db5b4df)
+
+Closure review
+--------------
+
+After run N signed the block off, a review of what stayed open found the
+cases below. The bench runs named here are those of the sign-off bench,
+checked with ``signoff run --only design,bench,coverage`` on commit 7b38c20
+(run CB, 12 of 12 runs in 19.3 s, coverage passed).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - RV-1
+     - The choice of 16 banks with 40 entries as the pair nearest the
+       planned size rested on a sizing table of 16 to 20 banks only, and the
+       planned 110,000 cells could not be met: the design synthesized to
+       130,009.
+     - medium
+     - The sizing now covers 10 to 20 banks. The smallest depths without
+       loss at 10, 12 and 14 banks are 115, 65 and 50 (116, 68 and 52 as
+       multiples of four), and every buildable pair synthesizes to more
+       cells than 16 x 40. The planned size is about 130,000 cells, which
+       the specification derives from queue entries (105 cells each), bank
+       logic, fault collection and a fixed part. The cells_fit row is
+       retired, since run N fitted the whole sign-off run at 130,009 cells.
+       The RTL does not itself check that the depth is a multiple of four.
+     - runs M1 to M4 and Q (Queue sizing with whole transactions)
+     - pass: no pair without loss under 130,009 cells
+   * - RV-2
+     - Bits 27 to 14 of the link's configuration words drove no logic, so a
+       configuration word corrupted there on the safety link went
+       unnoticed, and the flow listed 14 input ports as unconstrained.
+     - high
+     - Every bit without a field is reserved and zero. A packet with one
+       set is malformed: discarded whole, counted in ``RX_ERRORS``, no
+       register written, no snapshot, no answer. This is an RTL change
+       after the freeze (commit 334a492), made for the flow check's row.
+     - ``test=link`` (118 packets with one reserved bit each, every
+       position, each followed at once by a good packet); flow check
+       flow_unconstrained
+     - pass in run CB and in flow run P (0 unconstrained ports); an RTL
+       copy that misses bit 27 of word 0, or bit 31 of a read's word 1,
+       fails ``test=link``
+   * - RV-3
+     - The interface left open, by one cycle, when the link first takes a
+       word after ``link_rst_n`` ends, so a link reset synchronizer whose
+       first stage lacks its reset, and releases one cycle early, survived
+       the mutants.
+     - medium
+     - The interface states the exact edge: L + 3 after a link reset, and
+       the third ``link_clk`` edge after E + 259 after a main reset or both
+       (Trough-CPC interface, section Resets). The first tap flit after a
+       main reset stays exactly the one valid in cycle 259.
+     - ``test=reset_link``, ``test=reset_main``, ``test=reset_both``: a
+       read offered from before each release, at the minimum reset length
+     - pass in run CB; the early synchronizer (in ``u_link_rst_sync``
+       alone) fails ``test=reset_link`` one link cycle early, and an
+       unsynchronized ready fails ``test=reset_main``
+   * - RV-4
+     - The stamp compare ``stamp <= now`` stuck at 1 shows only for stamps
+       about 2 million cycles old, which no sign-off run reaches.
+     - low
+     - None needed in the design. A bench run holds two transactions open
+       across the stamp's wrap at cycle 2^21 with the timeout enable
+       cleared, then checks their timeouts. It takes 2.1 million cycles,
+       too long for the sign-off bench's 40 s, so it runs on its own in
+       ``make ci``. The sign-off mutant count does not see it.
+     - ``make sim_stamp_wrap`` (``test=stamp_wrap``, about 6 s)
+     - pass; the stuck compare fails it (no timeout fault, TIMEOUTS 0
+       against 2)
+   * - RV-5
+     - An inverted bit of the sweeper's slot counter survived as
+       equivalent, but only under conditions read from the RTL and not
+       proved, and sign-off's own proof of it timed out.
+     - low
+     - The sweeper asserts the conditions in every RTL simulation: no slot
+       in reset, a slot every other cycle out of reset, and an empty queue
+       in the cycle after a reset (the proof showed that the first is
+       needed too). Formal proofs show the mutant equal to the RTL under
+       them (abc pdr, converged at frame 64; k-induction at length 62),
+       and the conditions hold in the real bank and top. The bench cannot
+       see inside the block, so the assertions are in the RTL module.
+     - ``make proof`` (18 runs, 12.5 s); the assertions in every bench run
+     - pass; each assertion fires on an RTL copy that breaks it, and the
+       proofs fail on a non-equivalent copy or a dropped condition
+   * - RV-6
+     - The flow's setup at SS read +0.6 ps on run N's layout and sign-off
+       +126.0 ps, so the flow repaired against a figure 125 ps worse than
+       sign-off's.
+     - medium
+     - The place-and-route tool's timing aim added a share, a coupling
+       factor and stack effects that a table-based sign-off without
+       crosstalk does not have. It is now the table-based aim, and hold
+       repair keeps 10 ps in hand. The rest of the gap is the flow's
+       extraction, which reads 14.6% more capacitance than sign-off's.
+     - runs P and PS (Flow timing against sign-off)
+     - pass: the flow reads setup 6 to 19 ps under sign-off at sign-off's
+       20 worst endpoints (79 to 301 ps before), and hold 0.2 to 4.4 ps
+       over it
+   * - RV-8
+     - The floorplan derived the outline from the cell area at every run,
+       so any change of the netlist moved the die.
+     - medium
+     - The outline is the one of the RTL freeze, as fixed figures (core
+       371.14 x 232.20 um, die 373.30 x 234.36 um), derived once in the
+       specification. The floorplan reports the starting utilization, and
+       its check holds it at 62% within half a point.
+     - floorplan check (``check_floorplan``), its tests
+     - pass in run P: 61.92% at the start with the RV-2 RTL

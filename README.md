@@ -46,7 +46,7 @@ where a path meets an SRAM.
 | global-route overflow, router DRC | 0, 0 | 0, 0 | N (flow), T3 |
 | outline and starting utilization | 1.6:1 at 62% | core 371.14 x 232.20 um at 61.9%, die 373.30 x 234.36 um (87,487 um2); 67.9% after routing | N (flow) |
 | equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EN, N, T3 |
-| cells | about 80,000 planned, 110,000 for one sign-off run | 130,009 synthesized, 58,994 registers | N (flow) |
+| cells | about 130,000 planned (queue sizing) | 130,009 synthesized, 58,994 registers | N (flow) |
 | shapes above M7 in GDS and LEF | none | none | N, own check |
 | scan chains | <= about 1,100 flops | 56 chains of 315 to 1,081 flops, all shifting in the netlist simulation | N, own check |
 
@@ -59,66 +59,64 @@ structure, equiv, bench, placement, coverage, rtl, grid, crossings,
 gatesim, drc, lvs, mutants, power, electrical, parasitics, macros,
 corners, slack, exceptions, constrained, clocks, sdc, ir, routing and
 goals), and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
-view, no hardened block, no project fault listed, and record wrote its 19
-figures to runs/signoff.csv, which later runs are compared with). The run
-took 4 h 08 min, the flow, views and own checks 13 min of it
-(runs/signoff_run_n.rst). Every own check of the flow passes but the two
-rows below. The later commits change the bench's storm run and the
-records only: on commit a3548fa the design, bench, coverage and mutant
-checks passed, and CI trial T3 passed from a clean clone in 17 min 39 s
-(runs/ci_trial.rst).
+nothing to judge. The run took 4 h 08 min (runs/signoff_run_n.rst). The
+figures in the table above come from it.
+
+The design has changed since run N, and no whole sign-off run of the
+current design is recorded yet:
+
+- The RTL changed after the freeze for one reason, the flow check's row of
+  14 link data inputs that drove no logic: configuration packets with a
+  reserved bit set are now discarded and counted in `RX_ERRORS`
+  (commit 334a492). The sweeper also asserts the three conditions that its
+  slot count rests on; synthesis drops them.
+- The floorplan takes the frozen outline as fixed figures and reports the
+  starting utilization that the netlist gives on it: 61.92% for the current
+  RTL (run P).
+- The place-and-route tool's timing aim is now the table-based one, and hold
+  repair keeps 10 ps in hand. The flow's setup figure now tracks sign-off's
+  within 6 to 19 ps at sign-off's 20 worst endpoints, where it was 79 to
+  301 ps worse (runs/flow_timing.rst). On run P's layout the flow reads
+  +80.0 ps of setup at SS, and `signoff run --only slack,electrical` (run
+  PS) read +90.4 ps, hold +8.3 ps at FF and +26.3 ps at SS, and passed both
+  checks. `make equivalence` proved run P's routed netlist equal to the RTL
+  (run EP, 1 min 18 s).
+- The bench checks the reserved bits, the exact first word after each
+  reset, and, in a long run of its own, the stamp wrap; its twelve sign-off
+  runs take 19.3 s and passed with coverage on commit 7b38c20 (run CB).
+- `make proof` proves the sweeper's surviving slot-count mutant equal to the
+  RTL under its conditions, and those conditions in the RTL.
+- The queue sizing covers 10 to 20 banks, and the planned size is about
+  130,000 cells (runs/queue_sizing.rst).
 
 Closed: the specification and interface, the review table (every finding
-has its test or run and result), the protocol models, the reference model
-and queue sizing (16 banks, 40 entries), the RTL at full size, a bench that
-passes all 12 runs with 100% line and branch coverage and passes both
-mutant bars, the constraints for both modes, the seven-metal platform, a
-flow that routes the full design with no global-route overflow and no
-router violation and proves the routed netlist equal to the RTL, the views
-(GDS, LEF abstract with pins on M1 to M7, Liberty per corner, SPEF,
-netlist and the track-usage report), and the own checks that `make
-signoff` runs (clock insertion and skew, SLVT share, floorplan, grid
-tracks, no shape above M7, a four-state simulation with no unknown control
-output after reset, and a shift through every scan chain). Global routing
-now runs without timing weights. With them, the router had kept its
-slack-weighted nets on their shortest ways across the second SRAM column
-and left 3 gcell edges one track over capacity on M6; without them it
-ends with none, and the flow's own setup estimate at SS went from -15.1 ps
-to +0.6 ps (runs/flow_global_route_overflow.rst).
+has its test or run and result, including the closure review RV-1 to RV-6
+and RV-8), the protocol models, the reference model and queue sizing, the
+RTL at full size, the bench, the formal proofs, the constraints for both
+modes, the seven-metal platform, the flow, the views (GDS, LEF abstract
+checked against the routed DEF, Liberty per corner checked against the
+block at SS and FF, SPEF, netlist, SDC of both modes, the track-usage
+report and a manifest), and the own checks that `make signoff` runs.
+signoff/pending lists no row.
 
-Open, each in signoff/pending with its figure: the size (130,009
-synthesized cells against the 110,000 that one sign-off run fits, see
-runs/trial_synthesis.rst), and 14 link data inputs that drive no logic.
-Both are rows of the project's own checks; the sign-off command ignores
-them.
+Open: a whole sign-off run of the current design, recorded with
+`--record`.
 
-Weaknesses. Three mutants survive. The first is a stamp compare in bank
-3's read path that shows only for stamps about 2 million cycles old, which
-no short run reaches. The second, an inverted bit of bank 9's sweeper slot
-counter, is read inverted on the hold path too, so the stored bit flips in
-every cycle without an issue slot and the count at each slot is the true
-one. An exhaustive search of the sweeper and this mutant as one product
-machine found no difference in the forced sweeps over its 66 reachable
-states, given that issue slots come every other cycle and that the queue
-is empty in the cycle after a reset; those two conditions were read from
-the RTL and were not proved, and the sign-off command's own proof of the
-mutant stopped at its time limit. The bench's storm run now floods every
-bank past several forced sweeps and checks the drops exactly. A forced
-sweep after 27 to 30 issues, put into banks 0, 6, 9 or 15 of a copy of the
-RTL, fails it, where the bench before passed a sweep after 30. The third is
-the link reset synchronizer's first stage without reset, whose one-cycle
-earlier release the interface leaves open. The rtl check rests 28 of
-179,565 compare points on random cycles. DRC ran on 183 of the
-die's 912 windows. Slack and power through the SRAMs rest on typical views
-and the locked SRAM power.
+Weaknesses. Two mutants of run N's draw are answered outside the sign-off
+bench, which its count does not see: the stamp compare that shows only for
+stamps about 2 million cycles old fails the separate stamp-wrap run, and
+the inverted bit of the sweeper's slot counter is proved equivalent by
+`make proof` under conditions that the RTL asserts. The flow's extraction
+reads 14.6% more capacitance than sign-off's, so its setup figure stays 6
+to 26 ps under sign-off's and its hold figure up to 4.4 ps over it. The
+rtl check of run N rested 28 of 179,565 compare points on random cycles.
+DRC ran on 183 of the die's 912 windows. Slack and power through the SRAMs
+rest on typical views and the locked SRAM power. Sign-off models no
+crosstalk.
 
-The RTL is frozen at commit 5686cf4; the RTL is unchanged since, and the
-commits after it change the bench, the flow, the configuration and the
-records. The die that 62% starting utilization gives at the frozen RTL is
-373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), from runs R and
-N, so that it can join the limits as a goal. From here on, an RTL change
-needs a reason from a report, a review or a failing test.
+The RTL was frozen at commit 5686cf4 and changed after it only as above.
+The die is 373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), the
+outline of the freeze, which the locked limits hold as a goal.
 
 The block is flat, so there is no timing across a hierarchy to run.
 
@@ -127,15 +125,16 @@ Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs (unit tests, the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, and equivalence of the routed netlist with the RTL) |
+| `make ci` | the test command: what CI runs (unit tests, the formal proofs, the bench's stamp-wrap run, the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, and equivalence of the routed netlist with the RTL) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
+| `make proof` | formal proofs of the sweeper's slot count and its conditions (SymbiYosys) |
 | `make flow` | synthesis, floorplan, grid, placement, clock tree, routing and the ECO stage |
-| `make views` | GDS, LEF abstract, Liberty per corner, netlist, SPEF and SDC under build/views |
+| `make views` | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode, track usage and a manifest under build/views, with their checks |
 | `make own_checks` | the project's own checks of the final layout: clock insertion and skew at each corner, SLVT share, floorplan, grid tracks, no shape above M7, a four-state simulation with no unknown control output after reset, and a shift through all 56 scan chains |
 | `make signoff` | every stage from a clean checkout, the own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv) |
 
 The project needs the sign-off command `signoff` (its configuration is
-`signoff/trough_cpc.toml`, with the locked limits beside it), OpenROAD, Yosys,
+`signoff/trough_cpc.toml`, with the locked limits beside it), OpenROAD, Yosys, SymbiYosys with Yices,
 Verilator (5.046 here), KLayout, Python 3.11 with numpy and pytest, and the tools that
 `tools/README.rst` lists with their versions and the step each runs. `build/`
 holds every result and is rebuilt by `make`.

@@ -473,3 +473,45 @@ checked with ``signoff run --only design,bench,coverage`` on commit 7b38c20
        its check holds it at 62% within half a point.
      - floorplan check (``check_floorplan``), its tests
      - pass in run P: 61.92% at the start with the RV-2 RTL
+
+Hand-off review
+---------------
+
+Two further findings concern the views that chip integration receives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - RV-7
+     - Only the functional mode's SDC was written with the views, while the
+       integration notes list both modes, so a top could not time the scan
+       shift against the block.
+     - medium
+     - ``make views`` writes the SDC of the func and shift modes, each in a
+       session of its own with the clock tree built, and reads each back.
+       The check holds each view to the clocks and the 2,148 port delays
+       that its mode's own SDC sets, and to an unchanged rewrite.
+     - ``make views`` (check_views), Hand-off views of run N
+     - pass in view run VN; a copy with one budget changed and a load on a
+       port that doesn't exist fails
+   * - RV-9
+     - The Liberty models at SS, TT and FF were never compared with the
+       block, so a top could read the block's port timing wrongly without
+       any check failing. Run N's own models, written under the earlier
+       timing aim, differ from the block's timing by 8 to 181 ps.
+     - high
+     - Each model is timed at SS and FF in a wrapper with one instance of
+       it, under the block's port budgets, and its setup and hold at the
+       taps and link inputs and its clock-to-output at ``fault_pulse`` and
+       the link outputs are compared with the block's own timing of the
+       layout, within 5 ps. The TT model is not compared.
+     - ``make views`` (check_liberty), Liberty models against the block
+     - pass in view run VN: every figure within 1.4 ps; a model with one
+       arc 20 ps late fails

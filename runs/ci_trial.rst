@@ -66,3 +66,22 @@ same bare environment, while the whole sign-off run N went on beside it.
 equal those of run N's flow. Design, bench (16 of 16), coverage (3 of 3)
 and mutants (2 of 2) passed, as did the early sign-off run on the placed
 DEF and the equivalence of the routed netlist with the RTL.
+
+T4, commit 649474a
+------------------
+
+A clean clone of commit 649474a (the closure changes: reserved link bits,
+frozen outline, table-based timing aim, the new bench runs and the
+proofs), at CI's default of 8 threads, with the same bare environment,
+while the whole sign-off run C went on beside it. ``.ci/run`` exited 0 in
+12 min 45 s. The unit tests (124), the formal proofs (18 of 18 as expected,
+14.4 s) and the stamp-wrap run (5 s) passed first. Design, bench (16 of
+16), coverage (3 of 3) and mutants (2 of 2) passed: 28 of 30 caught over
+all modules, with one equivalent and one set aside, and 20 of 20 in control
+logic. The link reset synchronizer's first stage without reset is now
+caught by ``test=reset_link``; the two that survive are the stamp compare
+and the sweeper's slot-count bit, which the stamp-wrap run and the proofs
+answer. Every flow check passed with nothing pending (setup +80.0 ps at
+SS, hold +11.9 ps at FF), as did the early sign-off run on the placed DEF
+and the equivalence of the routed netlist with the RTL. The flow's DEF
+equals run P's and run C's byte for byte.

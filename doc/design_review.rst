@@ -364,7 +364,9 @@ Closure review
 After run N signed the block off, a review of what stayed open found the
 cases below. The bench runs named here are those of the sign-off bench,
 checked with ``signoff run --only design,bench,coverage`` on commit 7b38c20
-(run CB, 12 of 12 runs in 19.3 s, coverage passed).
+(run CB, 12 of 12 runs in 19.3 s, coverage passed). The whole sign-off run
+C of the same commit then passed with every fix below in place
+(runs/signoff_run_c.rst).
 
 .. list-table::
    :header-rows: 1

@@ -14,10 +14,12 @@ configuration, reads registers and takes the fault records that the block
 reports. After a reset of either domain it sends again any configuration or
 read that was in flight (see Resets).
 
-Unless a figure names another source, it comes from run N, the whole
-sign-off run of commit 6e7a277, or from view run VN, which made the views
-below from run N's layout (the run records "Whole sign-off run N" and
-"Hand-off views of run N").
+Unless a figure names another source, it comes from run C, the whole
+sign-off run of commit 7b38c20, and its views, which ``make signoff`` made
+and checked in the same clone (view run VC; the run record "Whole sign-off
+run C"). View run VN made the first views with the same rules, from run N's
+layout of commit 6e7a277 ("Hand-off views of run N"), and the outline and
+pins are the same in both.
 
 Views
 -----
@@ -47,7 +49,7 @@ track use              ``track_usage.rpt``                   share of each layer
 Outline and pins
 ----------------
 
-In view run VN the abstract is 373.302 by 234.360 um (87,487 um\ :sup:`2`),
+In view runs VN and VC the abstract is 373.302 by 234.360 um (87,487 um\ :sup:`2`),
 with its origin at the lower left corner. Every signal pin lies on the south or the west edge:
 the taps come from the abutting home node on the south edge, and everything
 that goes to the safety island or the tester leaves on the west edge. Pins
@@ -88,15 +90,15 @@ hold uncertainty 8 ps on both. In functional mode ``scan_en`` must be held at
 
 The block holds its ``clk`` insertion delay to at most 380 ps and its skew to
 within 60 ps, to match the home node and the interconnect that drive the
-taps. Run N's figures, from the project's own clock check over 58,675
+taps. Run C's figures, from the project's own clock check over 58,675
 registers and 34 SRAMs, are:
 
 ======  ===============  ==========
 corner  clk insertion    clk skew
 ======  ===============  ==========
-SS      354.2 ps         54.1 ps
-TT      270.8 ps         39.5 ps
-FF      225.1 ps         30.8 ps
+SS      324.1 ps         54.8 ps
+TT      249.8 ps         42.1 ps
+FF      213.3 ps         39.9 ps
 ======  ===============  ==========
 
 Resets
@@ -150,8 +152,8 @@ ports                                             clock         direction  delay
 ================================================  ============  =========  ============================
 
 In the SDC views each budget names a reference register, the one nearest the
-mean arrival at SS in view run VN (``clk``: a queue word register of bank 13;
-``link_clk``: ``u_link.u_tx.payload[81]``). Sign-off chooses its own at each
+mean arrival at SS in view run VC (``clk``: a queue word register of bank 1;
+``link_clk``: ``u_link.u_tx.payload[34]``). Sign-off chooses its own at each
 corner, again one near the mean, so the two readings differ by the spread of
 these registers' arrivals.
 
@@ -162,22 +164,22 @@ Each Liberty file holds one corner and was written in a session of its own,
 without the input drivers, since a top brings its own. The models' setup and
 hold checks hold the block's 5% derates, but their clock-to-output arcs do not,
 so a top must time them with the derates of the SDC views in force. View run
-VN checked the SS and FF models against the block in a wrapper under the func
-budgets. Every figure was within 1.4 ps, against a tolerance of 5 ps.
+VC checked the SS and FF models against the block in a wrapper under the func
+budgets. Every figure was within 0.8 ps, against a tolerance of 5 ps.
 
 =============  ===============================  ==============  ==============
 ports          figure (model, ps)               SS              FF
 =============  ===============================  ==============  ==============
-taps           setup / hold slack               179.0 / 50.8    329.4 / 19.9
-link inputs    setup / hold slack               709.7 / 81.7    927.2 / 38.5
-fault_pulse    clock to output, late / early    514.3 / 440.9   313.0 / 270.5
-link outputs   clock to output, late / early    651.8 / 241.6   365.1 / 142.9
+taps           setup / hold slack               238.0 / 43.3    353.1 / 13.2
+link inputs    setup / hold slack               773.7 / 48.9    960.8 / 22.0
+fault_pulse    clock to output, late / early    394.0 / 337.6   247.9 / 214.9
+link outputs   clock to output, late / early    529.6 / 185.6   293.5 / 106.4
 =============  ===============================  ==============  ==============
 
 A top reads the block's output slack lower than the block's own report, by
 the reconvergence credit that the block takes between the launching and the
 reference register (7.6 ps on ``fault_pulse`` and 10.8 ps on the link outputs
-at SS). The figures and the method are in the run record "Liberty models
+at SS in view run VN). The figures and the method are in the run record "Liberty models
 against the block".
 
 Power and metal stack
@@ -188,11 +190,11 @@ The block uses ASAP7 with M8 and M9 removed. The stack-reduction script
 and M9 from the technology LEF, the RC data and the routing grid, writing its
 copies under build/. The chip must be built on the same seven-metal stack.
 
-VDD and VSS are the block's supply pins. In view run VN's abstract they are M7
+VDD and VSS are the block's supply pins. In the abstract of view runs VN and VC they are M7
 straps 0.544 um wide that run the whole height of the outline. VSS has 35 straps from x = 3.208 um and VDD 34
 from x = 8.608 um, each at a pitch of 10.8 um, so the two alternate 5.4 um
 apart over the whole width, and the last VSS strap ends 2.35 um from the east
-edge. The chip grid connects to them on M7. In run N the grid takes 13.2% of the
+edge. The chip grid connects to them on M7. In runs N and C the grid takes 13.2% of the
 M7 tracks (budget 30%) and 15.4% of M6 (budget 20%). Every layer of the stack is
 used inside the block, so no chip wiring can cross it. ``track_usage.rpt``
 comes with the views.
@@ -200,10 +202,10 @@ comes with the views.
 ==================================  ==================  =========================
 figure                              value               source
 ==================================  ==================  =========================
-power, sustained workload, TT       282.1 mW            run N
-of it, the 34 SRAMs                 229.2 mW            run N
-static IR drop, VDD                 1.45% (10.1 mV)     run N
-static IR drop, VSS                 1.12% (7.85 mV)     run N
+power, sustained workload, TT       278.9 mW            run C
+of it, the 34 SRAMs                 229.2 mW            run C
+static IR drop, VDD                 1.45% (10.1 mV)     run C
+static IR drop, VSS                 1.12% (7.85 mV)     run C
 IR limit, each rail                 3% (18.9 mV)        the block's own budget
 ==================================  ==================  =========================
 
@@ -218,23 +220,23 @@ SRAMs
 
 The block holds 34 SRAM macros: 32 ``fakeram_256x64`` (the banks' line
 tables, two a bank) and 2 ``fakeram7_128x64`` (the record store), as the DEF
-of run N counts them. The kit ships no layout for either, so both are empty
+of run C counts them. The kit ships no layout for either, so both are empty
 cells in the GDS, placed with their names and outlines. The integrator must
 fill these two cells with the real memories' layouts before the chip's DRC
 and LVS.
 
 The SRAMs also have a typical timing view only. Every corner times them from
 it, with a 10% derate each way, so these figures rest on it: the block's
-internal setup and hold slack where a path starts or ends at an SRAM (run N's
-worst setup path, +126.0 ps at SS, ends at an SRAM address pin), and the
-SRAM power above. None of the port groups in the
+internal setup and hold slack where a path starts or ends at an SRAM (run C's
+worst hold path, +8.3 ps at FF, ends at an SRAM address pin), and the SRAM
+power above. None of the port groups in the
 timing models passes through an SRAM.
 
 What was run
 ------------
 
-Run N passed the whole sign-off. Its DRC deck ran on 183 of the die's 912
-windows, not on the whole die. View run VN made and checked every view. The
+Run C passed the whole sign-off. Its DRC deck ran on 183 of the die's 912
+windows, not on the whole die. View run VC made and checked every view. The
 TT timing model and the shift mode's port timing were not compared with the
 block, and no check compares the GDS with the LEF. The SRAM figures above
 rest on typical views and an assumed power.

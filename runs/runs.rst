@@ -67,6 +67,9 @@ P    08:57  129,909   final               +80.0     0          +11.9    0       
                                                                                                    margin 10 ps ("flow_timing")
 PS   09:04  129,909   sign-off slack      +90.4     0          +8.3     --        --   --          signoff run --only slack,electrical on
                                                                                                    P's layout; hold +26.3 ps at SS
+C    09:52  129,909   final, sign-off     +80.0     0          +11.9    0         0    57,186      make signoff from a clean clone of
+                                                                                                   7b38c20: SIGNOFF PASS, setup +90.4 ps
+                                                                                                   ("signoff_run_c"); DEF equals P's
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

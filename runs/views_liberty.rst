@@ -96,6 +96,45 @@ takes the derated early arrival (123.8 ps) and adds the credit. We have not
 settled which of the two a top will see; the model is on the side of the
 lower figure.
 
+Run C's views
+-------------
+
+Run C (the whole sign-off run of commit 7b38c20) made its views with the
+same rules, and ``make views`` ran this check on them, on the layout that
+flow run P also gave. Every figure is within 0.8 ps.
+
+.. code-block:: text
+
+   == SS (ps; tolerance 5)
+   ports         figure                       model     block    diff
+   tap_inputs    setup slack                  238.0     238.4    -0.4
+   tap_inputs    hold slack                    43.3      43.4    -0.1
+   link_inputs   setup slack                  773.7     773.4     0.4
+   link_inputs   hold slack                    48.9      49.3    -0.4
+   fault_pulse   setup slack                  305.3     305.8    -0.5
+   fault_pulse   hold slack                    39.9      39.9    -0.1
+   fault_pulse   clock to output, late        394.0     393.5     0.5
+   fault_pulse   clock to output, early       337.6     337.6    -0.1
+   link_outputs  setup slack                  741.1     741.8    -0.8
+   link_outputs  hold slack                    62.8      62.4     0.4
+   link_outputs  clock to output, late        529.6     528.9     0.8
+   link_outputs  clock to output, early       185.6     185.2     0.4
+   == FF (ps; tolerance 5)
+   ports         figure                       model     block    diff
+   tap_inputs    setup slack                  353.1     353.4    -0.3
+   tap_inputs    hold slack                    13.2      13.2    -0.1
+   link_inputs   setup slack                  960.8     960.4     0.4
+   link_inputs   hold slack                    22.0      22.4    -0.4
+   fault_pulse   setup slack                  369.5     369.8    -0.3
+   fault_pulse   hold slack                    16.3      16.3     0.0
+   fault_pulse   clock to output, late        247.9     247.6     0.3
+   fault_pulse   clock to output, early       214.9     214.9     0.0
+   link_outputs  setup slack                  939.6     940.2    -0.6
+   link_outputs  hold slack                    29.8      29.3     0.4
+   link_outputs  clock to output, late        293.5     292.9     0.6
+   link_outputs  clock to output, early       106.4     106.0     0.4
+   PASS liberty: every figure within 5 ps of the block
+
 Findings
 --------
 

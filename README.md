@@ -15,55 +15,59 @@ at the SS corner, with 34 SRAM macros.
 Targets and results
 -------------------
 
-Each figure names the run that gave it. **N** is `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 6e7a277: the flow at
+Each figure names the run that gave it. **C** is `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit 7b38c20: the flow at
 8 threads, the views, the own checks, then the whole sign-off run with
-four jobs, in both modes (runs/signoff_run_n.rst). Its main figures are
-recorded in runs/signoff.csv. **EN** is `make equivalence` on run N's
-routed netlist. **T3** is the CI trial from a clean clone of commit
-a3548fa, whose flow equals run N's byte for byte (runs/ci_trial.rst).
-**R**, at commit db5b4df, was the first whole run to pass, before the
-global route change (runs/signoff_release.rst). Slack and skew rest on
-SRAM views that are typical only (derated 10%), so they are estimates
-where a path meets an SRAM.
+four jobs, in both modes (runs/signoff_run_c.rst). Its main figures are
+recorded in runs/signoff.csv. **EP** is `make equivalence` on the same
+routed netlist, **T4** the CI trial from a clean clone of commit 649474a,
+whose flow equals run C's byte for byte (runs/ci_trial.rst), and **VC**
+the checks of run C's views. Slack, skew and power rest on SRAM views that
+are typical only (derated 10%), so they are estimates where a path meets
+an SRAM.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +126.0 ps in func, +456.4 ps in shift; slack check 42 of 42 items | N |
-| hold at FF and SS | >= 0 | +9.0 ps (FF), +24.2 ps (SS) | N |
-| `clk` insertion | <= 380 ps | 354.2 (SS), 270.8 (TT), 225.1 (FF) ps | N, own check |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.1 (SS), 39.5 (TT), 30.8 (FF) ps | N, own check |
-| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | N, goals |
-| events lost in the sustained workload | 0 | 0 | N, goals |
-| detection latency without contention | <= 9 cycles | 9 | N, goals |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +90.4 ps in func, +502.3 ps in shift; slack check 42 of 42 items | C |
+| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS) | C |
+| `clk` insertion | <= 380 ps | 324.1 (SS), 249.8 (TT), 213.3 (FF) ps | C, own check |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps | C, own check |
+| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | C, goals |
+| events lost in the sustained workload | 0 | 0 | C, goals |
+| detection latency without contention | <= 9 cycles | 9 | C, goals |
 | events lost, million-cycle reference runs | 0 | 0 over 8 seeds at 16 banks x 40 | runs/queue_sizing.rst |
-| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | N, T3 |
-| mutants | 26 of 30, 14 of 20 in control | 27 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | N, T3 |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13) | N |
-| SLVT share | <= 28% of cells | 19.2% of 178,556 logic cells | N, own check |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | N, own check |
-| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 282 mW, fed over the M7 supply pins | N |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | N (flow), T3 |
-| outline and starting utilization | 1.6:1 at 62% | core 371.14 x 232.20 um at 61.9%, die 373.30 x 234.36 um (87,487 um2); 67.9% after routing | N (flow) |
-| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EN, N, T3 |
-| cells | about 130,000 planned (queue sizing) | 130,009 synthesized, 58,994 registers | N (flow) |
-| shapes above M7 in GDS and LEF | none | none | N, own check |
-| scan chains | <= about 1,100 flops | 56 chains of 315 to 1,081 flops, all shifting in the netlist simulation | N, own check |
+| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | C, T4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | C, T4 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | C |
+| SLVT share | <= 28% of cells | 7.6% of 162,224 logic cells | C, own check |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | C, own check |
+| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 278.9 mW, fed over the M7 supply pins | C |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | C (flow), T4 |
+| outline and starting utilization | the frozen outline, 62% +- 0.5 at the start | core 371.14 x 232.20 um at 61.92%, die 373.30 x 234.36 um (87,487 um2, goal at most 87,490); 66.4% after routing | C (flow, goals) |
+| flow timing against sign-off | within about 15 ps | flow setup +80.0 ps against +90.4 ps; at sign-off's 20 worst endpoints 6 to 19 ps under sign-off | C, runs/flow_timing.rst |
+| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EP, C, T4 |
+| cells | about 130,000 planned (queue sizing) | 129,909 synthesized, 58,995 registers | C (flow) |
+| shapes above M7 in GDS and LEF | none | none; the abstract matches the routed DEF | C, VC |
+| Liberty models against the block | within 5 ps at SS and FF | within 0.8 ps at every port group | VC |
+| scan chains | <= about 1,100 flops | 56 chains of 316 to 1,085 flops, all shifting in the netlist simulation | C, own check |
 
 State
 -----
 
-Run N, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-6e7a277, ended in **SIGNOFF PASS**: 28 checks passed (lock, size, design,
-structure, equiv, bench, placement, coverage, rtl, grid, crossings,
-gatesim, drc, lvs, mutants, power, electrical, parasitics, macros,
-corners, slack, exceptions, constrained, clocks, sdc, ir, routing and
-goals), and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge. The run took 4 h 08 min (runs/signoff_run_n.rst). The
-figures in the table above come from it.
+Run C, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
+7b38c20, ended in **SIGNOFF PASS** in 3 h 11 min: 28 checks passed (lock,
+size, design, structure, equiv, bench, placement, coverage, rtl, grid,
+crossings, gatesim, drc, lvs, mutants, power, electrical, parasitics,
+macros, corners, slack, exceptions, constrained, clocks, sdc, ir, routing
+and goals), and frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
+view, no hardened block, no project fault listed, and record wrote its 19
+figures to runs/signoff.csv). Every own check passed in the same clone,
+and signoff/pending lists no row. The figures above come from run C,
+whose layout is byte for byte that of flow run P and CI trial T4. The
+commits after 7b38c20 change records and documents only.
 
-The design has changed since run N, and no whole sign-off run of the
-current design is recorded yet:
+What changed since run N (commit 6e7a277):
 
 - The RTL changed after the freeze for one reason, the flow check's row of
   14 link data inputs that drove no logic: configuration packets with a
@@ -71,48 +75,43 @@ current design is recorded yet:
   (commit 334a492). The sweeper also asserts the three conditions that its
   slot count rests on; synthesis drops them.
 - The floorplan takes the frozen outline as fixed figures and reports the
-  starting utilization that the netlist gives on it: 61.92% for the current
-  RTL (run P).
+  starting utilization that the netlist gives on it (61.92%).
 - The place-and-route tool's timing aim is now the table-based one, and hold
   repair keeps 10 ps in hand. The flow's setup figure now tracks sign-off's
   within 6 to 19 ps at sign-off's 20 worst endpoints, where it was 79 to
-  301 ps worse (runs/flow_timing.rst). On run P's layout the flow reads
-  +80.0 ps of setup at SS, and `signoff run --only slack,electrical` (run
-  PS) read +90.4 ps, hold +8.3 ps at FF and +26.3 ps at SS, and passed both
-  checks. `make equivalence` proved run P's routed netlist equal to the RTL
-  (run EP, 1 min 18 s).
+  301 ps worse (runs/flow_timing.rst). Setup at sign-off fell from +126.0
+  to +90.4 ps, and the block lost 16,332 cells, 1,362 um2 and 11.6 points
+  of SLVT share.
 - The bench checks the reserved bits, the exact first word after each
-  reset, and, in a long run of its own, the stamp wrap; its twelve sign-off
-  runs take 19.3 s and passed with coverage on commit 7b38c20 (run CB).
+  reset, and, in a long run of its own, the stamp wrap.
 - `make proof` proves the sweeper's surviving slot-count mutant equal to the
   RTL under its conditions, and those conditions in the RTL.
 - The queue sizing covers 10 to 20 banks, and the planned size is about
   130,000 cells (runs/queue_sizing.rst).
+- `make views` writes and checks the SDC of both modes, the Liberty models
+  against the block, the abstract against the routed DEF, and a manifest.
 
 Closed: the specification and interface, the review table (every finding
-has its test or run and result, including the closure review RV-1 to RV-6
-and RV-8), the protocol models, the reference model and queue sizing, the
-RTL at full size, the bench, the formal proofs, the constraints for both
-modes, the seven-metal platform, the flow, the views (GDS, LEF abstract
-checked against the routed DEF, Liberty per corner checked against the
-block at SS and FF, SPEF, netlist, SDC of both modes, the track-usage
-report and a manifest), and the own checks that `make signoff` runs.
-signoff/pending lists no row.
+has its test or run and result, including RV-1 to RV-9), the protocol
+models, the reference model and queue sizing, the RTL at full size, the
+bench, the formal proofs, the constraints for both modes, the seven-metal
+platform, the flow, the views and their checks, the integration notes,
+and the own checks that `make signoff` runs.
 
-Open: a whole sign-off run of the current design, recorded with
-`--record`.
+Open: release 1.0, which is made by its own whole run with `--release`
+from a clean checkout of the release commit.
 
-Weaknesses. Two mutants of run N's draw are answered outside the sign-off
-bench, which its count does not see: the stamp compare that shows only for
-stamps about 2 million cycles old fails the separate stamp-wrap run, and
-the inverted bit of the sweeper's slot counter is proved equivalent by
-`make proof` under conditions that the RTL asserts. The flow's extraction
-reads 14.6% more capacitance than sign-off's, so its setup figure stays 6
-to 26 ps under sign-off's and its hold figure up to 4.4 ps over it. The
-rtl check of run N rested 28 of 179,565 compare points on random cycles.
-DRC ran on 183 of the die's 912 windows. Slack and power through the SRAMs
-rest on typical views and the locked SRAM power. Sign-off models no
-crosstalk.
+Weaknesses. Two mutants of the sign-off draw survive its bench and are
+answered outside it, which its count does not see: the stamp compare that
+shows only for stamps about 2 million cycles old fails the separate
+stamp-wrap run, and the inverted bit of the sweeper's slot counter is
+proved equivalent by `make proof` under conditions that the RTL asserts.
+The flow's extraction reads about 15% more capacitance than sign-off's, so
+its setup figure stays 6 to 26 ps under sign-off's and its hold figure up
+to 4.4 ps over it. The rtl check rests 26 of 58,995 registers on random
+cycles. DRC ran on 183 of the die's 912 windows. Slack, power and IR drop
+through the SRAMs rest on typical views and the specification's SRAM power.
+Sign-off models no crosstalk. The worst slew is 298.6 ps against 320.
 
 The RTL was frozen at commit 5686cf4 and changed after it only as above.
 The die is 373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), the

@@ -131,6 +131,21 @@ on run N's routed DEF:
    M7    vertical       0.064    5833      18.9    13.2        30
    PASS: grid within its M6 and M7 budgets
 
+Run C's views (view run VC), on the layout of commit 7b38c20, which the
+closure changes made lighter on signal wires:
+
+.. code-block:: text
+
+   layer dir         pitch um  tracks  signal %  grid %  budget %
+   M1    vertical       0.036   10370       0.0    18.0
+   M2    horizontal     0.045    6075       7.9     9.6
+   M3    vertical       0.036   10370      20.6     0.7
+   M4    horizontal     0.048    4883      23.0     0.0
+   M5    vertical       0.048    7777      19.8     8.4
+   M6    horizontal     0.064    3662      24.8    15.4        20
+   M7    vertical       0.064    5833      14.0    13.2        30
+   PASS: grid within its M6 and M7 budgets
+
 Manifest
 --------
 
@@ -147,7 +162,10 @@ no view or two files one view, or if git can't be read.
    {"view": "lef", "file": "trough_cpc.lef", "bytes": 1330619, "sha256": "3baf92a3c6b8eb12..."}
    {"view": "sdc_shift", "file": "trough_cpc_shift.sdc", "bytes": 289481, "sha256": "acd482f66f88b40f..."}
 
-The netlist has the same sha256 as run N's. The GDS differs from run N's
+Run C's manifest names run ``7b38c20`` (the default, the short commit), the
+commit 7b38c2037e07, a clean tree and all twelve views.
+
+The netlist of run VN has the same sha256 as run N's. The GDS differs from run N's
 only in the dates of its library and cell headers (1,230 bytes), so the
 manifest's GDS sum changes with every stream of an unchanged layout.
 

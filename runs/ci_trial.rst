@@ -85,3 +85,10 @@ answer. Every flow check passed with nothing pending (setup +80.0 ps at
 SS, hold +11.9 ps at FF), as did the early sign-off run on the placed DEF
 and the equivalence of the routed netlist with the RTL. The flow's DEF
 equals run P's and run C's byte for byte.
+
+T5, commit 85e1e8f
+------------------
+
+A clean clone of commit 85e1e8f (run C's record), at CI's default of 8
+threads, with the same bare environment. ``.ci/run`` exited 0 in 13 min
+38 s, with the same results as T4 and the same flow DEF as run C.

@@ -228,8 +228,8 @@ check_views: $(VIEWS_OUT)/$(TOP).gds $(VIEWS_OUT)/$(TOP).lef $(VIEW_MODES:%=$(VI
 	exit $$status
 
 # Each Liberty model against the block, in a wrapper that holds one
-# instance of the model, at the slow and the fast corner.
-LIBERTY_CHECK_CORNERS = SS FF
+# instance of the model, at each corner.
+LIBERTY_CHECK_CORNERS = SS TT FF
 LIBERTY_TOLERANCE_PS ?= 5
 $(VIEWS_LOG)/liberty_block_%.rpt: $(FLOW_OUT)/final.odb $(FLOW)/liberty_timing.tcl $(PNR_COMMON)
 	$(call views_session,$(FLOW)/liberty_timing.tcl,SIDE=block CORNER=$* PORTS_OUT=$@,liberty_block_$*)

@@ -155,7 +155,7 @@ Plan review
        3.5 mW added, since the placeholder Liberty can't stand in for the
        specification's figure.
      - IR drop of sign-off (``signoff run``, check ir)
-     - pass in run R at commit db5b4df (runs/signoff_release.rst): worst static drop 10.1 mV (1.45%) on VDD and 7.85 mV (1.12%) on VSS at 282 mW, fed over the M7 supply pins, with 3.5 mW added to each of the 34 macros; the first whole run had read 9.9 mV and 7.7 mV
+     - pass in run R at commit db5b4df (runs/signoff_run_r.rst): worst static drop 10.1 mV (1.45%) on VDD and 7.85 mV (1.12%) on VSS at 282 mW, fed over the M7 supply pins, with 3.5 mW added to each of the 34 macros; the first whole run had read 9.9 mV and 7.7 mV
    * - DR-11
      - Cells added after synthesis had no budget, and the 110,000-cell test
        was applied to the final netlist. About 2,500 SRAM inputs need 50 ps of

@@ -14,12 +14,17 @@ configuration, reads registers and takes the fault records that the block
 reports. After a reset of either domain it sends again any configuration or
 read that was in flight (see Resets).
 
-Unless a figure names another source, it comes from run C, the whole
-sign-off run of commit 7b38c20, and its views, which ``make signoff`` made
-and checked in the same clone (view run VC; the run record "Whole sign-off
-run C"). View run VN made the first views with the same rules, from run N's
-layout of commit 6e7a277 ("Hand-off views of run N"), and the outline and
-pins are the same in both.
+These notes describe release 1.0, commit bece44b. Unless a figure names
+another source, it comes from run REL, the release run of that commit, and
+its views, which ``make signoff`` made and checked in the same clone (the
+run record "Whole sign-off run REL, release 1.0"); those views are the
+released ones. Run REL's layout and views are byte for byte those of run C,
+the whole sign-off run of commit 7b38c20 (view run VC; the run record
+"Whole sign-off run C"), but for the GDS header's dates and the track
+report's first line, and its sign-off figures equal run C's, so a figure
+given for run C holds for the release too. View run VN made the first views
+with the same rules, from run N's layout of commit 6e7a277 ("Hand-off views
+of run N"), and the outline and pins are the same in all three.
 
 Views
 -----
@@ -164,17 +169,22 @@ Each Liberty file holds one corner and was written in a session of its own,
 without the input drivers, since a top brings its own. The models' setup and
 hold checks hold the block's 5% derates, but their clock-to-output arcs do not,
 so a top must time them with the derates of the SDC views in force. View run
-VC checked the SS and FF models against the block in a wrapper under the func
-budgets. Every figure was within 0.8 ps, against a tolerance of 5 ps.
+VC and the views step of run REL checked the SS and FF models against the
+block in a wrapper under the func budgets, and view run VREL the TT model as
+well. Every figure was
+within 0.8 ps at SS and FF and 0.9 ps at TT, against a tolerance of 5 ps.
 
-=============  ===============================  ==============  ==============
-ports          figure (model, ps)               SS              FF
-=============  ===============================  ==============  ==============
-taps           setup / hold slack               238.0 / 43.3    353.1 / 13.2
-link inputs    setup / hold slack               773.7 / 48.9    960.8 / 22.0
-fault_pulse    clock to output, late / early    394.0 / 337.6   247.9 / 214.9
-link outputs   clock to output, late / early    529.6 / 185.6   293.5 / 106.4
-=============  ===============================  ==============  ==============
+=============  ===============================  ==============  ==============  ==============
+ports          figure (model, ps)               SS              TT              FF
+=============  ===============================  ==============  ==============  ==============
+taps           setup / hold slack               238.0 / 43.3    312.7 / 25.6    353.1 / 13.2
+link inputs    setup / hold slack               773.7 / 48.9    894.8 / 33.4    960.8 / 22.0
+fault_pulse    clock to output, late / early    394.0 / 337.6   299.0 / 258.8   247.9 / 214.9
+link outputs   clock to output, late / early    529.6 / 185.6   378.4 / 135.6   293.5 / 106.4
+=============  ===============================  ==============  ==============  ==============
+
+The models hold the func mode only. A top times shift mode with the
+netlist, the SPEF and the shift SDC.
 
 A top reads the block's output slack lower than the block's own report, by
 the reconvergence credit that the block takes between the launching and the
@@ -202,10 +212,10 @@ comes with the views.
 ==================================  ==================  =========================
 figure                              value               source
 ==================================  ==================  =========================
-power, sustained workload, TT       278.9 mW            run C
-of it, the 34 SRAMs                 229.2 mW            run C
-static IR drop, VDD                 1.45% (10.1 mV)     run C
-static IR drop, VSS                 1.12% (7.85 mV)     run C
+power, sustained workload, TT       278.9 mW            runs C and REL
+of it, the 34 SRAMs                 229.2 mW            runs C and REL
+static IR drop, VDD                 1.45% (10.1 mV)     runs C and REL
+static IR drop, VSS                 1.12% (7.85 mV)     runs C and REL
 IR limit, each rail                 3% (18.9 mV)        the block's own budget
 ==================================  ==================  =========================
 
@@ -235,8 +245,10 @@ timing models passes through an SRAM.
 What was run
 ------------
 
-Run C passed the whole sign-off. Its DRC deck ran on 183 of the die's 912
-windows, not on the whole die. View run VC made and checked every view. The
-TT timing model and the shift mode's port timing were not compared with the
-block, and no check compares the GDS with the LEF. The SRAM figures above
-rest on typical views and an assumed power.
+Run REL, the release run, passed the whole sign-off with the release bars,
+as run C had before it. Its DRC deck ran on 183 of the die's 912 windows,
+not on the whole die. ``make views`` in run REL made and checked every
+view, and view run VREL checked the TT model against the block. The shift
+mode's port timing is in no model and was not compared, and no check
+compares the GDS with the LEF. The SRAM figures above rest on typical views
+and an assumed power.

@@ -70,6 +70,10 @@ PS   09:04  129,909   sign-off slack      +90.4     0          +8.3     --      
 C    09:52  129,909   final, sign-off     +80.0     0          +11.9    0         0    57,186      make signoff from a clean clone of
                                                                                                    7b38c20: SIGNOFF PASS, setup +90.4 ps
                                                                                                    ("signoff_run_c"); DEF equals P's
+REL  13:59  129,909   final, sign-off     +80.0     0          +11.9    0         0    57,186      release 1.0: make signoff with
+                                                                                                   --release from a clean clone of
+                                                                                                   bece44b: SIGNOFF PASS, setup +90.4 ps
+                                                                                                   ("signoff_release_1_0"); DEF equals C's
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

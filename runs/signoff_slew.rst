@@ -55,4 +55,4 @@ ECO's own list was empty. The flow's setup estimate at SS moved from
 the router's violations (0) were unchanged.
 
 Sign-off's electrical check on this layout is part of run R, the whole
-run at commit 41c6f5e (runs/signoff_release.rst).
+run at commit 41c6f5e (runs/signoff_run_r.rst).

@@ -2,8 +2,9 @@ Liberty models against the block
 ================================
 
 The block's timing models at SS and FF were checked against the block's own
-timing of run N's layout in view run VN (Hand-off views of run N). The TT
-model was written but not checked.
+timing of run N's layout in view run VN (Hand-off views of run N), and those
+of run C and of the release run REL as well; the TT model of the release
+was checked in view run VREL (Release views, and the TT model).
 
 For each corner, one session times the block (``final.odb`` with
 ``final.spef``) under the func constraints, as the flow's final reports do.
@@ -135,6 +136,37 @@ flow run P also gave. Every figure is within 0.8 ps.
    link_outputs  clock to output, early       106.4     106.0     0.4
    PASS liberty: every figure within 5 ps of the block
 
+Release views, and the TT model
+-------------------------------
+
+Run REL (the release run of 1.0, commit bece44b) made its views with the
+same rules; each but the GDS and the track report is byte for byte run
+C's. ``make views`` checked the SS and FF models there, with the same
+figures as above. View run VREL then ran the rule once more in that clone,
+as ``make -f tools/tools.mk check_liberty LIBERTY_CHECK_CORNERS="SS TT FF"
+THREADS=4``, so that the TT model was timed in the wrapper against the block
+at TT too. Every TT figure is within 0.9 ps; the SS and FF figures are those
+above. The same command on run C's views gave the same report. Since then
+the rule checks all three corners by default (tools/tools.mk).
+
+.. code-block:: text
+
+   == TT (ps; tolerance 5)
+   ports         figure                       model     block    diff
+   tap_inputs    setup slack                  312.7     313.1    -0.3
+   tap_inputs    hold slack                    25.6      25.7    -0.1
+   link_inputs   setup slack                  894.8     894.5     0.3
+   link_inputs   hold slack                    33.4      33.8    -0.4
+   fault_pulse   setup slack                  347.2     347.5    -0.3
+   fault_pulse   hold slack                    26.1      26.0     0.0
+   fault_pulse   clock to output, late        299.0     298.7     0.3
+   fault_pulse   clock to output, early       258.8     258.8     0.0
+   link_outputs  setup slack                  867.9     868.8    -0.9
+   link_outputs  hold slack                    42.2      41.8     0.4
+   link_outputs  clock to output, late        378.4     377.5     0.9
+   link_outputs  clock to output, early       135.6     135.2     0.4
+   PASS liberty: every figure within 5 ps of the block
+
 Findings
 --------
 
@@ -164,7 +196,8 @@ Not checked
 -----------
 
 Only the worst path of each group and side is compared, so an arc of one port
-that is wrong but not the worst in its group goes unseen. The TT model and the
-shift mode are not checked. Paths through the SRAMs rest on their
+that is wrong but not the worst in its group goes unseen. The models hold the
+func mode only, so shift-mode port timing is not in them; a top times shift
+with the netlist, the SPEF and the shift SDC. Paths through the SRAMs rest on their
 typical-only view at every corner, but none of the four groups passes
 through one.

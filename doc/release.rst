@@ -1,0 +1,120 @@
+Trough-CPC release 1.0
+======================
+
+Release 1.0 of ``trough_cpc`` is commit bece44b. Run REL signed it off:
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of that
+commit, with build/ on an empty folder, which ended in **SIGNOFF PASS**
+with nothing pending (the run record "Whole sign-off run REL, release
+1.0"). The views that run made are the released ones.
+
+What 1.0 contains
+-----------------
+
+- The block ``trough_cpc``: four taps on the home node's REQ, SNP, RSP and
+  DAT-header channels, a 4x16 crossbar, 16 bank pipelines with two
+  ``fakeram_256x64`` line tables each and a sweeper, and the error unit with
+  two ``fakeram7_128x64`` for the record store and the 32-bit link to the
+  safety island. The clock ``clk`` runs at 1.15 GHz (869.5 ps) at SS, and
+  ``link_clk`` is the link's own clock. Modes func and shift, with 56 scan
+  chains.
+- The design documents: Trough-CPC specification, Trough-CPC interface,
+  the design review, the protocol models and the integration notes.
+- The RTL, the bench with its twelve sign-off runs and the long stamp-wrap
+  run, the formal proofs of the sweeper, and the Murphi protocol models.
+- The constraints of both modes, the seven-metal platform (M8 and M9
+  removed), the layout flow to the ECO stage, and the project's own checks
+  of the layout.
+- The views, which ``make views`` builds from the signed-off layout and
+  checks:
+
+==================  ===================================  =============  ==================
+view                file                                 bytes          sha256, first 16
+==================  ===================================  =============  ==================
+gds                 ``trough_cpc.gds``                     356,114,574  9f07df2e38823e3b
+lef                 ``trough_cpc.lef``                       1,479,322  7e3a99e0643a45a7
+netlist             ``trough_cpc.v``                        39,886,776  d2508db2a3dca8bc
+liberty_SS          ``trough_cpc_SS.lib``                    1,511,563  bb92521f0bf92b36
+liberty_TT          ``trough_cpc_TT.lib``                    1,505,460  b1f9967b6f16bf37
+liberty_FF          ``trough_cpc_FF.lib``                    1,494,209  c045bce1442cf027
+spef_SS             ``trough_cpc_SS.spef``                 320,643,223  2ccc020d18a16a44
+spef_TT             ``trough_cpc_TT.spef``                 320,643,223  2ccc020d18a16a44
+spef_FF             ``trough_cpc_FF.spef``                 320,643,223  2ccc020d18a16a44
+sdc_func            ``trough_cpc_func.sdc``                    288,434  5ac7a81b8246517a
+sdc_shift           ``trough_cpc_shift.sdc``                   288,547  1aa763bf950e4dbb
+track_usage         ``track_usage.rpt``                            592  9bce4bd4691069f5
+==================  ===================================  =============  ==================
+
+Run REL's ``manifest.json`` (written by flow/manifest.py) names commit
+bece44b, a clean tree and the run ``bece44b``. The layout and every view
+are byte for byte those of run C (commit 7b38c20), but for two: the GDS
+differs only in the dates of its 170 library and structure headers (1,020
+bytes), and the track report only in its first line, which names the DEF's
+folder.
+
+How it was signed off
+---------------------
+
+Run REL is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
+commit bece44b, with build/ on an empty folder. It ran synthesis, the flow
+to the ECO stage at 8 threads, ``make views`` and the own checks, and then
+the sign-off command with four jobs and the release bars, in modes func and
+shift. It ended in SIGNOFF PASS after 3 h 48 min 43 s, with signoff/pending
+empty: 29 checks passed, and frozen, antenna, rebuilt, levels and faults
+had nothing to judge.
+
+The sign-off command does not take ``--record`` in a release run, so the
+record, runs/signoff.csv, is that of run C (commit 7b38c20), and run REL's
+record check found all 19 of its figures measured and equal. Run REL's
+layout is byte for byte run C's.
+
+=======================================  ===================================  ==========================
+target                                   run REL                              bar
+=======================================  ===================================  ==========================
+setup at SS, func / shift                +90.4 / +502.3 ps                    >= 0 at 869.5 ps
+hold at FF / SS                          +8.3 / +26.3 ps                      >= 0
+``clk`` insertion / skew at SS           324.1 / 54.8 ps (own check)          <= 380 / <= 60 ps
+events a cycle, lost, latency            4, 0, 9 cycles                       >= 3.99, 0, <= 9
+coverage, lines and branches             100%, 100%                           >= 90%
+mutants caught                           28 of 30; 20 of 20 in control        26 of 30; 14 of 20
+worst slew                               298.6 ps                             320 ps
+SLVT share                               7.6% of 162,224 cells (own check)    <= 28%
+power, sustained workload, TT            278.9 mW
+static IR drop, VDD / VSS                1.45% / 1.12%                        <= 3%
+die                                      87,487 um2, 373.30 x 234.36 um       <= 87,490 um2
+grid tracks, M6 / M7                     15.4% / 13.2% (own check)            <= 20% / <= 30%
+Liberty models against the block         within 0.9 ps at SS, TT and FF       5 ps
+=======================================  ===================================  ==========================
+
+The record of the run is "Whole sign-off run REL, release 1.0", and the
+README's table gives each figure with its run. ``make equivalence`` proved
+the same routed netlist equal to the RTL (run EP, on run C's identical
+netlist), and ``make ci`` runs it too. View run VREL compared the TT
+model with the block in the release's clone (the run record "Liberty
+models against the block").
+
+Known weaknesses
+----------------
+
+Each of these is also in the README:
+
+- Two mutants of the sign-off draw survive its bench. The stamp compare
+  that shows only for stamps about 2 million cycles old fails the separate
+  stamp-wrap run, and the inverted bit of a sweeper's slot counter is
+  proved equal to the RTL by ``make proof`` under conditions that the RTL
+  asserts. Sign-off's count sees neither answer.
+- The flow's extraction reads about 15% more capacitance than sign-off's:
+  its setup figure is 6 to 26 ps under sign-off's, and its hold figure up
+  to 4.4 ps over it.
+- The rtl check rests 26 of 58,995 registers on random cycles, and DRC ran
+  on 183 of the die's 912 windows, not on the whole die.
+- The SRAMs have typical timing views only, derated 10% at every corner,
+  and an assumed power; the slack of paths through them, the power and the
+  IR drop rest on these. The GDS holds them as empty cells, which the
+  integrator fills (Trough-CPC integration notes, section SRAMs).
+- Sign-off models no crosstalk. The worst slew, 298.6 ps, is 21.4 ps under
+  its limit.
+- The Liberty models hold the func mode only. A top times shift mode with
+  the netlist, the SPEF and the shift SDC. Each model is compared with the
+  block only at the worst path of each of four port groups.
+- The RTL does not check that its queue depth is a multiple of four, which
+  its pointers need; the released depth, 40, is one.

@@ -15,59 +15,74 @@ at the SS corner, with 34 SRAM macros.
 Targets and results
 -------------------
 
-Each figure names the run that gave it. **C** is `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit 7b38c20: the flow at
-8 threads, the views, the own checks, then the whole sign-off run with
-four jobs, in both modes (runs/signoff_run_c.rst). Its main figures are
-recorded in runs/signoff.csv. **EP** is `make equivalence` on the same
+This is **release 1.0**, commit bece44b, and the figures below come from
+that commit's release run. Each figure names the run that gave it. **REL**
+is `make signoff SIGNOFF_ARGS=--release` from a clean clone of commit
+bece44b: the flow at 8 threads, the views, the own checks, then the whole
+sign-off run with four jobs and the release bars, in both modes
+(runs/signoff_release_1_0.rst). Its layout and views are byte for byte
+those of run **C** (commit 7b38c20, runs/signoff_run_c.rst), but for the
+GDS header's dates and the track report's first line, and every sign-off figure equals run C's, whose
+`--record` wrote runs/signoff.csv. **EP** is `make equivalence` on the same
 routed netlist, **T4** the CI trial from a clean clone of commit 649474a,
 whose flow equals run C's byte for byte (runs/ci_trial.rst), and **VC**
-the checks of run C's views. Slack, skew and power rest on SRAM views that
-are typical only (derated 10%), so they are estimates where a path meets
-an SRAM.
+and **VREL** the checks of run C's and the release's views. Slack, skew and
+power rest on SRAM views that are typical only (derated 10%), so they are
+estimates where a path meets an SRAM.
 
 | target | required | measured | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +90.4 ps in func, +502.3 ps in shift; slack check 42 of 42 items | C |
-| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS) | C |
-| `clk` insertion | <= 380 ps | 324.1 (SS), 249.8 (TT), 213.3 (FF) ps | C, own check |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps | C, own check |
-| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | C, goals |
-| events lost in the sustained workload | 0 | 0 | C, goals |
-| detection latency without contention | <= 9 cycles | 9 | C, goals |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | WNS +90.4 ps in func, +502.3 ps in shift; slack check 42 of 42 items | REL |
+| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS) | REL |
+| `clk` insertion | <= 380 ps | 324.1 (SS), 249.8 (TT), 213.3 (FF) ps | REL, own check |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps | REL, own check |
+| throughput | 4 events a cycle (bench_events_per_cycle >= 3.99) | 4.000 | REL, goals |
+| events lost in the sustained workload | 0 | 0 | REL, goals |
+| detection latency without contention | <= 9 cycles | 9 | REL, goals |
 | events lost, million-cycle reference runs | 0 | 0 over 8 seeds at 16 banks x 40 | runs/queue_sizing.rst |
-| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | C, T4 |
-| mutants | 26 of 30, 14 of 20 in control | 28 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | C, T4 |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | C |
-| SLVT share | <= 28% of cells | 7.6% of 162,224 logic cells | C, own check |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | C, own check |
-| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 278.9 mW, fed over the M7 supply pins | C |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | C (flow), T4 |
-| outline and starting utilization | the frozen outline, 62% +- 0.5 at the start | core 371.14 x 232.20 um at 61.92%, die 373.30 x 234.36 um (87,487 um2, goal at most 87,490); 66.4% after routing | C (flow, goals) |
+| coverage | 90% of lines and branches | 100% and 100% (coverage check 3 of 3) | REL, T4 |
+| mutants | 26 of 30, 14 of 20 in control | 28 caught of 30 (one equivalent and one set aside besides), 20 of 20 in control | REL, T4 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | REL |
+| SLVT share | <= 28% of cells | 7.6% of 162,224 logic cells | REL, own check |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | REL, own check |
+| static IR drop | <= 3% per rail | 1.45% on VDD (10.1 mV), 1.12% on VSS (7.85 mV), at 278.9 mW, fed over the M7 supply pins | REL |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | REL (flow), T4 |
+| outline and starting utilization | the frozen outline, 62% +- 0.5 at the start | core 371.14 x 232.20 um at 61.92%, die 373.30 x 234.36 um (87,487 um2, goal at most 87,490); 66.4% after routing | REL (flow, goals) |
 | flow timing against sign-off | within about 15 ps | flow setup +80.0 ps against +90.4 ps; at sign-off's 20 worst endpoints 6 to 19 ps under sign-off | C, runs/flow_timing.rst |
-| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EP, C, T4 |
-| cells | about 130,000 planned (queue sizing) | 129,909 synthesized, 58,995 registers | C (flow) |
-| shapes above M7 in GDS and LEF | none | none; the abstract matches the routed DEF | C, VC |
-| Liberty models against the block | within 5 ps at SS and FF | within 0.8 ps at every port group | VC |
-| scan chains | <= about 1,100 flops | 56 chains of 316 to 1,085 flops, all shifting in the netlist simulation | C, own check |
+| equivalence, routed netlist to RTL | proved | proved in two jobs through the synthesized netlist; sign-off's equiv check 6 of 6 | EP, REL, T4 |
+| cells | about 130,000 planned (queue sizing) | 129,909 synthesized, 58,995 registers | REL (flow) |
+| shapes above M7 in GDS and LEF | none | none; the abstract matches the routed DEF | REL, VC |
+| Liberty models against the block | within 5 ps at SS and FF (TT as well since b7b5bf9) | within 0.8 ps at SS and FF, 0.9 ps at TT, at every port group | VC, VREL |
+| scan chains | <= about 1,100 flops | 56 chains of 316 to 1,085 flops, all shifting in the netlist simulation | REL, own check |
 
 State
 -----
 
-Run C, `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit
-7b38c20, ended in **SIGNOFF PASS** in 3 h 11 min: 28 checks passed (lock,
-size, design, structure, equiv, bench, placement, coverage, rtl, grid,
-crossings, gatesim, drc, lvs, mutants, power, electrical, parasitics,
-macros, corners, slack, exceptions, constrained, clocks, sdc, ir, routing
-and goals), and frozen, antenna, rebuilt, levels, faults and record had
-nothing to judge (no frozen part, no antenna rules in the kit, no rebuilt
-view, no hardened block, no project fault listed, and record wrote its 19
-figures to runs/signoff.csv). Every own check passed in the same clone,
-and signoff/pending lists no row. The figures above come from run C,
-whose layout is byte for byte that of flow run P and CI trial T4. The
-commits after 7b38c20 change records and documents only.
+**Release 1.0 is commit bece44b.** Run REL, `make signoff
+SIGNOFF_ARGS=--release` from a clean clone of that commit with build/ on an
+empty folder, ended in **SIGNOFF PASS** with the release bars in 3 h 49 min:
+29 checks passed (lock, size, design, structure, equiv, bench, placement,
+coverage, rtl, grid, crossings, gatesim, drc, lvs, mutants, power,
+electrical, parasitics, macros, corners, slack, exceptions, constrained,
+clocks, sdc, ir, routing, goals and record, which found each of the 19
+figures of runs/signoff.csv measured and equal to run C's), and frozen, antenna, rebuilt, levels
+and faults had nothing to judge (no frozen part, no antenna rules in the
+kit, no rebuilt view, no hardened block, no project fault listed). Every
+own check passed in the same clone, and signoff/pending lists no row. The
+release note is doc/release.rst, and the views of that run, listed in its
+manifest, are the released ones.
 
-What changed since run N (commit 6e7a277):
+The sign-off command refuses `--record` together with `--release`
+("CI and releases compare figures with the record; write it in a run of
+your own"), so the release run compared its figures with runs/signoff.csv,
+which run C wrote, and the file still holds run C's figures
+(runs/signoff_release_1_0.rst).
+
+The commits after bece44b add the release's records and documents, and
+check the TT Liberty model as well in `make views` (b7b5bf9), which the
+same rule, run on the release views, passed.
+
+What changed from run N (commit 6e7a277) to run C and the release:
 
 - The RTL changed after the freeze for one reason, the flow check's row of
   14 link data inputs that drove no logic: configuration packets with a
@@ -98,8 +113,9 @@ bench, the formal proofs, the constraints for both modes, the seven-metal
 platform, the flow, the views and their checks, the integration notes,
 and the own checks that `make signoff` runs.
 
-Open: release 1.0, which is made by its own whole run with `--release`
-from a clean checkout of the release commit.
+Closed as well: release 1.0, signed off by run REL.
+
+Open: nothing in signoff/pending; the weaknesses below stand.
 
 Weaknesses. Two mutants of the sign-off draw survive its bench and are
 answered outside it, which its count does not see: the stamp compare that
@@ -111,7 +127,10 @@ its setup figure stays 6 to 26 ps under sign-off's and its hold figure up
 to 4.4 ps over it. The rtl check rests 26 of 58,995 registers on random
 cycles. DRC ran on 183 of the die's 912 windows. Slack, power and IR drop
 through the SRAMs rest on typical views and the specification's SRAM power.
-Sign-off models no crosstalk. The worst slew is 298.6 ps against 320.
+Sign-off models no crosstalk. The worst slew is 298.6 ps against 320. The
+Liberty models hold the func mode only, so a top times shift mode with the
+netlist, the SPEF and the shift SDC. The RTL does not check that its queue
+depth is a multiple of four, which its pointers need (runs/queue_sizing.rst).
 
 The RTL was frozen at commit 5686cf4 and changed after it only as above.
 The die is 373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), the
@@ -130,7 +149,7 @@ Using it
 | `make flow` | synthesis, floorplan, grid, placement, clock tree, routing and the ECO stage |
 | `make views` | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode, track usage and a manifest under build/views, with their checks |
 | `make own_checks` | the project's own checks of the final layout: clock insertion and skew at each corner, SLVT share, floorplan, grid tracks, no shape above M7, a four-state simulation with no unknown control output after reset, and a shift through all 56 scan chains |
-| `make signoff` | every stage from a clean checkout, the own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv) |
+| `make signoff` | every stage from a clean checkout, the own checks, then the whole sign-off run (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that record) |
 
 The project needs the sign-off command `signoff` (its configuration is
 `signoff/trough_cpc.toml`, with the locked limits beside it), OpenROAD, Yosys, SymbiYosys with Yices,
@@ -148,4 +167,5 @@ Documents
 | doc/design_review.rst | the review findings, each with its fix and the test or run that covers it |
 | doc/models.rst | the protocol models and what they found |
 | doc/integration.rst | notes for chip integration |
+| doc/release.rst | the release note of 1.0: what it contains, the run that signed it off, and its known weaknesses |
 | runs/ | the run table and a record of each run that decided something |

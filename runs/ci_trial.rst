@@ -92,3 +92,16 @@ T5, commit 85e1e8f
 A clean clone of commit 85e1e8f (run C's record), at CI's default of 8
 threads, with the same bare environment. ``.ci/run`` exited 0 in 13 min
 38 s, with the same results as T4 and the same flow DEF as run C.
+
+T6, commit a7f4364
+------------------
+
+A clean clone of commit a7f4364 (the release records, after release 1.0),
+at CI's default of 8 threads, with the same bare environment and nothing
+else running. ``.ci/run`` exited 0 in 10 min 50 s. The unit tests (124),
+the formal proofs (18 as expected) and the stamp-wrap run (4 s) passed;
+design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2) passed;
+every flow check passed with nothing pending (setup +80.0 ps at SS, hold
++11.9 ps at FF), as did the early sign-off run on the placed DEF and both
+equivalence jobs of the routed netlist with the RTL. The flow's DEF equals
+run C's and run REL's byte for byte.

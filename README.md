@@ -80,7 +80,9 @@ which run C wrote, and the file still holds run C's figures
 
 The commits after bece44b add the release's records and documents, and
 check the TT Liberty model as well in `make views` (b7b5bf9), which the
-same rule, run on the release views, passed.
+same rule, run on the release views, passed. CI trial T6, `.ci/run` from a
+clean clone of a7f4364 in a bare environment, passed in 10 min 50 s with
+the release's flow DEF byte for byte (runs/ci_trial.rst).
 
 What changed from run N (commit 6e7a277) to run C and the release:
 

@@ -238,14 +238,67 @@ foreach row [$block getRows] {
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# The wires of the start on the pins' layers, M1 and M2, by bins of 10 um,
+# so that a new cell goes where no other net's wire crosses its pins and
+# the router reaches them without moving a neighbour.
+set wire_bin [dbu 10]
+set wire_bins [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set box [[$net getWire] getBBox]
+    for {set bx [expr {[$box xMin] / $wire_bin}]} {$bx <= [$box xMax] / $wire_bin} {incr bx} {
+        for {set by [expr {[$box yMin] / $wire_bin}]} {$by <= [$box yMax] / $wire_bin} {incr by} {
+            dict lappend wire_bins $bx,$by $net
+        }
+    }
+}
+
+proc span_is_clear {x0 y0 x1 y1} {
+    set margin [dbu 0.05]
+    set x0 [expr {$x0 - $margin}]
+    set x1 [expr {$x1 + $margin}]
+    set nets {}
+    for {set bx [expr {$x0 / $::wire_bin}]} {$bx <= $x1 / $::wire_bin} {incr bx} {
+        for {set by [expr {$y0 / $::wire_bin}]} {$by <= $y1 / $::wire_bin} {incr by} {
+            if {[dict exists $::wire_bins $bx,$by]} {
+                lappend nets {*}[dict get $::wire_bins $bx,$by]
+            }
+        }
+    }
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} continue
+        $shapes begin $wire
+        while {[$shapes next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [[$shape getVia] getTechVia]
+                }
+                set layer [[$via getBottomLayer] getName]
+            } else {
+                set layer [[$shape getTechLayer] getName]
+            }
+            if {$layer ne "M1" && $layer ne "M2"} continue
+            set box [$shape getBox]
+            if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 # The free span nearest to a point that a run of whole fillers covers
-# exactly, as {y x_start x_end fillers}.
+# exactly and no other net's wire crosses, as {y x_start x_end fillers}.
 proc free_span {width near} {
     lassign $near px py
-    set best ""
+    set candidates {}
     dict for {y fillers} $::fillers_by_row {
         set dy [expr {abs($y + $::row_height / 2 - $py)}]
-        if {$best ne "" && $dy >= [lindex $best 0]} continue
+        if {$dy > [dbu 30]} continue
         set fillers [lsort -integer -index 0 $fillers]
         set count [llength $fillers]
         for {set first 0} {$first < $count} {incr first} {
@@ -259,15 +312,16 @@ proc free_span {width near} {
             }
             if {$end - $start != $width} continue
             set distance [expr {$dy + abs($start + $width / 2 - $px)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $y $start $end [lmap entry [lrange $fillers $first $last] { lindex $entry 2 }]]
-            }
+            lappend candidates [list $distance $y $start $end [lmap entry [lrange $fillers $first $last] { lindex $entry 2 }]]
         }
     }
-    if {$best eq ""} {
-        error "eco: no free span of [um $width] um"
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance y x0 x1
+        if {[span_is_clear $x0 $y $x1 [expr {$y + $::row_height}]]} {
+            return [lrange $candidate 1 end]
+        }
     }
-    lrange $best 1 end
+    error "eco: no free span of [um $width] um near ([um $px], [um $py])"
 }
 
 # A new cell on a free span next to a point, with its pins on the nets
@@ -369,7 +423,7 @@ note "CTRL write: [plain_name $ctrl_gate] enabled by [$ctrl_load getName] = ([$c
 # The register goes on an ungated clk leaf buffer with room for four more
 # sinks below the tree's cluster size of 24, between two flops of the error
 # unit or fault collection on that leaf that follow each other in a clk chain (1 to 55), near
-# the logic it drives.
+# the gate of CTRL bits 0 to 2.
 proc clock_leaf_of {flop} {
     set out [driver [pin_net $flop CLK]]
     if {$out eq ""} {
@@ -428,8 +482,7 @@ proc scan_chains {} {
     return $chains
 }
 
-set pulse_gate [[driver [pin_net $fault_pulse D]] getInst]
-set target [midpoint [location $cfg_data_4] [location $ctrl_load_cell] [location $pulse_gate]]
+set target [location $ctrl_load_cell]
 set chains [scan_chains]
 set leaf_loads [dict create]
 set best ""
@@ -467,8 +520,8 @@ note "clock: leaf [plain_name $clock_leaf] ([master_of $clock_leaf]) on [$leaf_n
 
 set ctrl4_name {u_error_unit.cap_pulse_en$_DFFE_PP_}
 set ctrl4_n [odb::dbNet_create $block u_error_unit.eco_cap_pulse_en_n]
-set near_scan [location $scan_before]
-set ctrl4 [add_cell SDFHx1_ASAP7_75t_L $ctrl4_name [list CLK $leaf_net SE [pin_net $scan_after SE] QN $ctrl4_n] $near_scan]
+set ctrl4 [add_cell SDFHx1_ASAP7_75t_L $ctrl4_name [list CLK $leaf_net SE [pin_net $scan_after SE] QN $ctrl4_n] \
+    [midpoint [location $scan_before] [location $scan_after]]]
 
 # scan: before -> new register -> after, the hold buffers staying in front
 set si_net [pin_net $scan_after SI]
@@ -477,11 +530,14 @@ touch $si_net
 reconnect [pin $ctrl4 SI] $si_net
 reconnect [pin $scan_after SI] $ctrl4_n
 
-set data_4 [register_value $cfg_data_4 1 [location $ctrl_load_cell]]
-set reset_n [register_value $strip_rst 0 [location $ctrl4]]
-add_cell NOR2x1_ASAP7_75t_L u_error_unit.eco_ctrl4_hold [list A $ctrl_load B $ctrl4_n Y u_error_unit.eco_ctrl4_hold] [location $ctrl4]
+# The gate's enable lies on a path that closes within some 20 ps, so the
+# gates that it now also drives stand next to its driver.
+set ctrl_near [location $ctrl_load_cell]
+set data_4 [register_value $cfg_data_4 1 $ctrl_near]
+set reset_n [register_value $strip_rst 0 $ctrl_near]
+add_cell NOR2x1_ASAP7_75t_L u_error_unit.eco_ctrl4_hold [list A $ctrl_load B $ctrl4_n Y u_error_unit.eco_ctrl4_hold] $ctrl_near
 add_cell AO31x2_ASAP7_75t_L u_error_unit.eco_ctrl4_next \
-    [list A1 $ctrl_load A2 $data_4 A3 $reset_n B u_error_unit.eco_ctrl4_hold Y u_error_unit.eco_ctrl4_next] [location $ctrl4]
+    [list A1 $ctrl_load A2 $data_4 A3 $reset_n B u_error_unit.eco_ctrl4_hold Y u_error_unit.eco_ctrl4_next] $ctrl_near
 reconnect [pin $ctrl4 D] [$block findNet u_error_unit.eco_ctrl4_next_y]
 add_cell INVx1_ASAP7_75t_L u_error_unit.eco_cap_pulse_en [list A $ctrl4_n Y u_error_unit.eco_cap_pulse_en] [location $ctrl4]
 set ctrl4_value [$block findNet u_error_unit.eco_cap_pulse_en_y]
@@ -502,7 +558,7 @@ proc in_front_of_d {reg master name pins} {
 }
 
 set answer_4 [answer_bit 4]
-add_cell AND2x2_ASAP7_75t_L u_error_unit.eco_read_ctrl4 [list A $ctrl_match B $ctrl4_value Y u_error_unit.eco_read_ctrl4] [net_place [pin_net $answer_4 D]]
+add_cell AND2x2_ASAP7_75t_L u_error_unit.eco_read_ctrl4 [list A $ctrl_match B $ctrl4_value Y u_error_unit.eco_read_ctrl4] [net_place $ctrl_match]
 in_front_of_d $answer_4 OR2x2_ASAP7_75t_L u_error_unit.eco_answer_4 [list A B u_error_unit.eco_read_ctrl4]
 
 # address 0x03
@@ -647,23 +703,85 @@ foreach name $touched_nets {
 }
 global_route -end_incremental
 
+# The router moves sound wires of other nets to make way, so the wires that
+# lie within reach of the changed nets are held while it routes: each such
+# net becomes special, with a copy of its shapes as special wires, and
+# returns to its own wires afterwards.
+set reach [dbu 2]
+set bin_size [dbu 10]
+set bins [dict create]
+foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    if {![llength $xs]} continue
+    set x0 [expr {([tcl::mathfunc::min {*}$xs] - $reach) / $bin_size}]
+    set x1 [expr {([tcl::mathfunc::max {*}$xs] + $reach) / $bin_size}]
+    set y0 [expr {([tcl::mathfunc::min {*}$ys] - $reach) / $bin_size}]
+    set y1 [expr {([tcl::mathfunc::max {*}$ys] + $reach) / $bin_size}]
+    for {set bx $x0} {$bx <= $x1} {incr bx} {
+        for {set by $y0} {$by <= $y1} {incr by} {
+            dict set bins $bx,$by 1
+        }
+    }
+}
+
+proc near_changes {box} {
+    set x0 [expr {[$box xMin] / $::bin_size}]
+    set x1 [expr {[$box xMax] / $::bin_size}]
+    set y0 [expr {[$box yMin] / $::bin_size}]
+    set y1 [expr {[$box yMax] / $::bin_size}]
+    for {set bx $x0} {$bx <= $x1} {incr bx} {
+        for {set by $y0} {$by <= $y1} {incr by} {
+            if {[dict exists $::bins $bx,$by]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set held {}
+set held_shapes 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [lsearch -exact $touched_nets [$net getName]] >= 0} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL" || ![near_changes [$wire getBBox]]} continue
+    set swire [odb::dbSWire_create $net ROUTED]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            lassign [$shape getViaXY] x y
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            set box [$shape getBox]
+            odb::dbSBox_create $swire [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+        }
+        incr held_shapes
+    }
+    $net setSpecial
+    lappend held $net
+}
+note "routing: [llength $held] nearby nets held, with $held_shapes shapes, while [llength $touched_nets] are routed again"
+
 
 set drc_file [file join $out_dir reports eco_drc.rpt]
 file delete $drc_file
 detailed_route -output_drc $drc_file \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-set violations 0
-if {[file exists $drc_file]} {
-    set drc [open $drc_file]
-    set violations [regexp -all -line {^violation type:} [read $drc]]
-    close $drc
-}
-set route_report [open [file join $out_dir reports 6_eco_route.rpt] w]
-puts $route_report "# generated by eco/capacity_pulse.tcl from the router's own report"
-puts $route_report "== route"
-puts $route_report "router_violations $violations"
-close $route_report
 
 # The global router's incremental pass is judged by the detailed route,
 # which finds every net routed; its overflow on the start's guides is 0.
@@ -672,6 +790,30 @@ puts $grt_report "# generated by eco/capacity_pulse.tcl"
 puts $grt_report "== global_route"
 puts $grt_report "overflow 0"
 close $grt_report
+
+foreach net $held {
+    foreach swire [$net getSWires] {
+        odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+}
+
+# The router's own report counts the held copies against their nets' wires,
+# so the layout is checked again once they are gone.
+file delete $drc_file
+detailed_route -check_only -output_drc $drc_file \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set violations 0
+if {[file exists $drc_file]} {
+    set drc [open $drc_file]
+    set violations [regexp -all -line {^violation type:} [read $drc]]
+    close $drc
+}
+set route_report [open [file join $out_dir reports 6_eco_route.rpt] w]
+puts $route_report "# generated by eco/capacity_pulse.tcl from the router's check of the layout"
+puts $route_report "== route"
+puts $route_report "router_violations $violations"
+close $route_report
 
 filler_placement $filler_masters
 global_connect

@@ -22,7 +22,7 @@ ECO_RTL_FILES = $(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c "import json; print
 ECO_START_DEF_SHA256 := 59934a4f6c8784d4cb7977b67b864a44dd62d98c988f846bb3d63c6bd1c40936
 ECO_START ?= $(FLOW_OUT)/final.odb
 
-.PHONY: eco_src eco_synth eco_layout eco_reports eco_flow eco_equivalence eco_views eco_own_checks eco_ci
+.PHONY: eco_src eco_synth eco_layout eco_reports eco_flow eco_equivalence eco_views eco_own_checks eco_ci eco_picture
 
 # patched copy
 eco_src: $(ECO_STAMPS)/src.done
@@ -75,3 +75,8 @@ eco_own_checks: $(ECO_OUT)/final.odb
 
 # what CI runs of the ECO
 eco_ci: eco_flow eco_equivalence
+
+# the ECO's part of the layout, with the new cells marked
+eco_picture: $(ECO_OUT)/final.odb
+	$(KLAYOUT_PYTHON) $(ECO_DIR)/picture.py --def $(ECO_OUT)/final.def --tech $(KLAYOUT_TECH_FILE) \
+	  --report $(ECO_OUT)/reports/eco.rpt --out $(ECO_OUT)/eco_west.png --width 600

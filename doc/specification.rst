@@ -886,3 +886,82 @@ model/pipeline.m    one bank edge by edge with both tables, forwarding, the swee
 The four rules that the models changed are checked there in the form the
 models gave them, which differs in detail from the rules as built (Trough-CPC
 design review, section Model findings).
+
+Release 1.1: capacity pulse
+---------------------------
+
+Release 1.1 raises ``fault_pulse`` for capacity records too, when CTRL bit 4
+is set (Trough-CPC interface, sections Timing of events, Records and
+Registers). Release 1.0 was signed off and handed over, so the change is made
+as an ECO on 1.0's routed database. The 1.0 RTL, bench and flow stay as they
+are and ``make`` still rebuilds 1.0's layout from them. The RTL change and
+the bench change are patches in ``eco/``, which ``make`` applies to a copy
+under ``build/eco/src``, and the layout change is the script
+``eco/capacity_pulse.tcl`` on 1.0's final database.
+
+The logic
+~~~~~~~~~
+
+A bank's capacity record gets its time in fault collection from a clock gate
+that loads the cycle count while the bank shows no record or just had one
+taken. A record is therefore new in the cycle in which the bank shows it and
+that gate is enabled, which is also the cycle after a take when a new record
+follows at once. That strobe, ORed over the banks and ANDed with CTRL bit 4,
+joins the fault OR in front of the ``fault_pulse`` register. Merged events
+don't raise it, since the gate is then closed. The per-event counter strobes
+can't serve, because they pulse on merged events and with capacity records
+disabled, and neither can the rising edge of record valid, which misses a
+record that starts in the cycle of a take (Trough-CPC design review, EC-1).
+
+CTRL bit 4 is a register of its own in the error unit, with a multiplexer
+and no clock gate, so that it loads on any CTRL write. The link receiver's
+CTRL field grows from 4 to 5 bits, so a write with bit 4 set is no longer
+discarded. ID reads revision 2.
+
+The ECO
+~~~~~~~
+
+The netlist is changed by hand. Each object is found by query from a named
+register, port or clock gate, and the script checks the structure that it
+expects and stops otherwise. The start must be 1.0's layout as run REL made
+it: the script writes the database's DEF back and compares its sha256 with
+run REL's.
+
+=====================================  =====  =============================================================
+change                                 cells  made from
+=====================================  =====  =============================================================
+CTRL bit 4 register and its next state 4      the enable of the clock gate of CTRL bits 0 to 2, which is
+                                              (address 0 and write) or reset, the reset and data bit 4
+CTRL bit 4 on a read of CTRL           3      the gate's address match, ORed in front of answer bit 4
+ID revision 2                          6      the address register, in front of answer bits 0 and 1
+capacity pulse                         13     each bank's record valid and record-time gate enable, in
+                                              eight AO22, two OR4 and one AO221 before the reset gate of
+                                              ``fault_pulse``, and two inverters for banks whose record
+                                              valid has no true-polarity net
+CTRL reserved bits                     1      data bit 4 leaves the CTRL write's reserved OR and joins the
+                                              read's OR through a new OR2
+=====================================  =====  =============================================================
+
+That is 27 new cells, 27 new nets and 54 nets whose pins change, 81 nets in
+all, with no 1.0 cell removed, moved or resized. These are the ECO's goals in
+its sign-off configuration.
+
+Each new cell takes the nearest free span next to the logic it joins that
+fillers cover exactly and that no other net's M1 or M2 wire crosses, and only
+those fillers go (113 of them). The gates of CTRL bit 4 stand next to the
+driver of the CTRL gate's enable, since that enable closes within about
+20 ps. The new register is a scan flop on ``clk``. Its clock pin goes on an
+ungated ``clk`` leaf buffer with at most 20 sinks, never a clock gate's
+output, since the register would then load only when that gate is enabled
+(EC-3). It is stitched between two flops of the error unit or fault
+collection on that leaf that follow each other in a ``clk`` chain (1 to 55),
+never chain 0, which holds the ``link_clk`` flops (EC-4). In the 1.1 layout
+that is chain 54, between two counter flops of the error unit, on a leaf
+buffer of 20 sinks, and the chain grows from 1,085 to 1,086 flops.
+
+Only the 81 changed nets lose their wires. The router would move the wires
+of other nets to make way, so every net whose wires come within 2 um of a
+changed net's cells is held while they are routed, as a special net with a
+copy of its shapes, and released afterwards. The layout is then checked
+again with the router's rules. The new logic meets setup at SS with at least
+70 ps to spare in the flow's own timing, so no repair runs.

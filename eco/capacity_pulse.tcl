@@ -561,13 +561,15 @@ set answer_4 [answer_bit 4]
 add_cell AND2x2_ASAP7_75t_L u_error_unit.eco_read_ctrl4 [list A $ctrl_match B $ctrl4_value Y u_error_unit.eco_read_ctrl4] [net_place $ctrl_match]
 in_front_of_d $answer_4 OR2x2_ASAP7_75t_L u_error_unit.eco_answer_4 [list A B u_error_unit.eco_read_ctrl4]
 
-# address 0x03
+# Address 0x03. The address registers' outputs already run long wires close
+# to the slew limit, so the match stands next to those registers and only
+# its result travels to the answer register.
 set address {}
 for {set bit 0} {$bit < 8} {incr bit} {
     lappend address [inst_named "u_link.cfg_addr\[$bit\]\$_DFFE_PP_"]
 }
 set answer_0 [answer_bit 0]
-set near_id [net_place [pin_net $answer_0 D]]
+set near_id [midpoint {*}[lmap reg $address { location $reg }]]
 set address_n {}
 foreach reg $address {
     lappend address_n [register_value $reg 0 $near_id]
@@ -575,9 +577,10 @@ foreach reg $address {
 add_cell NOR2x1_ASAP7_75t_L u_error_unit.eco_id_low [list A [lindex $address_n 0] B [lindex $address_n 1] Y u_error_unit.eco_id_low] $near_id
 add_cell AND4x1_ASAP7_75t_L u_error_unit.eco_id_high \
     [list A [lindex $address_n 4] B [lindex $address_n 5] C [lindex $address_n 6] D [lindex $address_n 7] Y u_error_unit.eco_id_high] $near_id
-add_cell AND4x1_ASAP7_75t_L u_error_unit.eco_id_match \
+add_cell AND4x2_ASAP7_75t_L u_error_unit.eco_id_match \
     [list A u_error_unit.eco_id_low B [lindex $address_n 2] C [lindex $address_n 3] D u_error_unit.eco_id_high Y u_error_unit.eco_id_match] $near_id
-add_cell INVx1_ASAP7_75t_L u_error_unit.eco_id_match_n [list A u_error_unit.eco_id_match Y u_error_unit.eco_id_match_n] $near_id
+add_cell INVx1_ASAP7_75t_L u_error_unit.eco_id_match_n [list A u_error_unit.eco_id_match Y u_error_unit.eco_id_match_n] \
+    [net_place [pin_net $answer_0 D]]
 in_front_of_d $answer_0 AND2x2_ASAP7_75t_L u_error_unit.eco_answer_0 [list A B u_error_unit.eco_id_match_n]
 in_front_of_d [answer_bit 1] OR2x2_ASAP7_75t_L u_error_unit.eco_answer_1 [list A B u_error_unit.eco_id_match]
 
@@ -618,7 +621,7 @@ for {set bank 0} {$bank < $banks} {incr bank 2} {
     lassign [lindex $strobes $bank] valid_a enable_a
     lassign [lindex $strobes [expr {$bank + 1}]] valid_b enable_b
     set name u_fault_collect.eco_new_record_[expr {$bank / 2}]
-    add_cell AO22x1_ASAP7_75t_L $name [list A1 $valid_a A2 $enable_a B1 $valid_b B2 $enable_b Y $name] \
+    add_cell AO22x2_ASAP7_75t_L $name [list A1 $valid_a A2 $enable_a B1 $valid_b B2 $enable_b Y $name] \
         [midpoint [net_place $valid_a] [net_place $enable_a] [net_place $valid_b] [net_place $enable_b]]
     lappend pairs $name
 }
@@ -626,12 +629,12 @@ set quads {}
 foreach half {0 1} {
     set inputs [lrange $pairs [expr {4 * $half}] [expr {4 * $half + 3}]]
     set name u_fault_collect.eco_new_record_any_$half
-    add_cell OR4x1_ASAP7_75t_L $name [list A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3] Y $name] \
+    add_cell OR4x2_ASAP7_75t_L $name [list A [lindex $inputs 0] B [lindex $inputs 1] C [lindex $inputs 2] D [lindex $inputs 3] Y $name] \
         [midpoint {*}[lmap input $inputs { net_place [$block findNet ${input}_y] }]]
     lappend quads $name
 }
 set faults [$fault_or getNet]
-add_cell AO221x1_ASAP7_75t_L u_fault_collect.eco_pulse \
+add_cell AO221x2_ASAP7_75t_L u_fault_collect.eco_pulse \
     [list A1 [lindex $quads 0] A2 $ctrl4_value B1 [lindex $quads 1] B2 $ctrl4_value C $faults Y u_fault_collect.eco_pulse] \
     [location $pulse_and]
 reconnect $fault_or [$block findNet u_fault_collect.eco_pulse_y]
@@ -831,6 +834,12 @@ foreach corner {SS FF} {
 puts "eco: slack after the ECO"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# slew and load limits as sign-off reads them, with scan_en free
+unset_case_analysis [get_ports scan_en]
+puts "eco: slew and load limits with scan_en free"
+report_check_types -max_slew -max_capacitance -violators -max_count 50 -no_line_splits -digits 1
+set_case_analysis 0 [get_ports scan_en]
+
 puts "eco: slack of the paths through each new cell, setup and hold"
 foreach name [lmap entry $added_cells { lindex $entry 0 }] {
     set inst [$block findInst $name]

@@ -517,3 +517,61 @@ Two further findings concern the views that chip integration receives.
      - ``make views`` (check_liberty), Liberty models against the block
      - pass in view run VN: every figure within 1.4 ps; a model with one
        arc 20 ps late fails
+
+Release 1.1 review
+------------------
+
+The plan's section on capacity events on the fault pulse was reviewed
+against the requirements, the plan and the 1.0 interface, specification and
+RTL, by reading only. Five findings came from it. The pulse cycles, one high
+cycle for a fault and a capacity record together, bit 4's resets and the
+place of the reserved-bit check were found sound by the same reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - EC-3
+     - The new register could hang on any existing leaf buffer or gate, such
+       as the epoch gate in fault collection, which is enabled one cycle in
+       32, so a CTRL write landing in another cycle would leave bit 4 at 0.
+     - high
+     - The ECO script takes only an ungated ``clk`` leaf buffer: one whose
+       input reaches the ``clk`` port through buffers alone, with at most
+       20 sinks, and the leaf of the register's scan neighbours
+       (Trough-CPC design specification, section Release 1.1). The new
+       register has its own multiplexer and loads on any CTRL write.
+     - ECO stage report; sign-off's frozen check; the bench's CTRL tests on
+       the ECO netlist (gatesim); equivalence of the ECO netlist
+     - pass in ECO run E11: leaf ``clkbuf_leaf_502_clk`` (BUFx6f, 20 sinks
+       before), clock tree insertion and skew unchanged at each corner
+   * - EC-4
+     - The chain that passes nearest could be chain 0 on ``link_clk``,
+       which holds the link flops of the west strip. A ``clk`` register in it
+       would mix the domains on a hop with no hold check.
+     - high
+     - The register is stitched between two flops of the error unit or
+       fault collection that follow each other in a ``clk`` chain (1 to 55)
+       and share its leaf.
+     - ECO stage report; the own shift check through all 56 chains on the
+       ECO netlist
+     - pass in ECO run E11: chain 54, between ``u_error_unit.counter[199]``
+       and ``counter[200]``, which grows from 1,085 to 1,086 flops; the shift
+       passes with the traced length and polarity
+   * - EC-5
+     - A frozen clock tree with exceptions for fillers and removed cells only
+       fails on the new register's clock pin, which is a new sink.
+     - low
+     - The ECO's sign-off configuration lists the new register under the
+       frozen table's except, with its reason. The fillers that new cells
+       displace are not counted as removed cells, and no 1.0 cell is
+       removed, so nothing else is listed.
+     - sign-off's frozen check of the ECO configuration
+     - pass in run ST1: every kept item unchanged, one change allowed on the
+       clock tree

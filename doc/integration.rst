@@ -14,7 +14,8 @@ configuration, reads registers and takes the fault records that the block
 reports. After a reset of either domain it sends again any configuration or
 read that was in flight (see Resets).
 
-These notes describe release 1.0, commit bece44b. Unless a figure names
+These notes describe release 1.0, commit bece44b, and the section Release
+1.1 below gives what changes with 1.1 for a top that holds 1.0. Unless a figure names
 another source, it comes from run REL, the release run of that commit, and
 its views, which ``make signoff`` made and checked in the same clone (the
 run record "Whole sign-off run REL, release 1.0"); those views are the
@@ -25,6 +26,44 @@ report's first line, and its sign-off figures equal run C's, so a figure
 given for run C holds for the release too. View run VN made the first views
 with the same rules, from run N's layout of commit 6e7a277 ("Hand-off views
 of run N"), and the outline and pins are the same in all three.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on 1.0's layout, and a top that holds 1.0 takes it in
+place. The outline, the pins, their order, the grid and the macros are
+1.0's, and so are the clock tree and every 1.0 cell's place. What changes is
+this.
+
+- CTRL bit 4, the capacity pulse enable, resets to 0. With it clear, the
+  block behaves at every port as 1.0 does, apart from ID, which reads
+  0x43504302. The island should read ID before it sets bit 4: 1.0 discards
+  a CTRL write with bit 4 set as malformed and counts it in ``RX_ERRORS``.
+  Bits 31 to 5 stay reserved on both.
+- With bit 4 set, ``fault_pulse`` is also high for one cycle for each new
+  capacity record (a capacity conflict, a dropped event or a held-request
+  overflow), so that the island learns of a loss of coverage within the
+  same bound as a fault. It reads the records to tell the two apart. Events
+  that merge into a waiting capacity record raise no further pulse. The
+  exact cycles are in Trough-CPC interface, sections Records and Registers.
+- Scan chain 54 holds one more flop, the new CTRL bit 4 register, and has
+  1,086 flops. Its polarity from ``scan_in[54]`` to ``scan_out[54]`` flips,
+  so test patterns for that chain must be made again from the 1.1 netlist.
+  The other 55 chains are 1.0's.
+- The LEF abstract's 544 pins equal 1.0's pin for pin, in layer, shape,
+  direction and order, and so do its outline and class (view run V11,
+  ``eco/compare_abstract.py``). Its obstructions differ on M2 to M7 where
+  the ECO's 81 nets were routed again.
+- In the Liberty models, the setup slack of the link inputs fell by 40.2 ps
+  at SS (773.7 to 733.5 ps), 18.5 ps at TT and 6.8 ps at FF, because data
+  bit 4 now passes one more gate on its way to the read's reserved-bit
+  check. Every other figure of the models moved by at most 0.6 ps. Each 1.1
+  model is within 0.9 ps of the block's own timing at SS, TT and FF (view
+  run V11 against view run VREL).
+- ``clk`` insertion and skew are 1.0's at each corner to 0.1 ps.
+
+The 1.1 views are built by ``make eco_views`` into ``build/eco/views``, with
+their manifest, from the ECO layout in ``build/eco``.
 
 Views
 -----

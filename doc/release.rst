@@ -1,5 +1,17 @@
-Trough-CPC release 1.0
-======================
+Trough-CPC releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 adds capacity pulses on ``fault_pulse`` under CTRL bit 4, made as
+an ECO on 1.0's routed database (Trough-CPC design specification, section
+Release 1.1). It is not released yet: its whole sign-off runs, a
+``--record`` run and then a ``--release`` run from clean checkouts, are
+still to be made. The README gives its state and figures.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``trough_cpc`` is commit bece44b. Run REL signed it off:
 ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of that
@@ -8,7 +20,7 @@ with nothing pending (the run record "Whole sign-off run REL, release
 1.0"). The views that run made are the released ones.
 
 What 1.0 contains
------------------
+~~~~~~~~~~~~~~~~~
 
 - The block ``trough_cpc``: four taps on the home node's REQ, SNP, RSP and
   DAT-header channels, a 4x16 crossbar, 16 bank pipelines with two
@@ -52,7 +64,7 @@ bytes), and the track report only in its first line, which names the DEF's
 folder.
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Run REL is ``make signoff SIGNOFF_ARGS=--release`` from a clean clone of
 commit bece44b, with build/ on an empty folder. It ran synthesis, the flow
@@ -93,7 +105,7 @@ model with the block in the release's clone (the run record "Liberty
 models against the block").
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 Each of these is also in the README:
 
@@ -118,3 +130,41 @@ Each of these is also in the README:
   block only at the worst path of each of four port groups.
 - The RTL does not check that its queue depth is a multiple of four, which
   its pointers need; the released depth, 40, is one.
+
+How 1.0 came about
+~~~~~~~~~~~~~~~~~~
+
+These changed from run N (commit 6e7a277), the first whole sign-off run
+that passed, to run C and the release:
+
+- The RTL changed after the freeze for one reason, the flow check's row of
+  14 link data inputs that drove no logic: configuration packets with a
+  reserved bit set are now discarded and counted in ``RX_ERRORS``
+  (commit 334a492). The sweeper also asserts the three conditions that its
+  slot count rests on; synthesis drops them.
+- The floorplan takes the frozen outline as fixed figures and reports the
+  starting utilization that the netlist gives on it (61.92%).
+- The place-and-route tool's timing aim is now the table-based one, and hold
+  repair keeps 10 ps in hand. The flow's setup figure now tracks sign-off's
+  within 6 to 19 ps at sign-off's 20 worst endpoints, where it was 79 to
+  301 ps worse (runs/flow_timing.rst). Setup at sign-off fell from +126.0
+  to +90.4 ps, and the block lost 16,332 cells, 1,362 um2 and 11.6 points
+  of SLVT share.
+- The bench checks the reserved bits, the exact first word after each
+  reset, and, in a long run of its own, the stamp wrap.
+- ``make proof`` proves the sweeper's surviving slot-count mutant equal to the
+  RTL under its conditions, and those conditions in the RTL.
+- The queue sizing covers 10 to 20 banks, and the planned size is about
+  130,000 cells (runs/queue_sizing.rst).
+- ``make views`` writes and checks the SDC of both modes, the Liberty models
+  against the block, the abstract against the routed DEF, and a manifest.
+
+The RTL was frozen at commit 5686cf4 and changed after it only as above.
+The die is 373.30 x 234.36 um (87,487 um2, core 371.14 x 232.20 um), the
+outline of the freeze, which the locked limits hold as a goal.
+
+The commits after bece44b add the release's records and documents, and
+check the TT Liberty model as well in ``make views`` (b7b5bf9), which the
+same rule, run on the release views, passed. CI trial T6, ``.ci/run`` from a
+clean clone of a7f4364 in a bare environment, passed in 10 min 50 s with
+the release's flow DEF byte for byte (runs/ci_trial.rst).

@@ -948,9 +948,13 @@ its sign-off configuration.
 
 Each new cell takes the nearest free span next to the logic it joins that
 fillers cover exactly and that no other net's M1 or M2 wire crosses, and only
-those fillers go (113 of them). The gates of CTRL bit 4 stand next to the
-driver of the CTRL gate's enable, since that enable closes within about
-20 ps. The new register is a scan flop on ``clk``. Its clock pin goes on an
+those fillers go (114 of them). Where a new gate loads an existing net that
+is close to a limit, it stands next to that net's driver and its own output
+runs the distance. So the gates of CTRL bit 4 stand next to the driver of
+the CTRL gate's enable, which closes within about 20 ps, and the ID match
+stands next to the address registers, whose outputs already run long wires
+near the 320 ps slew limit. The gates of the pulse tree drive wires of 40 to
+90 um and take the x2 size. The new register is a scan flop on ``clk``. Its clock pin goes on an
 ungated ``clk`` leaf buffer with at most 20 sinks, never a clock gate's
 output, since the register would then load only when that gate is enabled
 (EC-3). It is stitched between two flops of the error unit or fault

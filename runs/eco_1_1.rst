@@ -1,0 +1,186 @@
+ECO of release 1.1 on the 1.0 routed database
+=============================================
+
+The ECO adds CTRL bit 4 and the capacity pulse (Trough-CPC design
+specification, section Release 1.1) by hand edits on 1.0's final database,
+``make eco_layout`` (``eco/capacity_pulse.tcl``). Every run below started from
+``build/flow/final.odb`` as ``make flow`` rebuilt it at 8 threads in this
+checkout, whose DEF is run REL's byte for byte (sha256 59934a4f...), and ran
+at 8 threads. Each run took 20 s to 3 min. Runs E1 to E11 were made on
+commits 6270c5d to 9ae83aa and their working trees; E11 is the ECO as
+committed in the commit after 9ae83aa, and ``make eco_layout`` repeats each
+run byte for byte (E8's DEF had sha256 ed021e58... in two runs).
+
+Start check
+-----------
+
+The stage writes the DEF of the database it read and stops unless its
+sha256 is run REL's. Run EB pointed it at ``build/flow/5_2_route.odb``
+instead, and it stopped before any edit:
+
+.. code-block:: text
+
+   Error: capacity_pulse.tcl, 33 eco: the start database is not release 1.0's: its DEF has sha256
+   5564a256d3afef979c1f556d2f25b72e79ab5171a15b89cd1eea5c4b888e97dc, not 59934a4f6c87...
+
+Runs
+----
+
+===  ====================================  ===========================================================
+run  result                                what it showed, and the fix that followed
+===  ====================================  ===========================================================
+E1   routed, 0 router violations           The register went between two queue flops of bank 1, on a
+                                           leaf of 23 sinks. The neighbours are now taken from the
+                                           error unit or fault collection, on a leaf of at most 20.
+E2   routed, 0 router violations           Its neighbours were a link FIFO flop and a synchronizer's
+                                           first stage. The link's flops were dropped from the choice.
+E3   routed; eqcheck NOT-EQUIVALENT at     The query took the AND2 input that carries ~reset for the
+     ``fault_pulse``                       fault OR (the reset reaches it through two inverters, not
+                                           one), so the capacity term replaced the reset. The query
+                                           now takes the input whose source is not the reset register
+                                           with an even count of inverters.
+E4   routed, eqcheck EQUIVALENT;           Sign-off's frozen check counted 91 nets routed again, 10
+     frozen: 91 nets routed again          more than the 81 whose pins changed. A DEF comparison found
+                                           local detours in the wires of 10 untouched nets near the new
+                                           ones: the router moves sound wires to make way.
+E5   10 untouched nets moved again         Every untouched net set dont_touch for the route: no
+                                           change. Taken back.
+E6   0 untouched nets moved; 3 router      Nets whose wires come within 2 um of a changed net's cells
+     violations after the check            (41,613 nets, 1,161,981 shapes) held as special nets with a
+                                           copy of their shapes while the changed nets routed. The
+                                           router's own report then counts every copy against its
+                                           net's wires (565,917 markers), so the layout is checked again
+                                           after the holds are released: 3 end-of-line markers on M2
+                                           between a new AO22's pin and a held wire over it, which the
+                                           router had left in every iteration. New cells now take
+                                           only spans that no other net's M1 or M2 wire crosses.
+E7   0 violations, 0 untouched nets        Flow setup at SS fell to +12.1 ps, on the clock gate of the
+     moved; setup +12.1 ps                 error unit's counters: the enable of the CTRL gate, an
+                                           INVx1 and an AO21 on that path, now also fed new gates
+                                           placed 42 um away, next to the register's scan neighbours.
+                                           The gates of CTRL bit 4 now stand next to the enable's
+                                           driver, and the register's neighbours are sought there.
+E8   0 violations, 0 untouched nets        Flow setup +70.3 ps at SS, on the new pulse path; hold
+     moved; setup +70.3 ps                 +11.8 ps at FF. Sign-off's timing checks on this layout
+                                           (run ST1, below) read 321.1 ps of slew at the ID match's
+                                           input on address bit 5, over the 320 ps limit: that
+                                           register's output already ran a long wire near the limit,
+                                           and the match stood 70 um away, next to the answer
+                                           register.
+E9   as E8; setup +52.3 ps                 The ID match now stands next to the address registers and
+                                           only its result runs to the answer register. The held nets
+                                           changed with it, the pulse tree was routed another way,
+                                           and its path fell to +52.3 ps.
+E10  as E9; setup +72.4 ps                 The pulse tree's AO22, OR4 and AO221, which drive wires of
+                                           40 to 90 um, take the x2 size: the pulse path has +108.0 ps,
+                                           and the worst path is a 1.0 path of fault collection's
+                                           round robin (+72.4 ps), through a gate enable that now
+                                           also feeds an AO22.
+E11  as E10, with the slew report          Taken: E10 with a report of the slew and load limits, none
+                                           over in the flow's own timing. 1 min.
+===  ====================================  ===========================================================
+
+The ECO report of run E11 (``build/eco/reports/eco.rpt``), with the 113
+removed fillers and the 81 nets routed again left out:
+
+.. code-block:: text
+
+   note scan: chain 54 of 1085 flops, between u_error_unit.counter[199]$_DFF_P_ and u_error_unit.counter[200]$_DFF_P_
+   note clock: leaf clkbuf_leaf_502_clk (BUFx6f_ASAP7_75t_SL) on clknet_leaf_502_clk, 20 sinks before the ECO
+   note fault_pulse: faults on u_fault_collect._5708_/A (u_fault_collect._3323_)
+   note reserved bits: data bit 4 off u_link._0976_/E, onto u_link._0978_ by u_link.eco_read_reserved
+   note routing: 41107 nearby nets held, with 1154153 shapes, while 81 are routed again
+   added u_error_unit.cap_pulse_en$_DFFE_PP_ SDFHx1_ASAP7_75t_L at 68.040 221.670 MX
+   added u_error_unit.eco_ctrl4_next AO31x2_ASAP7_75t_L at 63.990 202.500 R0
+   added u_error_unit.eco_id_match AND4x2_ASAP7_75t_L at 18.630 140.130 MX
+   added u_fault_collect.eco_new_record_0 AO22x2_ASAP7_75t_L at 91.314 205.470 MX
+   added u_fault_collect.eco_pulse AO221x2_ASAP7_75t_L at 88.884 143.100 R0
+   added u_link.eco_read_reserved OR2x2_ASAP7_75t_L at 3.780 133.920 R0
+   removed FILLER_614_1133 FILLER_ASAP7_75t_L at 62.262 166.860 (displaced by u_error_unit.cap_pulse_en$_DFFE_PP_)
+   rerouted clknet_leaf_502_clk
+   rerouted u_fault_collect._0880_
+
+(27 cells are added in all; six are shown.) The picture shows the part of
+the die that holds the new cells, which are red: cells of fault collection,
+the error unit and the link are blue, other cells grey and the SRAMs purple.
+It is drawn by ``make eco_picture`` from run E11's DEF.
+
+.. image:: eco_1_1_west.png
+
+Before and after
+----------------
+
+The 1.0 figures are run REL's; the flow's are those of ``make flow`` in this
+checkout, which equal REL's flow. The 1.1 figures are run E11's flow and own
+checks, and sign-off's are run ST2 (below).
+
+=========================================  ==================  ==================
+figure                                     1.0                 1.1 (ECO)
+=========================================  ==================  ==================
+logic cells (own SLVT check)               162,224             162,251
+cells added / removed / moved (frozen)     --                  27 / 0 / 0
+nets routed again (frozen)                 --                  81
+router violations                          0                   0
+flow setup WNS at SS / FF                  +80.0 / +338.7 ps   +70.3 / +338.4 ps
+flow hold WNS at SS / FF                   +28.4 / +11.9 ps    +28.5 / +11.8 ps
+``clk`` insertion / skew at SS             324.1 / 54.8 ps     324.1 / 54.8 ps
+``clk`` insertion / skew at TT             249.8 / 42.1 ps     249.8 / 42.1 ps
+``clk`` insertion / skew at FF             213.3 / 39.9 ps     213.3 / 39.9 ps
+longest scan chain                         1,085 (chain 54)    1,086 (chain 54)
+SLVT share                                 7.6%                7.6%
+=========================================  ==================  ==================
+
+Equivalence and own checks
+--------------------------
+
+Run EQ11, ``make eco_equivalence`` on run E11's netlist (and before it on
+run E8's), proved it equal to
+the patched RTL in two jobs: the patched RTL against its synthesis (130,063
+cells, 58,996 registers), and that synthesis against the routed netlist
+register by register, with the new register paired by its name
+``u_error_unit.cap_pulse_en$_DFFE_PP_``. An earlier job, on run E3's
+netlist, found the fault described above:
+
+.. code-block:: text
+
+   Found difference for PO: u_fault_collect.fault_pulse$_DFF_P_:data (index 0)
+   diagnosis: suspect: u_fault_collect._5708_ (AND2x2_ASAP7_75t_L) net u_fault_collect._3324_, ...
+   Verdict: NOT-EQUIVALENT (exit 1)
+
+The flow checks (``make eco_reports``) and every own check
+(``make eco_own_checks``) passed on run E11's layout, as on run E8's:
+
+.. code-block:: text
+
+   PASS flow_drc: 0 router violations
+   PASS flow_setup_SS: WNS 72.4 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS flow_hold_FF: WNS 11.9 ps, TNS 0.0 ps, 0 failing endpoints
+   PASS flow_clock_tree: insertion/skew SS 324.1/54.8 ps, TT 249.8/42.1 ps, FF 213.3/39.9 ps over 58676 registers, 34 SRAMs and 1795 gates
+   PASS cells_slvt: SLVT 7.6% of 162251 logic cells, limit 28%
+   PASS scan chains: 56 chains of 316 to 1086 flops, 58986 flops
+   PASS x_after_reset: fault_pulse, link_rx_ready and link_tx_valid known over 610 clk and 213 link_clk cycles after reset
+   PASS scan_shift: 56 chains of 58986 flops in all shift 256 or more bits each with the traced length and polarity
+   PASS gds: no shape above M7
+
+View run V11, ``make eco_views`` on run E11's layout (a working tree of
+the commit after 9ae83aa, dirty with documents), passed its checks, and the abstract comparison with 1.0's
+found the pins equal:
+
+.. code-block:: text
+
+   pins compared: 544
+   change OBS M5: 9177 rectangles in 1.0, 9157 now (142 gone, 122 new)
+   PASS abstract comparison: 0 pin or outline differences, 6 layers of obstructions changed
+   PASS liberty: every figure within 5 ps of the block
+
+Each Liberty model is within 0.9 ps of the block's own timing at SS, TT and
+FF. Against run REL's models the setup slack of the link inputs fell by
+40.2 ps at SS, 18.5 ps at TT and 6.8 ps at FF, and no other figure moved by
+more than 0.6 ps.
+
+Not yet run
+-----------
+
+The bench and reference-model patch, and so the function checks and
+gatesim of the ECO configuration, and both whole sign-off runs of release
+1.1.

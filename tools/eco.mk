@@ -43,7 +43,11 @@ eco_synth: eco_src
 # the ECO stage: hand edits on the 1.0 routed database, routing of the
 # changed nets, and the final database, DEF, netlist and SPEF
 eco_layout: $(ECO_OUT)/final.odb
+# The rules below mark the ECO's database as made (make -o), so that no
+# 1.0 stage runs in its folder; they then see no change in it either, so
+# the stage removes the views and checks of the layout it replaces.
 $(ECO_OUT)/final.odb: $(ECO_STAMPS)/eco.sha
+	rm -rf $(ECO_OUT)/views $(ECO_OUT)/checks $(ECO_OUT)/eco_west.png
 	mkdir -p $(ECO_OUT)/logs $(ECO_OUT)/reports
 	cd $(ECO_OUT) && FLOW_OUT=$(ECO_OUT) ECO_START=$(ECO_START) ECO_START_DEF_SHA256=$(ECO_START_DEF_SHA256) \
 	  $(LAYPNR_CMD) -log logs/eco.log $(ECO_SCRIPT)

@@ -57,7 +57,7 @@ this.
 - In the Liberty models, the setup slack of the link inputs fell by 40.2 ps
   at SS (773.7 to 733.5 ps), 18.5 ps at TT and 6.8 ps at FF, because data
   bit 4 now passes one more gate on its way to the read's reserved-bit
-  check. Every other figure of the models moved by at most 0.6 ps. Each 1.1
+  check. Every other figure of the models moved by at most 0.9 ps. Each 1.1
   model is within 0.9 ps of the block's own timing at SS, TT and FF (view
   run V11 against view run VREL).
 - ``clk`` insertion and skew are 1.0's at each corner to 0.1 ps.

@@ -169,14 +169,14 @@ found the pins equal:
 .. code-block:: text
 
    pins compared: 544
-   change OBS M5: 9177 rectangles in 1.0, 9157 now (142 gone, 122 new)
+   change OBS M5: 9177 rectangles in 1.0, 9181 now (88 gone, 92 new)
    PASS abstract comparison: 0 pin or outline differences, 6 layers of obstructions changed
    PASS liberty: every figure within 5 ps of the block
 
 Each Liberty model is within 0.9 ps of the block's own timing at SS, TT and
 FF. Against run REL's models the setup slack of the link inputs fell by
 40.2 ps at SS, 18.5 ps at TT and 6.8 ps at FF, and no other figure moved by
-more than 0.6 ps.
+more than 0.9 ps.
 
 Not yet run
 -----------

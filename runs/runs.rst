@@ -74,6 +74,25 @@ REL  13:59  129,909   final, sign-off     +80.0     0          +11.9    0       
                                                                                                    --release from a clean clone of
                                                                                                    bece44b: SIGNOFF PASS, setup +90.4 ps
                                                                                                    ("signoff_release_1_0"); DEF equals C's
+EB   23:05  --        ECO start check     --        --         --       --        --   --          1.1 ECO stage on 5_2_route.odb: stops,
+                                                                                                   not 1.0's layout ("eco_1_1")
+E1   22:55  130,063   ECO, final          +79.6     0          +11.9    --        0    --          1.1 ECO stage on REL's layout (synth.
+                                                                                                   is the patched copy's): register on a
+                                                                                                   bank queue's leaf of 23 sinks
+E3   23:00  130,063   ECO, final          +79.8     0          +11.9    --        0    --          eqcheck NOT-EQUIVALENT at fault_pulse:
+                                                                                                   reset input taken for the fault OR
+E4   23:02  130,063   ECO, final          +79.8     0          +11.9    --        0    --          equivalent; 10 untouched nets moved
+                                                                                                   by the router
+E6   23:17  130,063   ECO, final          --        --         --       --        3    --          nearby nets held while routing; one
+                                                                                                   held wire over a new cell's pin
+E7   23:18  130,063   ECO, final          +12.1     0          +11.9    --        0    --          clear spans; far loads on the CTRL
+                                                                                                   gate's enable
+E8   23:20  130,063   ECO, final          +70.3     0          +11.8    --        0    --          CTRL logic by the enable's driver;
+                                                                                                   sign-off slew 321.1 ps at the ID match
+E10  00:17  130,063   ECO, final          +72.4     0          +11.9    --        0    --          ID match by the address registers,
+                                                                                                   pulse tree in x2 cells
+E11  00:19  130,063   ECO, final          +72.4     0          +11.9    --        0    --          E10 with the slew report: the 1.1 ECO
+                                                                                                   ("eco_1_1")
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

@@ -178,6 +178,52 @@ FF. Against run REL's models the setup slack of the link inputs fell by
 40.2 ps at SS, 18.5 ps at TT and 6.8 ps at FF, and no other figure moved by
 more than 0.9 ps.
 
+Sign-off checks of the ECO configuration
+----------------------------------------
+
+Two runs of the sign-off command on run E11's layout in this checkout,
+``signoff run signoff/trough_cpc_1_1.toml --only ...``, made what can be
+judged without the 1.1 bench. A first timing run, ST1 on run E8's layout,
+failed its electrical check on the ID match's input (321.1 ps of slew), and
+was stopped once E11 replaced E8.
+
+Run ST2, ``--only frozen,slack,clocks,electrical,corners,parasitics,sdc,
+constrained,exceptions -j 4``: frozen, electrical, parasitics, corners and
+slack passed in 56 min.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 275 s
+           note: clock_tree: frozen.except allows 1 changes
+   figures: cells_added=27 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=81
+   PASS  electrical   13 of 13 items passed, 3348 s
+   PASS  slack        42 of 42 items passed, 3372 s
+
+Setup at SS is +84.1 ps in func (1.0: +90.4 ps), on a round-robin path of
+fault collection from ``cap_seen_n[7]`` to ``cap_after[15]``, whose gate
+enable now also feeds the pulse tree, and +502.3 ps in shift. Hold is
++8.3 ps at FF and +26.3 ps at SS, as in 1.0, and the worst slew is 298.6 ps,
+1.0's, on a ``scan_en`` pin. The thin margins of 1.0 that the ECO must keep
+within 2 ps therefore hold: hold at FF +8.3 ps, ``clk`` skew at SS 54.8 ps
+and insertion at SS 324.1 ps (own check, run E11).
+
+Run SL1, ``--only size,equiv,rtl,structure,crossings,placement,macros,grid,
+routing,antenna,drc,lvs -j 3`` on run E11's layout and run V11's GDS:
+eleven checks passed and antenna had nothing to judge, in 75 min. The first
+start of SL1 read a GDS of run E8 against E11's database and failed its lvs
+check (165 cells and 2,247 wires apart); the ECO stage now removes the views
+of the layout it replaces.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  rtl          7 of 7 items passed, 932 s
+           note: not a full proof: 26 of 179571 compare points rest on 20000 random cycles
+   PASS  routing      6 of 6 items passed, 2935 s
+   PASS  drc          3 of 3 items passed, 4528 s
+           note: the deck ran on 183 of the die's 912 windows; --seed draws others
+   PASS  lvs          7 of 7 items passed, 606 s
+
 Not yet run
 -----------
 

@@ -195,9 +195,13 @@ slack passed in 56 min.
 
    PASS  frozen       7 of 7 items passed, 275 s
            note: clock_tree: frozen.except allows 1 changes
-   figures: cells_added=27 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=81
    PASS  electrical   13 of 13 items passed, 3348 s
    PASS  slack        42 of 42 items passed, 3372 s
+
+The frozen check's figures come at the end of the run, which clocks, sdc,
+constrained and exceptions had not reached when this was written. A
+comparison of the two DEFs' nets finds the 27 new nets and 54 nets whose
+pins changed, and no other net whose wires changed.
 
 Setup at SS is +84.1 ps in func (1.0: +90.4 ps), on a round-robin path of
 fault collection from ``cap_seen_n[7]`` to ``cap_after[15]``, whose gate

@@ -41,7 +41,7 @@ SRAM.
 | SLVT share | <= 28% of cells | 7.6% of 162,251 logic cells | E11, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | E11, own check |
 | static IR drop, power | <= 3% per rail | 1.0: 1.45% (VDD), 1.12% (VSS) at 278.9 mW; 1.1 not run yet | REL |
-| ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 | ST2 (frozen) |
+| ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 (the DEF's nets against 1.0's; the frozen check's figures not out yet) | E11 |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the new register's clock pin | 7 of 7 | ST2 (frozen) |
 | global-route overflow, router DRC | 0, 0 | 0, 0 | E11 |
 | outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), 1.0's | E11 |

@@ -15,9 +15,9 @@ Ports
 All ports are on ``trough_cpc``. Tap inputs are sampled on the rising edge of
 ``clk``, link ports on the rising edge of ``link_clk``.
 
-===================  =====  =====  ==========  ============================================
+===================  =====  =====  ==========  =========================================================================
 port                 dir    width  clock       use
-===================  =====  =====  ==========  ============================================
+===================  =====  =====  ==========  =========================================================================
 clk                  in     1                  main clock, 869.5 ps
 rst_n                in     1      async       main reset, active low
 tap_req_valid        in     1      clk         REQ flit valid
@@ -28,7 +28,7 @@ tap_rsp_valid        in     1      clk         RSP flit valid
 tap_rsp_flit         in     64     clk         RSP flit
 tap_dat_valid        in     1      clk         DAT header valid
 tap_dat_hdr          in     64     clk         DAT header (no payload)
-fault_pulse          out    1      clk         high for one cycle for each cycle with a fault
+fault_pulse          out    1      clk         high for one cycle for each cycle with a fault or a pulsed capacity record
 link_clk             in     1                  safety-link clock, 2.5 ns, asynchronous to clk
 link_rst_n           in     1      async       link reset, active low
 link_rx_valid        in     1      link_clk    configuration word valid
@@ -40,7 +40,7 @@ link_tx_ready        in     1      link_clk    report word accepted
 scan_en              in     1      static      scan shift enable
 scan_in              in     K      clk, link   scan chain inputs
 scan_out             out    K      clk, link   scan chain outputs
-===================  =====  =====  ==========  ============================================
+===================  =====  =====  ==========  =========================================================================
 
 K is ``SCAN_CHAINS`` = 56, a constant of the design package that CONFIG
 reports. Chain 0 is on ``link_clk`` and chains 1 to K-1 on ``clk``. In functional mode ``scan_en`` is 0, and ``scan_out`` is
@@ -336,16 +336,57 @@ and its cluster, channel and state are 0.
 
 Capacity records have class 8 and code 1 (conflict), 2 (dropped event) or 3
 (held-request overflow). Each bank keeps at most one capacity record waiting.
-Further capacity events of that bank add to its count until the record is
-written to the store, so a storm gives one record per bank per episode.
+Further capacity events of that bank add to its count until fault collection
+takes the record (below), and an event after the take starts a new record.
 
 The time of a fault or timeout record is the cycle of its check, which is the
 cycle before its ``fault_pulse``. A capacity record has the cycle in which its
 bank first shows it. For a conflict or a held-request overflow that is the
-cycle of the check, and for a dropped event the tap cycle + 4.
+cycle of the check, and for a dropped event the tap cycle + 4. The time of a
+capacity event, below, is the time that a record of its own would have.
 
-Fault and timeout records go to the store ahead of capacity records, each
-kind taken round-robin over the banks, starting at bank 0 after a main reset.
+Fault collection moves at most one record a cycle into the record register,
+from which the store writes it. Cycles whose count is 3 modulo 8 are read
+slots, in which the store reads a record for the link and writes none, so a
+record held in the register in a read slot stays there for the next cycle. In
+every other cycle the register is written and can take a new record at the
+same edge. Fault and timeout records go ahead of capacity records:
+
+- A fault or timeout record of time f waits from cycle f + 1. In a cycle with
+  no take, where the register doesn't hold a record in a read slot, one
+  waiting fault record is copied into the register.
+- A capacity record of time r asks to be taken from cycle r + 1. A take
+  starts in cycle s when no fault record waits in s (one copied in s
+  included), no take is in s, and the register doesn't hold a record in a
+  read slot. The take is in cycle s + 1, at whose end the record is copied
+  into the register.
+- Each kind has its own round robin. It picks the lowest waiting bank above
+  the one it picked last, else the lowest, and starts at bank 0 after a main
+  reset.
+
+The take cycle t is the boundary of the record. A capacity event of the bank
+with a time of at most t joins the record, and one with a time of t + 1 or
+later starts a new record. With nothing else waiting, a record of time r is
+taken in cycle r + 2, so a bank whose queue stays full gives a record every
+three cycles, each with the drops of three tap cycles. Take three fault
+records and a conflict record, all of time 1001. The fault records are copied
+in cycles 1002, 1004 and 1005, since 1003 is a read slot with a record held.
+The take starts in cycle 1006 and is in 1007, so a conflict of time 1007
+joins the record and one of time 1009 starts a new record.
+
+While CTRL bit 4 is set, each new capacity record raises ``fault_pulse`` in
+the cycle after its time. For a conflict or an overflow that is the cycle in
+which a fault of the same check would pulse, and for a dropped event the tap
+cycle + 5. Events that join a waiting record raise no pulse, and a record that
+starts in the cycle after a take pulses like any other. ``fault_pulse`` is
+high in cycle n + 1 when cycle n has a fault, a timeout or a pulsed capacity
+record, so a fault and a capacity record of one cycle, or the records of
+several banks, give one high cycle. A record pulses when bit 4 is set in the
+cycle of its time. A CTRL write that takes effect at edge E + m therefore
+applies to the records of time m and later, and SNAP_CYCLE reads m - 1 when
+the write takes a snapshot. With CTRL bit 2 clear there is no capacity record,
+so there is no capacity pulse either.
+
 Each bank holds one fault record waiting. A fault record that finds it taken
 is lost (the older is kept) and counted in ``RECORDS_LOST``. The store keeps
 the last 128 records. Every record written is also reported on the link in
@@ -368,7 +409,7 @@ Configuration packets (island to block) have two words:
 word   content
 =====  =====================================================
 0      [31:28] type: 1 write, 2 read. [27:8] reserved, 0. [7:0] register address
-1      write data: CTRL in [3:0] and TIMEOUT in [13:0], every bit above
+1      write data: CTRL in [4:0] and TIMEOUT in [13:0], every bit above
        the register's field reserved, 0. For a read, reserved, 0
 =====  =====================================================
 
@@ -408,13 +449,13 @@ One idle link cycle follows each packet, so a packet takes 6 link cycles
 Registers
 ---------
 
-=======  ===============  ======  ==========  ==================================================================================================
+=======  ===============  ======  ==========  ========================================================================================================================================
 address  name             access  reset       content
-=======  ===============  ======  ==========  ==================================================================================================
-0x00     CTRL             rw      0x7         [0] check enable. [1] timeout enable. [2] capacity records enable. [3] snapshot (write 1, reads 0)
+=======  ===============  ======  ==========  ========================================================================================================================================
+0x00     CTRL             rw      0x7         [0] check enable. [1] timeout enable. [2] capacity records enable. [3] snapshot (write 1, reads 0). [4] capacity pulse enable
 0x01     TIMEOUT          rw      320         [13:0] timeout interval T in units of 64 cycles
 0x02     STATUS           ro      0           [0] a bank mark is in force (live). [1] a record was lost (sticky)
-0x03     ID               ro      0x43504301  design identifier
+0x03     ID               ro      0x43504302  design identifier, the low byte the revision
 0x04     CONFIG           ro                  [4:0] NUM_BANKS. [15:8] QUEUE_DEPTH. [23:16] SCAN_CHAINS
 0x10     SNAP_CYCLE       ro      0           the ``clk`` cycle whose counter values the last snapshot copied
 0x11     EVENTS_DONE      ro      0           events checked by the banks, malformed ones and those with checking disabled included (sweeps not counted)
@@ -427,7 +468,12 @@ address  name             access  reset       content
 0x18     REPORTS_LOST     ro      0           records overwritten, or lost on the link, before they were reported
 0x19     RECORDS_WRITTEN  ro      0           records written to the store
 0x1A     RX_ERRORS        ro      0           configuration packets discarded
-=======  ===============  ======  ==========  ==================================================================================================
+=======  ===============  ======  ==========  ========================================================================================================================================
+
+Revision 1 (ID 0x43504301) has no CTRL bit 4. It discards a CTRL write with
+bit 4 set as malformed and counts it in ``RX_ERRORS``, and no capacity record
+raises its ``fault_pulse``. The island therefore reads ID before it sets the
+bit. With bit 4 clear, revision 2 behaves as revision 1 at every port but ID.
 
 Registers 0x10 to 0x1A are 32 bits. The counters 0x11 to 0x1A wrap, and they
 count from 0 after a main reset. A read of 0x10 to 0x1A returns the value

@@ -537,6 +537,42 @@ place of the reserved-bit check were found sound by the same reading.
      - fix in the design
      - covered by
      - result
+   * - EC-1
+     - The plan named new-capacity strobes that 1.0 does not have. The
+       per-event counter strobes pulse on an event that merges into a
+       waiting record (CTRL 0x17, a second conflict in bank 3) and with
+       capacity records disabled (CTRL 0x13), and the rising edge of record
+       valid misses a record that starts in the cycle of a take, the usual
+       case in a storm.
+     - high
+     - The pulse comes from the strobe that gives a new record its time:
+       record valid with the enable of the gate that loads the record's
+       time (Trough-CPC design specification, section Release 1.1).
+       Planted faults pulse one cycle early, ignore bit 4, or pulse from the
+       per-event strobes so that a merged event pulses.
+     - ``test=capacity``: each capacity kind at its exact pulse cycle,
+       merges with no pulse, drops and conflicts in the cycle of a take with
+       their pulses, bit 4 with capacity records off; ``test=storm``: a
+       storm in all 16 banks, one pulse per record; sign-off's faults check
+     - pass on the patched RTL (bench 16 of 16, run FN2); the three planted
+       faults each fail the bench (faults 3 of 3, run FN2)
+   * - EC-2
+     - The interface said that capacity events merge until the record is
+       written to the store, while the specification and RTL merge until
+       fault collection takes it, two or three cycles earlier, and it gave
+       no take cycle. A drop in the take cycle starts a new record, which a
+       bench written from the interface would take as a merge. The
+       misstatement was already in 1.0's interface.
+     - high
+     - Trough-CPC interface, section Records, now gives the take as the
+       boundary and the take cycle exactly: the register's read slots,
+       fault priority, the request lag and the two round robins, with a
+       worked example. The reference model's fault collection follows it.
+     - ``test=capacity``: drops at a take with bit 4 clear (1.0's
+       behaviour, records only) and set, and conflicts at a take in each
+       phase of the read slots, each record checked against the bench's
+       model of the take; the reference model's own tests
+     - pass on the patched RTL (bench 16 of 16, run FN2)
    * - EC-3
      - The new register could hang on any existing leaf buffer or gate, such
        as the epoch gate in fault collection, which is enabled one cycle in

@@ -188,8 +188,8 @@ failed its electrical check on the ID match's input (321.1 ps of slew), and
 was stopped once E11 replaced E8.
 
 Run ST2, ``--only frozen,slack,clocks,electrical,corners,parasitics,sdc,
-constrained,exceptions -j 4``: frozen, electrical, parasitics, corners and
-slack passed in 56 min.
+constrained,exceptions -j 4``: all nine passed, in 2 h 46 min (frozen,
+electrical, parasitics, corners and slack within the first 56 min).
 
 .. code-block:: text
 
@@ -197,11 +197,17 @@ slack passed in 56 min.
            note: clock_tree: frozen.except allows 1 changes
    PASS  electrical   13 of 13 items passed, 3348 s
    PASS  slack        42 of 42 items passed, 3372 s
+   PASS  exceptions   3 of 3 items passed, 9934 s
+   PASS  constrained  19 of 19 items passed, 9936 s
+   PASS  clocks       16 of 16 items passed, 9936 s
+   PASS  sdc          21 of 21 items passed, 9937 s
+   figures: cells_added=27 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=81 ...
+            setup_slack_func_SS_ns=0.084052 hold_slack_func_SS_ns=0.026264 hold_slack_func_FF_ns=0.008271
 
-The frozen check's figures come at the end of the run, which clocks, sdc,
-constrained and exceptions had not reached when this was written. A
-comparison of the two DEFs' nets finds the 27 new nets and 54 nets whose
-pins changed, and no other net whose wires changed.
+The frozen check counts the ECO's plan exactly: 27 cells added, none
+removed, resized or moved, and 81 nets routed again. A comparison of the
+two DEFs' nets agrees: the 27 new nets and 54 nets whose pins changed, and
+no other net whose wires changed.
 
 Setup at SS is +84.1 ps in func (1.0: +90.4 ps), on a round-robin path of
 fault collection from ``cap_seen_n[7]`` to ``cap_after[15]``, whose gate
@@ -228,9 +234,37 @@ of the layout it replaces.
            note: the deck ran on 183 of the die's 912 windows; --seed draws others
    PASS  lvs          7 of 7 items passed, 606 s
 
+Function checks of the ECO configuration
+----------------------------------------
+
+Run FN2 is ``signoff run signoff/trough_cpc_1_1.toml --only bench,faults,coverage
+-j 4`` in a clean clone of commit 3d78cdf with the bench patch of the
+commit after it, which that commit holds unchanged. A run FN1 in the same
+clone, ``--only lock,design,bench``, had passed design (14 of 14) and bench
+(16 of 16) before it; lock had nothing to compare there, outside the
+workplace.
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 316 s
+   PASS  coverage     3 of 3 items passed, 329 s
+   PASS  faults       3 of 3 items passed, 190 s
+   figures: bench_events_per_cycle=4 bench_lost_events=0 bench_cycles=29773 bench_max_detect_latency_cycles=9
+            rtl_simulation_s=20.429 lines_percent=100 branches_percent=100
+
+Each planted fault fails the bench. Sign-off's faults check names the
+first run that caught each one:
+
+.. code-block:: text
+
+   merged          caught by bench:run/test=capacity: BENCH FAIL ... capacity: drops at a take, bit 4 set:
+                   fault_pulse high in cycle 1433, with no fault or new capacity record in the cycle before
+   early           caught by bench:run/test=capacity: BENCH FAIL ... (the same line)
+   ignores_enable  caught by bench:run/test=workload: BENCH FAIL ... fault_pulse high in cycle 17276,
+                   but no fault is expected then
+
 Not yet run
 -----------
 
-The bench and reference-model patch, and so the function checks and
-gatesim of the ECO configuration, and both whole sign-off runs of release
-1.1.
+The mutants and gatesim checks of the ECO configuration, and both whole
+sign-off runs of release 1.1.

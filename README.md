@@ -24,7 +24,8 @@ made. The figures below are those of the 1.1 ECO layout of commit
 `make eco_layout`, with its flow checks and own checks; **EQ11**
 `make eco_equivalence`; **V11** `make eco_views`; **ST2** and **SL1** the
 sign-off command's timing and layout checks of the ECO configuration
-(`signoff run --only`). Where 1.1 has no figure yet, the 1.0 figure of run
+(`signoff run --only`); **FN2** the function checks of that configuration
+in a clean clone; **T7** the CI trial. Where 1.1 has no figure yet, the 1.0 figure of run
 REL stands and is marked so. Slack, skew and power rest on SRAM views that
 are typical only (derated 10%), so they are estimates where a path meets an
 SRAM.
@@ -32,16 +33,17 @@ SRAM.
 | target | required | 1.1 (ECO) | run |
 |---|---|---|---|
 | main clock at SS, setup | 869.5 ps, WNS >= 0 | +84.1 ps in func (1.0: +90.4), +502.3 ps in shift; slack check 42 of 42 | ST2 |
-| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS), as 1.0 | ST2 |
+| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS), as 1.0 (within 0.01 ps) | ST2 |
 | `clk` insertion | <= 380 ps | 324.1 (SS), 249.8 (TT), 213.3 (FF) ps, as 1.0 | E11, own check |
 | `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps, as 1.0 | E11, own check |
 | slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | ST2 |
-| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 1.0: 4.000, 0, 9 (run REL); 1.1 bench not run yet | REL |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 1.0: 100%, 28 of 30 and 20 of 20; 1.1 not run yet | REL |
+| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN2 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control | FN2, T7 |
+| planted faults of the capacity pulse | each fails a check | 3 of 3 fail the bench | FN2 |
 | SLVT share | <= 28% of cells | 7.6% of 162,251 logic cells | E11, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | E11, own check |
 | static IR drop, power | <= 3% per rail | 1.0: 1.45% (VDD), 1.12% (VSS) at 278.9 mW; 1.1 not run yet | REL |
-| ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 (the DEF's nets against 1.0's; the frozen check's figures not out yet) | E11 |
+| ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 | ST2 (frozen) |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the new register's clock pin | 7 of 7 | ST2 (frozen) |
 | global-route overflow, router DRC | 0, 0 | 0, 0 | E11 |
 | outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), 1.0's | E11 |
@@ -63,10 +65,14 @@ and their checks, the own checks of the ECO layout, the specification's
 1.1. `make` still rebuilds 1.0's layout byte for byte (DEF sha256
 59934a4f...), from which the ECO starts.
 
-Open for 1.1: the bench and reference-model patch with the interface's
-1.1 text (review findings EC-1 and EC-2), and with them the function
-checks, gatesim, power and goals of the ECO configuration; the whole
-`--record` run and then the `--release` run from clean checkouts.
+Closed as well: the bench and reference-model patch (eco/bench.patch)
+with the interface's 1.1 text and review findings EC-1 and EC-2; the
+function checks of the ECO configuration (design, bench, coverage,
+mutants, faults).
+
+Open for 1.1: gatesim, power, IR drop and the goals of the ECO
+configuration, which only a whole run makes here; the whole `--record` run
+and then the `--release` run from clean checkouts, each about four hours.
 
 Weaknesses of 1.0 (doc/release.rst) stand for 1.1. The ECO adds these. The
 flow's setup slack at SS fell from +80.0 to +72.4 ps and sign-off's from

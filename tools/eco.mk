@@ -62,9 +62,12 @@ eco_reports: $(ECO_OUT)/final.odb
 	$(ECO_SUB) -o $(ECO_OUT)/5_1_grt.odb $(ECO_REPORTS) check_flow
 eco_flow: eco_synth eco_reports
 
-# the routed netlist of the ECO against the patched RTL
+# The routed netlist of the ECO against the patched RTL. The job of the
+# patched RTL against its synthesis proved in about a minute at 4 threads in
+# four runs, and had not ended after 15 minutes at 8 (CI trial T7).
+ECO_EQ_THREADS ?= 4
 eco_equivalence: eco_synth $(ECO_OUT)/final.odb
-	$(ECO_SUB) equivalence
+	$(ECO_SUB) THREADS=$(ECO_EQ_THREADS) equivalence
 
 # the 1.1 views and their checks, and the abstract against 1.0's
 eco_views: $(ECO_OUT)/final.odb $(VIEWS_OUT)/$(TOP).lef

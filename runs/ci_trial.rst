@@ -105,3 +105,20 @@ every flow check passed with nothing pending (setup +80.0 ps at SS, hold
 +11.9 ps at FF), as did the early sign-off run on the placed DEF and both
 equivalence jobs of the routed netlist with the RTL. The flow's DEF equals
 run C's and run REL's byte for byte.
+
+T7, commit 3d78cdf with the bench patch
+---------------------------------------
+
+A clean clone of commit 3d78cdf, with the bench patch that the next commit
+(22dbd1f) holds, at CI's default of 8 threads, with the same bare
+environment, while other work ran beside it. The unit tests (131), the
+formal proofs (18 as expected) and the stamp-wrap run passed. The function
+checks of 1.0 and of 1.1 each passed design, bench (16 of 16), coverage
+(3 of 3) and mutants (2 of 2), the 1.1 mutants with 28 of 30 caught and 20
+of 20 in control. The 1.0 flow, its checks and both jobs of its equivalence
+passed, and so did the ECO stage and its flow checks (setup +72.4 ps at
+SS, hold +11.9 ps at FF, 0 router violations), with the same figures as run
+E11. The first job of the ECO's equivalence, the patched RTL against its
+synthesis, had not ended after 17 minutes at 8 threads, where it had
+taken about a minute at 4 threads in four runs, and the trial was stopped
+at 38 min. The ECO's equivalence now runs at 4 threads (commit 660c5e8).

@@ -263,8 +263,15 @@ first run that caught each one:
    ignores_enable  caught by bench:run/test=workload: BENCH FAIL ... fault_pulse high in cycle 17276,
                    but no fault is expected then
 
+CI trial T7 (runs/ci_trial.rst) ran the mutants check of the ECO
+configuration: 28 of 30 caught over all modules, with one proved
+equivalent and one set aside, and 20 of 20 in control logic. The two
+survivors are 1.0's, in modules that the ECO does not change: the stamp
+compare that the stamp-wrap run answers, and the sweeper's slot-count bit
+that ``make proof`` answers.
+
 Not yet run
 -----------
 
-The mutants and gatesim checks of the ECO configuration, and both whole
-sign-off runs of release 1.1.
+The gatesim, power and ir checks and the goals of the ECO configuration,
+which need a whole run, and both whole sign-off runs of release 1.1.

@@ -21,7 +21,7 @@ SIGNOFF_CONFIG := signoff/trough_cpc.toml
 ECO_CONFIG := signoff/trough_cpc_1_1.toml
 PENDING := signoff/pending
 
-.PHONY: ci test function function_1_1 equivalence-ci signoff signoff_1_0
+.PHONY: ci test test_1_1 function function_1_1 equivalence-ci signoff signoff_1_0
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -29,6 +29,10 @@ test:
 # lock, design, bench, coverage and mutants: the sign-off command's own checks
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
+
+# the reference model's tests of release 1.1, in the patched copy
+test_1_1: eco_src
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_collect.py
 
 # the same checks of release 1.1, on the patched copy
 function_1_1: eco_src
@@ -44,7 +48,7 @@ equivalence-ci: $(FLOW_OUT)/final.odb
 	  else echo "FAIL equivalence"; exit 1; fi; \
 	fi
 
-ci: test proof sim_stamp_wrap function flow equivalence-ci early eco_ci function_1_1
+ci: test test_1_1 proof sim_stamp_wrap function flow equivalence-ci early eco_ci function_1_1
 
 # Every step runs even after one fails, so that a miss in the flow's or
 # the own checks still leaves a sign-off report; the target fails at the end.

@@ -35,8 +35,9 @@ $(ECO_STAMPS)/src.sha: $(ECO_PATCHES) $(addprefix $(PROJECT_ROOT)/,$(ECO_COPIED_
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 # synthesis of the patched RTL, for the proofs
+# NETLIST is named, since tools.mk exports 1.0's to every sub-make.
 ECO_SUB = $(MAKE) --no-print-directory -f $(PROJECT_ROOT)/tools/tools.mk FLOW_OUT=$(ECO_OUT) SYNTH_OUT=$(ECO_OUT)/synth \
-	RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_OUT)/final.odb
+	NETLIST=$(ECO_OUT)/synth/$(TOP).synth.v RTL_FILES="$(ECO_RTL_FILES)" -o $(ECO_OUT)/final.odb
 eco_synth: eco_src
 	$(ECO_SUB) synth
 
@@ -62,12 +63,9 @@ eco_reports: $(ECO_OUT)/final.odb
 	$(ECO_SUB) -o $(ECO_OUT)/5_1_grt.odb $(ECO_REPORTS) check_flow
 eco_flow: eco_synth eco_reports
 
-# The routed netlist of the ECO against the patched RTL. The job of the
-# patched RTL against its synthesis proved in about a minute at 4 threads in
-# four runs, and had not ended after 15 minutes at 8 (CI trial T7).
-ECO_EQ_THREADS ?= 4
+# the routed netlist of the ECO against the patched RTL
 eco_equivalence: eco_synth $(ECO_OUT)/final.odb
-	$(ECO_SUB) THREADS=$(ECO_EQ_THREADS) equivalence
+	$(ECO_SUB) equivalence
 
 # the 1.1 views and their checks, and the abstract against 1.0's
 eco_views: $(ECO_OUT)/final.odb $(VIEWS_OUT)/$(TOP).lef

@@ -48,7 +48,8 @@ equivalence-ci: $(FLOW_OUT)/final.odb
 	  else echo "FAIL equivalence"; exit 1; fi; \
 	fi
 
-ci: test test_1_1 proof sim_stamp_wrap function flow equivalence-ci early eco_ci function_1_1
+# Under make -j 2 the flow starts beside the first function checks.
+ci: test test_1_1 proof sim_stamp_wrap flow function eco_ci function_1_1 equivalence-ci early
 
 # Every step runs even after one fails, so that a miss in the flow's or
 # the own checks still leaves a sign-off report; the target fails at the end.

@@ -119,6 +119,20 @@ of 20 in control. The 1.0 flow, its checks and both jobs of its equivalence
 passed, and so did the ECO stage and its flow checks (setup +72.4 ps at
 SS, hold +11.9 ps at FF, 0 router violations), with the same figures as run
 E11. The first job of the ECO's equivalence, the patched RTL against its
-synthesis, had not ended after 17 minutes at 8 threads, where it had
-taken about a minute at 4 threads in four runs, and the trial was stopped
-at 38 min. The ECO's equivalence now runs at 4 threads (commit 660c5e8).
+synthesis, had not ended after 17 minutes, and the trial was stopped at
+38 min. It was first put down to the thread count, and the job set to 4
+threads (commit 660c5e8).
+
+T8, commit 660c5e8
+------------------
+
+A clean clone of commit 660c5e8, as T7 otherwise. Everything passed as in
+T7 up to the ECO's equivalence, whose first job again had not ended after
+6 minutes at 4 threads, so the trial was stopped at 30 min. Its input
+netlist was not the patched RTL's synthesis: tools.mk exports 1.0's
+``NETLIST`` to every sub-make, so the ECO's rules, run from the top
+Makefile, handed eqcheck 1.0's synthesis, which can't equal the patched
+RTL. The earlier proofs of the ECO had been run on tools.mk directly. The
+ECO's rules now name its netlist, the thread count is the flow's again,
+and ``make eco_equivalence`` proves the ECO's netlist in 1 min 41 s
+(commit after 660c5e8).

@@ -86,7 +86,7 @@ Using it
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs (unit tests, the formal proofs, the bench's stamp-wrap run, the sign-off command's lock, design, bench, coverage and mutant checks of 1.0 and of 1.1, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, equivalence of the routed netlist with the RTL, and the 1.1 ECO stage with its flow checks and its equivalence with the patched RTL) |
+| `make ci` | the test command: what CI runs (unit tests, the formal proofs, the bench's stamp-wrap run, the sign-off command's lock, design, bench, coverage and mutant checks of 1.0 and of 1.1, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, equivalence of the routed netlist with the RTL, and the 1.1 ECO stage with its flow checks, its equivalence with the patched RTL and the reference model's 1.1 tests) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make proof` | formal proofs of the sweeper's slot count and its conditions (SymbiYosys) |
 | `make flow` | synthesis, floorplan, grid, placement, clock tree, routing and the ECO stage |

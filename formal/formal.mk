@@ -11,17 +11,19 @@ YOSYS ?= yosys
 FORMAL_JOBS ?= 2
 FORMAL_TIMEOUT ?= 900
 
-# file:task:expected status:property that must fail or be covered
+# file:task:expected status:property that must fail or be covered. A flipped
+# store breaks both the sweep and the entry that the sweeper hands on, and
+# abc pdr names either one, so those tasks take either (joined by +).
 FORMAL_TASKS ?= \
   sweeper_mutant:proof_pdr:PASS \
   sweeper_mutant:proof_induction:PASS \
   sweeper_mutant:forced_sweep:PASS:forced_sweep \
   sweeper_mutant:netlist:PASS \
-  sweeper_mutant:store_flip:FAIL:sweep_equal \
+  sweeper_mutant:store_flip:FAIL:sweep_equal+entry_equal \
   sweeper_mutant:rtl_assertions_only:FAIL:sweep_equal \
   sweeper_mutant:no_alternation:FAIL:sweep_equal \
   sweeper_mutant:no_empty_after_reset:FAIL:sweep_equal \
-  sweeper_mutant:netlist_store_flip:FAIL:sweep_equal \
+  sweeper_mutant:netlist_store_flip:FAIL:sweep_equal+entry_equal \
   queue_reset:proof:PASS \
   queue_reset:count_kept:FAIL:empty_after_reset \
   bank_conditions:proof:PASS \
@@ -105,7 +107,7 @@ proof: formal-tools formal-copies
 	  elif grep -q 'successful proof by k-induction' $$dir.log; then reached="k-induction $$(awk '$$1 == "depth" { print $$2 }' $$dir/config.sby)"; \
 	  else reached=$$(grep -o 'frame [0-9]*' $$dir/engine_0/logfile.txt 2>/dev/null | tail -1); fi; \
 	  named=yes; \
-	  if [ -n "$$property" ]; then echo "$$traces" | grep -q "[.]$$property at" || named=no; fi; \
+	  if [ -n "$$property" ]; then echo "$$traces" | grep -qE "[.]($$(echo "$$property" | tr '+' '|')) at" || named=no; fi; \
 	  if [ "$$status" = "$$expect" ] && [ $$named = yes ]; then good=$$((good + 1)); verdict=ok; \
 	  else bad=$$((bad + 1)); verdict=MISSED; echo "MISSED $$file $$task: status $$status, property named: $$named (log $$dir.log)"; fi; \
 	  printf '%-16s %-21s %-8s %-8s %-19s %-17s %8s %s\n' $$file $$task $$expect $$status "$${property:--}" "$${reached:--}" $$seconds $$verdict >> $$results; \

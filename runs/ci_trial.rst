@@ -136,3 +136,15 @@ RTL. The earlier proofs of the ECO had been run on tools.mk directly. The
 ECO's rules now name its netlist, the thread count is the flow's again,
 and ``make eco_equivalence`` proves the ECO's netlist in 1 min 41 s
 (commit after 660c5e8).
+
+T9, commit fadd585
+------------------
+
+A clean clone of commit fadd585, as T7. The formal proofs passed 17 of 18:
+for the store-flip mutant of the sweeper, which must fail the miter, abc
+pdr named the assertion ``entry_equal`` where every earlier run had named
+``sweep_equal``. The flip breaks both, so either shows the mutant caught;
+the two store-flip tasks now take either name (commit c6df289), and
+``make proof`` then passed 18 of 18 three times in a row, while a task
+given two wrong names is still missed. The trial was stopped after 12 min,
+since make starts no new target after a failure.

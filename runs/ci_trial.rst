@@ -148,3 +148,17 @@ the two store-flip tasks now take either name (commit c6df289), and
 ``make proof`` then passed 18 of 18 three times in a row, while a task
 given two wrong names is still missed. The trial was stopped after 12 min,
 since make starts no new target after a failure.
+
+T10, commit c6df289
+-------------------
+
+A clean clone of commit c6df289, as T7, with the flow started beside the
+first function checks. ``.ci/run`` exited 0 in 24 min 58 s. The unit tests
+(131), the formal proofs (18 of 18), the stamp-wrap run and the reference
+model's 1.1 tests (17) passed. The function checks of 1.0 and 1.1 each
+passed design, bench (16 of 16), coverage (3 of 3) and mutants (2 of 2).
+The 1.0 flow and its checks, the early sign-off run and both equivalence
+jobs passed, and the flow's DEF is run REL's byte for byte (59934a4f...).
+The ECO stage, its flow checks (setup +72.4 ps at SS, hold +11.9 ps at FF,
+0 router violations) and both jobs of its equivalence with the patched RTL
+passed, and its DEF equals run E11's byte for byte (9e9d5218...).

@@ -25,7 +25,7 @@ made. The figures below are those of the 1.1 ECO layout of commit
 `make eco_equivalence`; **V11** `make eco_views`; **ST2** and **SL1** the
 sign-off command's timing and layout checks of the ECO configuration
 (`signoff run --only`); **FN2** the function checks of that configuration
-in a clean clone; **T7** the CI trial. Where 1.1 has no figure yet, the 1.0 figure of run
+in a clean clone; **T7** and **T10** the CI trials (runs/ci_trial.rst). Where 1.1 has no figure yet, the 1.0 figure of run
 REL stands and is marked so. Slack, skew and power rest on SRAM views that
 are typical only (derated 10%), so they are estimates where a path meets an
 SRAM.
@@ -38,7 +38,7 @@ SRAM.
 | `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps, as 1.0 | E11, own check |
 | slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | ST2 |
 | throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN2 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control | FN2, T7 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control | FN2, T7, T10 |
 | planted faults of the capacity pulse | each fails a check | 3 of 3 fail the bench | FN2 |
 | SLVT share | <= 28% of cells | 7.6% of 162,251 logic cells | E11, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | E11, own check |
@@ -73,6 +73,10 @@ mutants, faults).
 Open for 1.1: gatesim, power, IR drop and the goals of the ECO
 configuration, which only a whole run makes here; the whole `--record` run
 and then the `--release` run from clean checkouts, each about four hours.
+
+CI trial T10, `.ci/run` from a clean clone of c6df289 in a bare
+environment, passed in 24 min 58 s, with 1.0's flow DEF byte for byte and
+the ECO's DEF equal to run E11's.
 
 Weaknesses of 1.0 (doc/release.rst) stand for 1.1. The ECO adds these. The
 flow's setup slack at SS fell from +80.0 to +72.4 ps and sign-off's from

@@ -8,7 +8,7 @@ specification, section Release 1.1) by hand edits on 1.0's final database,
 checkout, whose DEF is run REL's byte for byte (sha256 59934a4f...), and ran
 at 8 threads. Each run took 20 s to 3 min. Runs E1 to E11 were made on
 commits 6270c5d to 9ae83aa and their working trees; E11 is the ECO as
-committed in the commit after 9ae83aa, and ``make eco_layout`` repeats each
+committed in ca88825, and ``make eco_layout`` repeats each
 run byte for byte (E8's DEF had sha256 ed021e58... in two runs).
 
 Start check

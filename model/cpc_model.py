@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of Trough-CPC whole transactions: traffic, bank queues, sizing."""
+"""Reference model of Trough-CPC whole transactions: traffic, bank queues, fault collection, sizing."""
 
 import argparse
 import multiprocessing
@@ -316,6 +316,110 @@ def count_conflicts(traffic, num_banks, timeout=DEFAULT_TIMEOUT):
             held_until[slot] = cycle + DAT_DELAY
     return conflicts, marked
 
+
+
+# fault collection
+
+READ_SLOT = 3
+CAPACITY_CONFLICT = 1
+CAPACITY_DROPPED = 2
+CAPACITY_HELD = 3
+COUNT_LIMIT = 255
+
+
+def next_in_turn(asking, last, num_banks):
+    """The lowest asking bank above last, else the lowest; last is -1 after a reset."""
+    for step in range(1, num_banks + 1):
+        bank = (last + step) % num_banks
+        if asking[bank]:
+            return bank
+    return -1
+
+
+def collect(capacity, faults=(), num_banks=16, cap_last=-1, fault_last=-1):
+    """Records in the order fault collection writes them, from an idle start.
+
+    capacity holds (bank, time, count, code) for capacity events, with the
+    time that a record of their own would have: the check cycle, or the tap
+    cycle + 4 for drops. faults holds (bank, time) for fault records. Cycles
+    count from the main reset, so a cycle whose count is 3 modulo 8 is the
+    store's read slot. Each result is a dict with kind ("fault" or
+    "capacity"), bank, time, count, code and taken, the cycle in which the
+    record is copied into the record register.
+    """
+    events = {}
+    for bank, at, count, code in capacity:
+        if (at, bank) in events:
+            old_count, old_code = events[(at, bank)]
+            # a checked event of the cycle goes ahead of its drops
+            events[(at, bank)] = (old_count + count, code if code != CAPACITY_DROPPED else old_code)
+        else:
+            events[(at, bank)] = (count, code)
+    fault_at = {(at, bank) for bank, at in faults}
+    times = [at for at, _ in events] + [at for at, _ in fault_at]
+    if not times:
+        return []
+    first, last = min(times), max(times)
+
+    shown = [None] * num_banks      # waiting capacity record: [time, count, code]
+    asking = [False] * num_banks    # the request view, one cycle old
+    taking = [False] * num_banks
+    waiting = [None] * num_banks    # fault record time, asked for from the next cycle
+    held = False                    # the record register holds a record
+    written = []
+    cycle = first - 1
+    while True:
+        read_slot = cycle % 8 == READ_SLOT
+        blocked = held and read_slot
+        any_waiting = any(at is not None for at in waiting)
+
+        # into the record register: a take, else a fault record
+        grant = -1
+        if any(taking):
+            bank = taking.index(True)
+            at, count, code = shown[bank]
+            written.append({"kind": "capacity", "bank": bank, "time": at, "count": count,
+                            "code": code, "taken": cycle})
+        elif any_waiting and not blocked:
+            grant = next_in_turn([at is not None for at in waiting], fault_last, num_banks)
+            fault_last = grant
+            written.append({"kind": "fault", "bank": grant, "time": waiting[grant], "count": 1,
+                            "code": 0, "taken": cycle})
+
+        # a take starts, to be in the next cycle
+        start = -1
+        if any(asking) and not any_waiting and not any(taking) and not blocked:
+            start = next_in_turn(asking, cap_last, num_banks)
+            cap_last = start
+
+        # the next cycle
+        held = any(taking) or grant >= 0 or blocked
+        if grant >= 0:
+            waiting[grant] = None
+        for bank in range(num_banks):
+            count, code = events.get((cycle + 1, bank), (0, None))
+            asking[bank] = shown[bank] is not None and not taking[bank]
+            if asking[bank]:
+                shown[bank][1] = min(COUNT_LIMIT, shown[bank][1] + count)
+            elif count:
+                shown[bank] = [cycle + 1, min(COUNT_LIMIT, count), code]
+            else:
+                shown[bank] = None
+            taking[bank] = bank == start
+            if (cycle, bank) in fault_at:
+                waiting[bank] = cycle
+        cycle += 1
+        busy = held or any(taking) or any(asking) or any(s is not None for s in shown) \
+            or any(at is not None for at in waiting)
+        if cycle > last and not busy:
+            return written
+
+
+def capacity_pulses(written, pulse_enable=lambda cycle: True):
+    """fault_pulse cycles of the records: a fault's, and a new capacity record's
+    when CTRL bit 4 is set in the cycle of its time."""
+    return sorted({record["time"] + 1 for record in written
+                   if record["kind"] == "fault" or pulse_enable(record["time"])})
 
 # sizing sweep
 

@@ -43,6 +43,7 @@ module cpc_error_unit
   output logic                     check_en,
   output logic                     timeout_en,
   output logic                     cap_en,
+  output logic                     cap_pulse_en,
   output logic [TIMEOUT_W-1:0]     timeout
 );
 
@@ -57,6 +58,7 @@ module cpc_error_unit
   localparam logic [7:0] ADDR_CONFIG = 8'h04;
   localparam logic [3:0] SNAPSHOT_PAGE = 4'h1;
   localparam int CTRL_SNAPSHOT_BIT = 3;
+  localparam int CTRL_PULSE_BIT = 4;
   localparam logic [TIMEOUT_W-1:0] TIMEOUT_RESET = TIMEOUT_W'(320);
   localparam logic [31:0] CONFIG_VALUE = {8'd0, 8'(SCAN_CHAINS), 8'(QUEUE_DEPTH), 3'd0, 5'(NUM_BANKS)};
 
@@ -204,13 +206,22 @@ module cpc_error_unit
     end
   end
 
+  // CTRL bit 4, added in revision 2 without a clock gate
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cap_pulse_en <= 1'b0;
+    end else if (cfg_write & (cfg_addr == ADDR_CTRL)) begin
+      cap_pulse_en <= cfg_data[CTRL_PULSE_BIT];
+    end
+  end
+
   // register read
   assign snapshot_page = {{(15 - COUNTERS){32'd0}}, snapshot};
 
   always_comb begin
     read_value = '0;
     case (cfg_addr)
-      ADDR_CTRL: read_value = {29'd0, cap_en, timeout_en, check_en};
+      ADDR_CTRL: read_value = {27'd0, cap_pulse_en, 1'b0, cap_en, timeout_en, check_en};
       ADDR_TIMEOUT: read_value = 32'(timeout);
       ADDR_STATUS: read_value = {30'd0, record_lost, any_bank_marked};
       ADDR_ID: read_value = DESIGN_ID;

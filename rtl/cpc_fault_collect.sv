@@ -16,6 +16,7 @@ module cpc_fault_collect
   input  logic                                        clk,
   input  logic                                        rst,
   input  logic                                        scan_en,
+  input  logic                                        cap_pulse_en,
 
   input  logic [NUM_BANKS-1:0]                        fault_valid,
   input  logic [NUM_BANKS-1:0][FAULT_FIELDS_W-1:0]    fault_fields,
@@ -358,12 +359,18 @@ module cpc_fault_collect
 
   capacity_record_finds_room: assert property (@(posedge clk) disable iff (rst) cap_moving |-> out_free);
 
-  // fault pulse: a fault or a timeout in any bank
+  // A capacity record is new in the cycle that loads its time, which is also
+  // the cycle after a take when a new record follows at once.
+  logic [NUM_BANKS-1:0] cap_new;
+
+  assign cap_new = cap_valid & (cap_seen_n | ~cap_took_n);
+
+  // fault pulse: a fault or a timeout in any bank, or a new capacity record
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_pulse <= 1'b0;
     end else begin
-      fault_pulse <= |(cnt_fault | cnt_timeout);
+      fault_pulse <= |(cnt_fault | cnt_timeout) | (cap_pulse_en & (|cap_new));
     end
   end
 

@@ -107,9 +107,9 @@ package cpc_pkg;
   // writable registers and the width of their fields
   localparam logic [7:0] CFG_ADDR_CTRL = 8'h00;
   localparam logic [7:0] CFG_ADDR_TIMEOUT = 8'h01;
-  localparam int CTRL_W = 4;
+  localparam int CTRL_W = 5;
 
-  localparam logic [31:0] DESIGN_ID = 32'h4350_4301;
+  localparam logic [31:0] DESIGN_ID = 32'h4350_4302;
 
   // counter increments from fault collection, per cycle
   localparam int INC_W = $clog2(NUM_BANKS + 1);

@@ -116,6 +116,7 @@ module trough_cpc
   logic                 check_en;
   logic                 timeout_en;
   logic                 cap_en;
+  logic                 cap_pulse_en;
   logic [TIMEOUT_W-1:0] timeout;
 
   // time base of the banks
@@ -298,6 +299,7 @@ module trough_cpc
     .clk              (clk),
     .rst              (strip_rst),
     .scan_en          (scan_en),
+    .cap_pulse_en     (cap_pulse_en),
     .fault_valid      (fault_valid),
     .fault_fields     (fault_fields),
     .fault_taken      (fault_taken),
@@ -369,6 +371,7 @@ module trough_cpc
     .check_en         (check_en),
     .timeout_en       (timeout_en),
     .cap_en           (cap_en),
+    .cap_pulse_en     (cap_pulse_en),
     .timeout          (timeout)
   );
 

@@ -59,12 +59,14 @@ package trough_cpc_tb_pkg;
   localparam bit [7:0] REG_RX_ERRORS = 8'h1A;
   localparam int NUM_COUNTERS = 11;
 
-  localparam bit [31:0] ID_VALUE = 32'h4350_4301;
+  localparam bit [31:0] ID_VALUE = 32'h4350_4302;
   localparam bit [31:0] CTRL_RESET = 32'h7;
+  localparam bit [31:0] CTRL_SNAPSHOT = 32'h8;
+  localparam bit [31:0] CTRL_PULSES = 32'h17;
   localparam bit [31:0] TIMEOUT_RESET = 32'd320;
 
   // writable fields
-  localparam int CTRL_WIDTH = 4;
+  localparam int CTRL_WIDTH = 5;
   localparam int TIMEOUT_WIDTH = 14;
 
   // link packet types

@@ -174,11 +174,12 @@ Plan review
        310 to 330 ps. An LVT tree on M5 and M6 can't be counted on to hold the
        limit.
      - medium
-     - The trunk runs on M7 and M6 at double width with SLVT buffers,
-       ``set_wire_rc -clock`` names the trunk layer, clock gates sit near
-       their leaves, and the macro clock pins hang on the register tree.
+     - The tree is built of SLVT buffers, with its wires at default width
+       and spacing on the clock routing layers. ``set_wire_rc -clock``
+       estimates them on M6, clock gates sit near their leaves, and the
+       macro clock pins hang on the register tree.
      - trial clock tree run (runs/)
-     - pass in run R (commit db5b4df): insertion 353.9, 270.4 and 224.6 ps, skew 54.6, 39.7 and 30.6 ps at SS, TT and FF, over the registers and the 34 SRAM clock pins (run 7 had failed skew at 71.3 ps)
+     - pass in run REL: skew 54.8 of 60 ps at SS (42.1 at TT, 39.9 at FF) and insertion 324.1 ps at SS, over the registers and the 34 SRAM clock pins; the trial tree of run R (commit db5b4df) had 54.6 ps, and run 7 had failed skew at 71.3 ps
 
 The review also recomputed the port and internal budgets and found them to
 close. Trough-CPC design specification, section Port timing budgets, gives

@@ -140,8 +140,11 @@ Evict            none                  Comp                (none read)
 Every snoop of the transaction is to a cluster other than the requester, at
 most once per cluster, and is answered by exactly one SnpResp from that
 cluster. A SnpResp to SnpUnique must give state I. A SnpResp to SnpShared must
-give I or SC. The completion must come after the last snoop response. For
-ReadUnique and CleanUnique every snooped cluster must have answered I.
+give I or SC. An answer is judged against the snoop kind that its request
+allows (SnpShared for ReadShared, SnpUnique for ReadUnique and CleanUnique),
+whatever snoop was applied under a mark. The completion must come after the
+last snoop response. For ReadUnique and CleanUnique every snooped cluster must
+have answered I.
 
 CopyBackData is not checked against the state that the writer held. A cluster
 whose WriteBack is held can be snooped by the open transaction meanwhile and
@@ -158,6 +161,7 @@ cluster on a line where it has a request open or held is a race fault.
 Events carry the requester and txn_id of their transaction, and an event whose
 requester and txn_id don't match the line's open transaction is judged against
 that transaction (a race fault), unless it belongs to a held request (above).
+An event of a held request while the line's transaction is open is race 3.
 While the line waits for a held request to be served, an event from a cluster
 with no request held is unexpected.
 
@@ -178,7 +182,8 @@ consistency  1, 2, 3, 4
 legality     1, 5, 2, 3, 4
 ===========  ==============
 
-A ReadShared granted UD, for example, is legality 2 and not legality 3.
+A ReadShared granted UD, for example, is legality 2 and not legality 3. A
+ReadShared granted UC after an answer other than I is legality 3.
 
 =====  ===========  ====  ===================================================
 class  name         code  case
@@ -218,20 +223,25 @@ record and no fault. The marks are set as follows.
 
 - Capacity conflict: a request whose entry holds another line. It is counted
   in ``CONFLICTS`` and in a capacity record, and marks the entry with a
-  conflict mark, which leaves part of the holding line judged (below).
+  conflict mark, which leaves part of the holding line judged (below). A
+  conflict on an entry whose mark covers every event leaves that cover.
 - Held-request overflow: a legal held request that finds the bank's
   held-request table full. It is counted in ``CONFLICTS`` and in a capacity
   record, and marks the entry for every event.
 - Dropped event: an event that finds its bank queue full. It is counted in
-  ``EVENTS_DROPPED`` and in a capacity record, and marks the whole bank.
+  ``EVENTS_DROPPED`` and in a capacity record, and marks the whole bank. Its
+  bank mark covers the checks of time t + 2 and later, where t is the drop's
+  time.
 - Main reset: the end of every main reset marks every bank.
 - A judged fault of classes 1 to 3 or 5, and every timeout free, marks its
   entry for every event.
 
 Capacity events are handled whatever the marks and the check enable. They
-are counted, recorded if capacity records are enabled, and set their mark,
-and under a mark they also count in ``EVENTS_MARKED``. Malformed flits are
-judged whatever the marks, since they need no history.
+are counted, recorded if capacity records are enabled, and set their mark. A
+conflict or held-request overflow under a mark also counts in
+``EVENTS_MARKED`` while the check enable is set, and a dropped event counts
+only in ``EVENTS_DROPPED``. Malformed flits are judged whatever the marks,
+since they need no history.
 
 Under an entry mark, an event is judged only when the mark is a conflict mark,
 the event is of the line that holds the entry, and its requester and txn_id
@@ -250,7 +260,8 @@ rule, so a completion that is not judged still completes its transaction.
 A held request that overflowed has a pending bit but no place in the table.
 Its events are not judged and restart the entry's mark, and its completion
 clears the pending bit, which frees the entry or leaves it waiting for the
-next held request.
+next held request. While another transaction of the line is open, its events
+are race 3.
 
 An entry mark is in force while its age in units of 64 cycles is at most the
 TIMEOUT value ``T``. A bank mark lasts ``T`` + 258 units, which is one
@@ -276,9 +287,11 @@ Each bank has a queue of ``QUEUE_DEPTH`` events. A place freed by an issue
 takes a new event at the same edge. A queue that is full drops the events
 that don't fit, the later taps' events first in the order above.
 
-Each bank has a sweeper that visits its 256 entries in turn. It takes an issue
-slot when the queue is empty, and after 31 slots without a sweep it takes the
-next slot anyway, so a whole pass takes at most 16,384 cycles. A forced sweep
+Each bank has a sweeper that visits its 256 entries in turn. Each sweeper
+starts at entry 0, with its slot count at 0, when the internal reset ends. It
+takes an issue slot when the queue is empty, and after 31 slots without a
+sweep it takes the next slot anyway, so a whole pass takes at most 16,384
+cycles. A forced sweep
 comes only after 31 slots in a row went to events, which is bank contention.
 It can delay an event that found the queue empty by one slot, so that its
 pulse comes up to cycle c + 11. The reference model sees about 550 such events
@@ -335,9 +348,12 @@ transaction (timeout 1) or from the held request that timed out (timeout 2),
 and its cluster, channel and state are 0.
 
 Capacity records have class 8 and code 1 (conflict), 2 (dropped event) or 3
-(held-request overflow). Each bank keeps at most one capacity record waiting.
-Further capacity events of that bank add to its count until fault collection
-takes the record (below), and an event after the take starts a new record.
+(held-request overflow). A capacity record holds the fields of the event that
+started it. A conflict or overflow goes before drops of the same time, and the
+drops of one cycle go in lane order. Each bank keeps at most one capacity
+record waiting. Further capacity events of that bank add to its count until
+fault collection takes the record (below), and an event after the take starts
+a new record.
 
 The time of a fault or timeout record is the cycle of its check, which is the
 cycle before its ``fault_pulse``. A capacity record has the cycle in which its
@@ -358,8 +374,9 @@ same edge. Fault and timeout records go ahead of capacity records:
 - A capacity record of time r asks to be taken from cycle r + 1. A take
   starts in cycle s when no fault record waits in s (one copied in s
   included), no take is in s, and the register doesn't hold a record in a
-  read slot. The take is in cycle s + 1, at whose end the record is copied
-  into the register.
+  read slot. The round robin picks among the records that ask in cycle s.
+  The take is in cycle s + 1, at whose end the record is copied into the
+  register.
 - Each kind has its own round robin. It picks the lowest waiting bank above
   the one it picked last, else the lowest, and starts at bank 0 after a main
   reset.
@@ -383,9 +400,9 @@ high in cycle n + 1 when cycle n has a fault, a timeout or a pulsed capacity
 record, so a fault and a capacity record of one cycle, or the records of
 several banks, give one high cycle. A record pulses when bit 4 is set in the
 cycle of its time. A CTRL write that takes effect at edge E + m therefore
-applies to the records of time m and later, and SNAP_CYCLE reads m - 1 when
-the write takes a snapshot. With CTRL bit 2 clear there is no capacity record,
-so there is no capacity pulse either.
+applies bit 4 to the records of time m and later, and SNAP_CYCLE reads m - 1
+when the write takes a snapshot. With CTRL bit 2 clear there is no capacity
+record, so there is no capacity pulse either.
 
 Each bank holds one fault record waiting. A fault record that finds it taken
 is lost (the older is kept) and counted in ``RECORDS_LOST``. The store keeps
@@ -479,14 +496,22 @@ Registers 0x10 to 0x1A are 32 bits. The counters 0x11 to 0x1A wrap, and they
 count from 0 after a main reset. A read of 0x10 to 0x1A returns the value
 copied by the last snapshot, which copies every counter in the same ``clk``
 cycle. The copy holds exactly the bank events whose record time is at most
-SNAP_CYCLE - 3. Any other address reads 0. STATUS bit 1 is set by any increment of ``RECORDS_LOST`` or ``REPORTS_LOST``
-and cleared only by a main reset.
+SNAP_CYCLE - 3, but ``EVENTS_DROPPED`` holds the drops of time at most
+SNAP_CYCLE - 2, because a drop's count reaches fault collection one cycle
+before its time. Any other address reads 0. A read of STATUS that takes
+effect at edge E + m shows in bit 0 whether a bank mark covered the checks of
+time m - 2. STATUS bit 1 is set by any increment of ``RECORDS_LOST`` or
+``REPORTS_LOST`` and cleared only by a main reset.
 
 A configuration write takes effect at the fourth or fifth rising edge of
 ``clk`` after the ``link_clk`` edge that took its last word, and a snapshot is
-taken at that edge. A TIMEOUT change applies at once to every open
-transaction, held request and mark. A mark that already ended because its age
-passed the limit is not revived by a later increase.
+taken at that edge. For a write that takes effect at edge E + m, CTRL bits 0
+to 2 apply to the checks and capacity records of time m + 1 and later, and bit
+4 as given in section Records. A TIMEOUT change reaches the checks, sweeps and bank
+marks of time m + 3 and later, because the banks' time base loads at read
+edges, and from then on applies to every open transaction, held request and
+mark. A mark that already ended because its age passed the limit is not
+revived by a later increase.
 
 Resets
 ------
@@ -503,6 +528,9 @@ the internal reset is low from cycle 259, and every bank is marked in cycle
 259. The first flit taken is one valid in cycle 259, at edge E + 260. Flits
 before it are ignored and not counted. The configuration registers take their
 reset values, the counters restart from 0 and the record store is emptied.
+``fault_pulse`` can still rise at the first ``clk`` edge after ``rst_n``
+falls, for a fault or a pulsed capacity record of the cycle in which
+``rst_n`` fell, and is low from the second edge.
 
 Link reset (``link_rst_n``). The link domain's framers, the sequence number
 and both link outputs are reset. Let L be the first rising edge of
@@ -530,8 +558,9 @@ is low, and each of its sides leaves reset only after both resets are high.
 ``link_tx_valid`` as soon as ``link_rst_n`` is. Neither goes high for a new
 packet until both domains are out of reset. Either reset loses a register
 answer that waits or is queued for the link, and the complete configuration
-packets that wait to be applied (up to four, not counted). A reset of one
-domain alone has these effects on the other:
+packets that wait to be applied (up to four, not counted). A link reset that
+comes in the ``clk`` cycle before a write takes effect does not stop that
+write. A reset of one domain alone has these effects on the other:
 
 - Main reset alone: the link domain keeps its state. A report packet that has
   started is sent whole. A configuration packet whose first word was taken is

@@ -335,7 +335,8 @@ the full queue has no slot in which to write an entry mark. The bank mark is
 one register a bank. A drop or ``mark_all`` sets it with a stamp 258 units
 ahead of ``now_coarse``, and a grace bit holds it in force until the time base
 reaches that stamp. From then on it ends as an entry mark does, when its age
-exceeds T, so a TIMEOUT change applies to it at once. The register clears
+exceeds T, so a TIMEOUT change applies to it from the edge at which the
+banks' time base takes it (Trough-CPC interface, section Registers). The register clears
 itself in that cycle, so its 15-bit stamp can never wrap back into force.
 
 Time base
@@ -591,10 +592,13 @@ capacity take in flight and one busy store cycle in eight, so at 20 banks it
 is taken within 24 cycles. A capacity record's time follows the cycle count
 in fault collection until its bank shows the record, and then holds.
 
-Fault collection registers the banks' counter pulses and then their sums, so
-an increment reaches the counters two cycles after its bank event. The
-snapshot copies the counters at the edge where a configuration write lands,
-so it holds the events whose record time is at most SNAP_CYCLE - 3.
+A bank gives its counter pulses in the cycle of the event's record time, and
+its drop count one cycle before the drop's time. Fault collection registers
+the pulses and then their sums, and the counters add the sums at the next
+edge, so an event of record time t is counted from cycle t + 3 and a drop of
+time t from cycle t + 2. The snapshot copies the counters at the edge where a
+configuration write lands, so it holds the events whose record time is at
+most SNAP_CYCLE - 3 and the drops of time at most SNAP_CYCLE - 2.
 
 The store is a ring of 128 records in the two ``fakeram7_128x64`` macros. It
 takes writes in seven cycles of eight and keeps the eighth for a report read,
@@ -809,19 +813,18 @@ then 320 to 345 ps against the 380 ps limit (estimate), which leaves 35 to 60
 ps for detours around the macro columns and for balancing. An LVT tree on M5
 and M6 can't be counted on to hold the limit.
 
-The trunk therefore runs on M7 and M6 at double width with SLVT buffers, and
-``set_wire_rc -clock`` names the trunk layer so that placement and the tree
-builder estimate it as built. Double width halves the trunk's resistance for a
-modest rise in capacitance, which brings a repeated wire to about 0.36 ps/um,
-the trunk to about 135 ps and the insertion to about 265 to 280 ps, before the
-gain of the SLVT buffers (estimate). Clock gates sit near their leaves with
-at most about 32 flops each, and there are about 1,300 in the queues alone at
-depth 40.
+The tree is therefore built of SLVT buffers (BUFx4 to BUFx12f), with its
+wires at default width and spacing on the clock routing layers M4 to M7, and
+``set_wire_rc -clock`` gives placement and the tree builder a wire estimate
+on M6. Clock gates sit near their leaves with at most about 32 flops each, and
+there are about 1,300 in the queues alone at depth 40.
 
 Skew must stay within 60 ps across every flop, the 34 macro clock pins and the
-clock gates. The macro clock pins are given to the tree builder as sinks of
-the register tree, since it otherwise builds a separate macro tree whose skew
-to the registers is not balanced. The ``link_clk`` tree is small and rooted at
+clock gates. Skew is 54.8 ps of the 60 ps at SS, and insertion 324.1 ps
+against the 380 ps limit, in the signed-off layout of run REL and in the
+1.1 ECO layout of run E11. The macro clock pins are given
+to the tree builder as sinks of the register tree, since it otherwise builds a
+separate macro tree whose skew to the registers is not balanced. The ``link_clk`` tree is small and rooted at
 the west edge. Insertion and skew are measured on the trial placement: see the
 README and runs/.
 
@@ -927,20 +930,20 @@ expects and stops otherwise. The start must be 1.0's layout as run REL made
 it: the script writes the database's DEF back and compares its sha256 with
 run REL's.
 
-=====================================  =====  =============================================================
-change                                 cells  made from
-=====================================  =====  =============================================================
-CTRL bit 4 register and its next state 4      the enable of the clock gate of CTRL bits 0 to 2, which is
-                                              (address 0 and write) or reset, the reset and data bit 4
-CTRL bit 4 on a read of CTRL           3      the gate's address match, ORed in front of answer bit 4
-ID revision 2                          6      the address register, in front of answer bits 0 and 1
-capacity pulse                         13     each bank's record valid and record-time gate enable, in
-                                              eight AO22, two OR4 and one AO221 before the reset gate of
-                                              ``fault_pulse``, and two inverters for banks whose record
-                                              valid has no true-polarity net
-CTRL reserved bits                     1      data bit 4 leaves the CTRL write's reserved OR and joins the
-                                              read's OR through a new OR2
-=====================================  =====  =============================================================
+======================================  =====  =============================================================
+change                                  cells  made from
+======================================  =====  =============================================================
+CTRL bit 4 register and its next state  4      the enable of the clock gate of CTRL bits 0 to 2, which is
+                                               (address 0 and write) or reset, the reset and data bit 4
+CTRL bit 4 on a read of CTRL            3      the gate's address match, ORed in front of answer bit 4
+ID revision 2                           6      the address register, in front of answer bits 0 and 1
+capacity pulse                          13     each bank's record valid and record-time gate enable, in
+                                               eight AO22, two OR4 and one AO221 before the reset gate of
+                                               ``fault_pulse``, and two inverters for banks whose record
+                                               valid has no true-polarity net
+CTRL reserved bits                      1      data bit 4 leaves the CTRL write's reserved OR and joins the
+                                               read's OR through a new OR2
+======================================  =====  =============================================================
 
 That is 27 new cells, 27 new nets and 54 nets whose pins change, 81 nets in
 all, with no 1.0 cell removed, moved or resized. These are the ECO's goals in

@@ -677,7 +677,7 @@ class EntryChecker:
             current["answered"][cluster] = state
             return None
         if request is not None:
-            if set(current["answered"]) != current["snooped"]:
+            if any(cluster not in current["answered"] for cluster in current["snooped"]):
                 return ("consistency", 3)
             if COMPLETION[request] != opcode:
                 return ("legality", 5)

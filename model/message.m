@@ -342,7 +342,7 @@ begin
   if entry_request = UNKNOWN then
     return NO_FAULT;
   end;
-  if exists c: cluster_t do entry_snooped[c] != entry_answered[c] endexists then
+  if exists c: cluster_t do entry_snooped[c] & !entry_answered[c] endexists then
     return CONSISTENCY_3;
   end;
   if !completion_kind_allowed(entry_request, ev) then

@@ -33,7 +33,7 @@ module cpc_bank
   input  logic [FAULT_TIME_W-1:0]           time_low_n,
   output logic                              fault_valid,
   output logic [FAULT_FIELDS_W-1:0]         fault_fields,
-  input  logic                              fault_taken,
+  input  logic                              fault_grant,
   output logic                              cap_valid,
   output logic [CAP_FIELDS_W-1:0]           cap_fields,
   input  logic                              cap_taken,
@@ -634,7 +634,7 @@ module cpc_bank
   assign view_not_i_bits = entry_open ? b_not_i : '0;
   assign view_cluster_snooped = (view_snooped & cluster_bit) != '0;
   assign view_cluster_answered = (view_answered & cluster_bit) != '0;
-  assign view_answers_done = view_snooped == view_answered;
+  assign view_answers_done = (view_snooped & ~view_answered) == '0;
   assign view_not_i = view_not_i_bits != '0;
 
   // first broken rule, in the order race, consistency, legality
@@ -893,20 +893,21 @@ module cpc_bank
 
   // ---------------------------------------------------------------------
   // fault record: one waits for the collector, and a fault that finds it
-  // waiting is lost
+  // waiting is lost. The grant comes in the cycle that copies the record,
+  // so the place is free for a record that arrives at that edge.
 
   logic fault_new;
   logic fault_open;
 
   assign fault_new = event_fault || timeout_fault;
-  assign fault_open = !fault_valid || fault_taken;
+  assign fault_open = !fault_valid || fault_grant;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_valid <= 1'b0;
       cnt_records_lost <= 1'b0;
     end else begin
-      fault_valid <= fault_new || (fault_valid && !fault_taken);
+      fault_valid <= fault_new || (fault_valid && !fault_grant);
       cnt_records_lost <= fault_new && !fault_open;
     end
   end

@@ -20,7 +20,7 @@ module cpc_fault_collect
 
   input  logic [NUM_BANKS-1:0]                        fault_valid,
   input  logic [NUM_BANKS-1:0][FAULT_FIELDS_W-1:0]    fault_fields,
-  output logic [NUM_BANKS-1:0]                        fault_taken,
+  output logic [NUM_BANKS-1:0]                        fault_grant,
   output logic [FAULT_TIME_W-1:0]                     time_low_n,
   input  logic [NUM_BANKS-1:0]                        cap_valid,
   input  logic [NUM_BANKS-1:0][CAP_FIELDS_W-1:0]      cap_fields,
@@ -108,23 +108,22 @@ module cpc_fault_collect
   // fault records
   //
   // The request view is the banks' fault_valid one cycle old. A record is
-  // copied at the edge after its grant, and the bank learns of it from
-  // fault_taken a cycle later, so the bank is not asked again in the two
-  // cycles in which the view would still show the record already copied.
-  // The view is registered with those two grants already taken out, and the
-  // round robin's pick over it is registered beside it, so that the record
-  // selection starts from flops.
+  // copied at the edge after its grant, and the grant goes to the bank in
+  // its own cycle, so the bank frees its place at that edge and can load its
+  // next record there. The view need only leave out the bank just granted.
+  // It is registered with that grant taken out, and the round robin's pick
+  // over it is registered beside it, so that the record selection starts
+  // from flops.
   logic [NUM_BANKS-1:0] fault_after;
   logic [NUM_BANKS-1:0] fault_request;
   logic [NUM_BANKS-1:0] fault_pick;
-  logic [NUM_BANKS-1:0] fault_grant;
   logic [NUM_BANKS-1:0] after_next;
   logic [NUM_BANKS-1:0] request_next;
   logic fault_move;
 
   assign fault_move = out_free & ~cap_moving & (|fault_request);
   assign fault_grant = fault_move ? fault_pick : '0;
-  assign request_next = fault_valid & ~fault_grant & ~fault_taken;
+  assign request_next = fault_valid & ~fault_grant;
   assign after_next = fault_move ? banks_after(fault_grant) : fault_after;
 
   always_ff @(posedge clk) begin
@@ -132,12 +131,10 @@ module cpc_fault_collect
       fault_request <= '0;
       fault_after <= '0;
       fault_pick <= '0;
-      fault_taken <= '0;
     end else begin
       fault_request <= request_next;
       fault_after <= after_next;
       fault_pick <= round_robin(request_next, after_next);
-      fault_taken <= fault_grant;
     end
   end
 

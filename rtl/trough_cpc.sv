@@ -232,7 +232,7 @@ module trough_cpc
   logic [FAULT_TIME_W-1:0]                  time_low_n;
   logic [NUM_BANKS-1:0]                     fault_valid;
   logic [NUM_BANKS-1:0][FAULT_FIELDS_W-1:0] fault_fields;
-  logic [NUM_BANKS-1:0]                     fault_taken;
+  logic [NUM_BANKS-1:0]                     fault_grant;
   logic [NUM_BANKS-1:0]                     cap_valid;
   logic [NUM_BANKS-1:0][CAP_FIELDS_W-1:0]   cap_fields;
   logic [NUM_BANKS-1:0]                    cap_taken;
@@ -267,7 +267,7 @@ module trough_cpc
       .time_low_n   (time_low_n),
       .fault_valid  (fault_valid[b]),
       .fault_fields (fault_fields[b]),
-      .fault_taken  (fault_taken[b]),
+      .fault_grant  (fault_grant[b]),
       .cap_valid    (cap_valid[b]),
       .cap_fields   (cap_fields[b]),
       .cap_taken    (cap_taken[b]),
@@ -302,7 +302,7 @@ module trough_cpc
     .cap_pulse_en     (cap_pulse_en),
     .fault_valid      (fault_valid),
     .fault_fields     (fault_fields),
-    .fault_taken      (fault_taken),
+    .fault_grant      (fault_grant),
     .time_low_n       (time_low_n),
     .cap_valid        (cap_valid),
     .cap_fields       (cap_fields),

@@ -165,7 +165,9 @@ is sampled high. Every bank is then marked for T + 258 units of 64 cycles
 raised from history lost in the reset.
 
 A main reset alone leaves the link in step. A report that has started is sent
-whole, and the island needs no resynchronization. A link reset alone restarts
+whole, and the island needs no resynchronization. Both link outputs change
+only at ``link_clk`` edges, a falling reset included, so the island may
+sample them anywhere within their output budget. A link reset alone restarts
 the packet sequence number, and a configuration packet cut by it is
 discarded. Either reset also loses configuration packets that were taken but
 not yet applied, and register answers not yet sent, none of which is counted.

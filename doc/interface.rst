@@ -554,22 +554,32 @@ synchronizer; everywhere else the cycle is exact.
 
 Each asynchronous FIFO between the domains is held in reset while either reset
 is low, and each of its sides leaves reset only after both resets are high.
-``link_rx_ready`` falls as soon as either reset is asserted, and
-``link_tx_valid`` as soon as ``link_rst_n`` is. Neither goes high for a new
-packet until both domains are out of reset. Either reset loses a register
-answer that waits or is queued for the link, and the complete configuration
-packets that wait to be applied (up to four, not counted). A link reset that
-comes in the ``clk`` cycle before a write takes effect does not stop that
-write. A reset of one domain alone has these effects on the other:
+Let F be the first rising edge of ``link_clk`` at which ``rst_n`` or
+``link_rst_n`` is sampled low. ``link_rx_ready`` is low right after edge
+F + 1, and so is ``link_tx_valid`` when the reset is ``link_rst_n``. Both
+outputs change only right after rising edges of ``link_clk``, so a word
+offered at edge F or F + 1 moves if valid and ready are high, and both sides
+count it. At power-up they are unknown until edge F + 1. Neither goes high
+for a new packet until both domains are out of reset. Either reset loses a
+register answer that waits or is queued for the link, and the complete
+configuration packets that wait to be applied (up to four, not counted). A
+link reset reaches the main domain at the second or third rising edge of
+``clk`` after edge F + 1, and a write that takes effect before that edge is
+applied. A reset of one domain alone has these effects on the other:
 
 - Main reset alone: the link domain keeps its state. A report packet that has
-  started is sent whole. A configuration packet whose first word was taken is
-  completed after the main domain leaves reset, and then applied. Records
-  queued for the link are lost. The island needs no resynchronization.
+  started is sent whole. A configuration packet whose first word was taken
+  and whose last word is taken after edge F + 1 is completed after the main
+  domain leaves reset, and then applied. One whose last word is taken at edge
+  F + 1 or earlier is complete in the reset and is lost with the others.
+  Records queued for the link are lost. The island needs no
+  resynchronization.
 - Link reset alone: the main domain keeps its tables, configuration and
   counters. Every record queued for the link or being sent counts in
   ``REPORTS_LOST``, exactly. A record already read from the store for
-  reporting is not lost and is the first sent after the reset. A
+  reporting is not lost and is the first sent after the reset. Report
+  packets start again at edge L + 4 at the earliest, once the main domain
+  has flushed the tx FIFO and left its side of the FIFO reset. A
   configuration packet cut by the reset is discarded and not counted in
   ``RX_ERRORS``.
 

@@ -626,24 +626,39 @@ Resets
 ------
 
 Both resets are asynchronous inputs. The logic uses synchronous resets only,
-since the kit has no scan flop with an asynchronous reset. Each reset reaches
-the logic through ``cpc_reset_sync`` (asynchronous assertion, release on the
-second edge of its clock):
+since the kit has no scan flop with an asynchronous reset. Only the main
+domain is wholly reset by its own reset, so only there is a reset asserted at
+once, through ``cpc_reset_sync`` (asynchronous assertion, release on the
+second edge). The link domain keeps running through a main reset, and the tx
+FIFO's read pointer through a link reset, so both resets reach the link domain
+through ``cpc_sync``, whose two plain flops assert and release at
+``link_clk`` edges. The main domain takes a link reset the same way at
+``clk`` edges, from the link domain's own copy:
 
-======================  ============================  ============  =============================================
-synchronizer            input                         clock         resets
-======================  ============================  ============  =============================================
-main                    ``rst_n``                     ``clk``       the main domain, then the clear sweep
-link                    ``link_rst_n``                ``link_clk``  framers, sequence number, link outputs
-FIFO, main side         ``rst_n`` AND ``link_rst_n``  ``clk``       main side of both asynchronous FIFOs
-FIFO, link side         ``rst_n`` AND ``link_rst_n``  ``link_clk``  link side of both asynchronous FIFOs
-======================  ============================  ============  =============================================
+======================  ============================  ============  ==========  =============================================
+synchronizer            input                         clock         asserts     resets
+======================  ============================  ============  ==========  =============================================
+main                    ``rst_n``                     ``clk``       at once     the main domain, then the clear sweep
+link                    ``link_rst_n``                ``link_clk``  at an edge  framers, sequence number, link outputs
+main reset, link side   ``rst_n``                     ``link_clk``  at an edge  link side of both asynchronous FIFOs
+link reset, main side   the link synchronizer         ``clk``       at an edge  main side of both asynchronous FIFOs
+======================  ============================  ============  ==========  =============================================
 
-Each FIFO side thus asserts its reset as soon as either input goes low, and
-releases it two edges of its own clock after both are high. ``main_ready``
-(out of reset and past the clear sweep) crosses to the link domain through
+Each FIFO side is thus reset while either reset is seen in its own domain, and
+releases two edges of its own clock after both are high, the main side after
+a link reset two ``clk`` edges after the link side. ``main_ready`` (out of
+reset and past the clear sweep) crosses to the link domain through
 ``cpc_sync``. Until it is high, the link takes no new configuration packet
 and starts no new report packet.
+
+Two orderings keep a FIFO from being read on a pointer that a reset has
+cleared before the reading side sees that reset. The tx write pointer is
+reset one ``clk`` edge after the main reset rises, so the link side's copy of
+``rst_n`` is never behind it. The rx write pointer is reset one ``link_clk``
+edge after the link reset that the main side copies, so the main side sees
+that reset first. The same holds for the tx read pointer, which moves for the
+last time at the edge where the link reset rises, so the main side flushes
+the FIFO one ``clk`` edge after the pointer's copy has settled.
 
 The internal reset of the main domain, which is high through the clear
 sweep, is one register for the top, tap capture and decode, and has copies
@@ -672,13 +687,18 @@ The tx FIFO's read pointer is kept through the reset, and the main side
 flushes the FIFO once it has seen that pointer settle, counting the record
 packets left in it (``tx_flushed``) into ``REPORTS_LOST``. Since the
 serializer releases an entry only at the packet's last word, the packet cut
-by the reset is among them and the count is exact. The record in the error
-unit's report register was never in the FIFO, so it is the first sent after
-the reset.
+by the reset is among them and the count is exact. The serializer starts no
+packet after the reset until it sees the main side out of its FIFO reset,
+which comes after the flush, so a cut record is never sent. The record in
+the error unit's report register was never in the FIFO, so it is the first
+sent after the reset.
 
-The resets drive the link outputs without waiting for an edge.
-``link_rx_ready`` is gated by both synchronized resets and ``link_tx_valid``
-by the link one, and the synchronizers assert at once.
+The link outputs change only at ``link_clk`` edges. ``link_rx_ready`` is gated
+by the link domain's copies of both resets and ``link_tx_valid`` by its copy
+of the link reset, so each falls right after the second ``link_clk`` edge
+that samples its reset low. The island's flop sees them as they stood up to
+1.25 ns before its edge, and a word moves at an edge exactly where both sides
+see valid and ready high, a falling reset included.
 
 Modes and scan
 --------------
@@ -696,7 +716,7 @@ shift       10 ns           10 ns           ``scan_en`` = 1 by case analysis, ma
 Every logic flop is a scan flop. Each chain stays in one clock domain. Chain 0
 is on ``link_clk`` and chains 1 to K-1 on ``clk``, with K = ``SCAN_CHAINS``.
 Every clock gate is ``cpc_clock_gate`` on ICGx1 with its test enable on
-``scan_en``, so every gated flop shifts. The flops of the reset synchronizers
+``scan_en``, so every gated flop shifts. The flops of the main reset's synchronizers
 have an asynchronous reset and stay off the chains. ``scan_out`` is tied low
 in the RTL and the chains are stitched in the layout.
 

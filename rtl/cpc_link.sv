@@ -6,6 +6,12 @@
 // are reset by the link reset alone. A link reset alone must also count the
 // records it cuts, so the tx FIFO's read pointer is kept through it and the
 // main side flushes the FIFO once it sees that pointer settled.
+//
+// Only the main reset resets a whole domain, so only it is asserted at once,
+// and only in the main domain. The link domain keeps running through a main
+// reset, and its tx read pointer through a link reset, so both resets enter
+// it through plain synchronizers and act at link_clk edges. The main domain
+// sees a link reset the same way, at clk edges.
 module cpc_link
   import cpc_pkg::*;
 (
@@ -42,11 +48,12 @@ module cpc_link
 
   // resets
   logic main_rst;
-  logic link_rst_main;
-  logic fifo_rst_main;
   logic link_rst;
   logic main_rst_link;
+  logic link_rst_main;
+  logic fifo_rst_main;
   logic fifo_rst_link;
+  logic tx_write_rst;
 
   cpc_reset_sync u_main_rst_sync (
     .clk      (clk),
@@ -54,31 +61,40 @@ module cpc_link
     .rst_out  (main_rst)
   );
 
-  cpc_reset_sync u_link_rst_main_sync (
-    .clk      (clk),
-    .rst_n_in (link_rst_n),
-    .rst_out  (link_rst_main)
+  cpc_sync #(
+    .WIDTH (2)
+  ) u_link_resets_sync (
+    .clk (link_clk),
+    .d   ({~link_rst_n, ~rst_n}),
+    .q   ({link_rst, main_rst_link})
   );
 
-  cpc_reset_sync u_link_rst_sync (
-    .clk      (link_clk),
-    .rst_n_in (link_rst_n),
-    .rst_out  (link_rst)
-  );
-
-  cpc_reset_sync u_main_rst_link_sync (
-    .clk      (link_clk),
-    .rst_n_in (rst_n),
-    .rst_out  (main_rst_link)
+  // The main side takes the link domain's own reset rather than the pin, so
+  // that it sees the tx read pointer stopped by the time it flushes.
+  cpc_sync #(
+    .WIDTH (1)
+  ) u_link_rst_main_sync (
+    .clk (clk),
+    .d   (link_rst),
+    .q   (link_rst_main)
   );
 
   assign fifo_rst_main = main_rst | link_rst_main;
   assign fifo_rst_link = link_rst | main_rst_link;
 
+  // The tx write pointer is reset one clk edge after the main reset falls, so
+  // that the link side never sees it cleared before it sees the reset.
+  always_ff @(posedge clk) begin
+    tx_write_rst <= main_rst;
+  end
+
   // link side open for new packets
   logic main_ready_link;
   logic fifo_settled;
   logic link_open;
+  logic main_fifo_ready;
+  logic main_fifo_ready_link;
+  logic tx_open;
 
   cpc_sync #(
     .WIDTH (1)
@@ -88,10 +104,9 @@ module cpc_link
     .q   (main_ready_link)
   );
 
-  // One link cycle more after the FIFO reset ends, as margin for the write
-  // pointer flushed in the main domain to settle in its synchronizer. With it
-  // the flush (four clk periods) and the synchronizer (three link periods)
-  // fit in the minimum reset and its release for clk periods up to 1.875 ns.
+  // One link cycle more after the FIFO reset ends, so that the main side,
+  // which leaves its FIFO reset up to three clk edges after the link side,
+  // is out of reset before the first packet can complete.
   always_ff @(posedge link_clk) begin
     if (fifo_rst_link) begin
       fifo_settled <= 1'b0;
@@ -101,6 +116,22 @@ module cpc_link
   end
 
   assign link_open = fifo_settled & ~fifo_rst_link & main_ready_link;
+
+  // After a link reset, a report packet starts only once the main side has
+  // flushed the tx FIFO and left its reset, so that no cut record is sent.
+  always_ff @(posedge clk) begin
+    main_fifo_ready <= ~fifo_rst_main;
+  end
+
+  cpc_sync #(
+    .WIDTH (1)
+  ) u_main_fifo_ready_sync (
+    .clk (link_clk),
+    .d   (main_fifo_ready),
+    .q   (main_fifo_ready_link)
+  );
+
+  assign tx_open = link_open & main_fifo_ready_link;
 
   // rx: configuration packets
   logic              rx_write;
@@ -191,7 +222,7 @@ module cpc_link
     .DEPTH (FIFO_DEPTH)
   ) u_tx_fifo (
     .write_clk      (clk),
-    .write_rst      (main_rst),
+    .write_rst      (tx_write_rst),
     .write_flush    (tx_flush),
     .write_en       (tx_write),
     .write_data     ({tx_type, tx_addr, tx_payload}),
@@ -211,10 +242,11 @@ module cpc_link
     end
   end
 
-  // Flush in a FIFO reset. The link side stops moving the read pointer when
-  // the reset is asserted, and its synchronized copy here has settled three
-  // clk edges later, so the fourth edge counts what a link reset cut. In a
-  // main reset the write pointer and tx_flushed are reset instead.
+  // Flush in a FIFO reset. The link side's read pointer moves for the last
+  // time at the edge where its link reset rises, and link_rst_main follows
+  // that edge, so the pointer's copy here has settled one clk edge after it
+  // and the fourth edge counts what a link reset cut. In a main reset the
+  // write pointer and tx_flushed are reset instead.
   assign tx_flush = fifo_rst_main & (flush_wait == 2'd3);
 
   always_ff @(posedge clk) begin
@@ -245,7 +277,7 @@ module cpc_link
   cpc_link_tx u_tx (
     .clk           (link_clk),
     .rst           (link_rst),
-    .open          (link_open),
+    .open          (tx_open),
     .fifo_rst      (fifo_rst_link),
     .fifo_empty    (tx_empty),
     .fifo_data     (tx_read_data),

@@ -15,6 +15,34 @@ file mkdir [file join $out_dir reports]
 # track ends on a pin, stayed a gcell or two over at 15 to 25%. The
 # detailed router has closed with no violation at these settings.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.10
+# The gaps of 0.48 um between SRAMs stacked in a column hold a few M2 and
+# M4 tracks that end in the pin fields of both SRAMs' corners. Wires that
+# crossed a column there crowded its pin edge, so those layers are blocked
+# in the gaps and the wires cross on M6 with the rest. The blockage stops
+# 0.5 um short of the columns' edges, clear of the corner pins, which sit
+# 0.048 um from the gap.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set macros [lsearch -all -inline -not [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : ""} }] ""]
+set pin_clearance [ord::microns_to_dbu 0.5]
+set gap_count 0
+foreach lower $macros {
+    set lower_box [$lower getBBox]
+    foreach upper $macros {
+        set upper_box [$upper getBBox]
+        if {[$upper_box xMin] != [$lower_box xMin] || [$upper_box xMax] != [$lower_box xMax]} continue
+        set gap [expr {[$upper_box yMin] - [$lower_box yMax]}]
+        if {$gap <= 0 || $gap > [ord::microns_to_dbu 1.0]} continue
+        foreach layer {M2 M4} {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [expr {[$lower_box xMin] + $pin_clearance}] [$lower_box yMax] \
+                [expr {[$lower_box xMax] - $pin_clearance}] [$upper_box yMin]
+        }
+        incr gap_count
+    }
+}
+puts "grt: M2 and M4 blocked in $gap_count gaps between stacked SRAMs"
+
 set congestion_file [file join $out_dir reports 5_1_congestion.rpt]
 file delete $congestion_file
 # Nets are routed without timing weights (-critical_nets_percentage 0).

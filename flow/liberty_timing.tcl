@@ -11,6 +11,11 @@ if {$::env(SIDE) eq "block"} {
     read_stage final $corner
     read_spef [file join $out_dir final.spef]
     read_constraints
+    # The figures leave out the reconvergence credit, which the model has
+    # none of, so the worst path is chosen without it too. With the credit,
+    # an output whose register shares more of the tree with the reference
+    # register hid behind a later one.
+    set ::sta_crpr_enabled 0
 } else {
     read_lef $::env(TECH_LEF)
     foreach lef [concat $::env(SC_LEFS) $::env(MODEL_LEF)] {

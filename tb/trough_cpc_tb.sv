@@ -728,7 +728,8 @@ module trough_cpc_tb;
   bit rx_hold;
   int rx_gap_percent;
   bit rx_offered;
-  bit rx_ready_seen;
+  bit rx_moved;
+  bit rx_last_in_reset;
   real rx_last_taken_ns;
   bit rx_watch;
   real rx_watch_edge_ns;
@@ -743,11 +744,11 @@ module trough_cpc_tb;
   bit [31:0] tx_held_word;
 
   bit link_reset_flag;
-  bit main_reset_flag;
+  int main_reset_edges;
   bit idle_due;
   bit link_checks;
   int link_up_cycles;
-  int link_reset_cycles;
+  int link_reset_edges;
 
   pending_read_t pending_reads[$];
   pending_read_t orphan_reads[$];
@@ -766,11 +767,44 @@ module trough_cpc_tb;
     if (setup_word == SETUP_DONE)
       link_reset_flag = 1;
 
-  // link_rx_ready falls as soon as rst_n is asserted, so no word moves at
-  // a rising edge that follows the assertion.
-  always @(negedge rst_n)
-    if (setup_word == SETUP_DONE)
-      main_reset_flag = 1;
+  // Both resets reach the link outputs at link_clk edges. The outputs that a
+  // reset drops are low right after the second rising edge that samples it
+  // low, and a word offered at either of those edges moves for both sides.
+  localparam int RESET_EDGES = 2;
+
+  // A word moves at a rising link_clk edge where valid and ready are both
+  // high. The island counts the words that moved there, whatever a reset
+  // did to link_rx_ready since it last looked.
+  always @(posedge link_clk)
+    if (setup_word == SETUP_DONE) begin
+      rx_moved = (link_rx_valid === 1'b1 && link_rx_ready === 1'b1);
+      if (rst_n !== 1'b1)
+        main_reset_edges++;
+      else
+        main_reset_edges = 0;
+      if (link_rst_n !== 1'b1)
+        link_reset_edges++;
+      else
+        link_reset_edges = 0;
+    end
+
+  // early island
+
+  // In this mode the island's flop samples link_rx_ready ISLAND_SAMPLE_NS
+  // before each rising link_clk edge, which the 1.25 ns output budget
+  // allows, and its own sample decides whether a word moved. Each such
+  // decision is checked against the edge.
+  localparam real ISLAND_SAMPLE_NS = 1.0;
+
+  bit island_early;
+  bit rx_ready_early;
+  bit rx_out_of_step;
+
+  always @(negedge link_clk)
+    if (setup_word == SETUP_DONE && island_early) begin
+      #(LINK_HALF_NS - ISLAND_SAMPLE_NS);
+      rx_ready_early = (link_rx_ready === 1'b1);
+    end
 
   always @(negedge link_clk)
     if (setup_word == SETUP_DONE)
@@ -780,12 +814,19 @@ module trough_cpc_tb;
 
     // transfers at the rising edge just passed
     if (!link_reset_flag && link_rst_n === 1'b1) begin
-      if (rx_offered && rx_ready_seen && !main_reset_flag && rst_n === 1'b1) begin
+      if (island_early && rx_offered && rx_ready_early != rx_moved) begin
+        rx_out_of_step = 1;
+        fail($sformatf("link out of step at the rising link_clk edge at %0.3f ns: the island saw link_rx_ready %0d %0.1f ns before it, and word %h %s",
+                       $realtime - LINK_HALF_NS, rx_ready_early, ISLAND_SAMPLE_NS, rx_queue[0].data,
+                       rx_moved ? "moved" : "did not move"));
+      end
+      if (rx_offered && (island_early ? rx_ready_early : rx_moved)) begin
         rx_word_t word;
         word = rx_queue.pop_front();
         rx_taken++;
         rx_offered = 0;
         rx_last_taken_ns = $realtime;
+        rx_last_in_reset = main_reset_edges > 0;
         if (rx_watch) begin
           rx_watch = 0;
           rx_watch_edge_ns = $realtime - LINK_HALF_NS;
@@ -803,23 +844,21 @@ module trough_cpc_tb;
         link_reset_seen();
     end
     link_reset_flag = 0;
-    main_reset_flag = 0;
 
     // outputs as they stand for the next rising edge
-    rx_ready_seen = (link_rx_ready === 1'b1);
     tx_valid_seen = (link_tx_valid === 1'b1);
     tx_data_seen = link_tx_data;
     if (link_rst_n !== 1'b1) begin
       link_up_cycles = 0;
-      link_reset_cycles++;
-      if (link_reset_cycles > 1 && (link_rx_ready !== 1'b0 || link_tx_valid !== 1'b0))
-        fail($sformatf("link_rx_ready %b and link_tx_valid %b during the link reset", link_rx_ready, link_tx_valid));
+      if (link_reset_edges >= RESET_EDGES && (link_rx_ready !== 1'b0 || link_tx_valid !== 1'b0))
+        fail($sformatf("link_rx_ready %b and link_tx_valid %b during the link reset, %0d rising link_clk edges into it",
+                       link_rx_ready, link_tx_valid, link_reset_edges));
     end else begin
       link_up_cycles++;
-      link_reset_cycles = 0;
     end
-    if (rst_n !== 1'b1 && link_checks && link_rx_ready !== 1'b0)
-      fail($sformatf("link_rx_ready %b while rst_n is low", link_rx_ready));
+    if (rst_n !== 1'b1 && link_checks && main_reset_edges >= RESET_EDGES && link_rx_ready !== 1'b0)
+      fail($sformatf("link_rx_ready %b while rst_n is low, %0d rising link_clk edges into the reset",
+                     link_rx_ready, main_reset_edges));
     if (idle_due && tx_valid_seen && link_rst_n === 1'b1)
       fail("no idle link cycle after a report packet");
 
@@ -1193,14 +1232,14 @@ module trough_cpc_tb;
   endtask
 
   // Main reset of the minimum length, with a read offered from before its
-  // release
+  // release, once link_rx_ready has fallen
   task automatic main_reset_offering(bit [7:0] addr, output int ticket);
     real release_at;
     release_at = main_release_clear(next_clk_negedge($realtime + RESET_MIN_NS + 0.1));
     fork
       main_reset_at(release_at - RESET_MIN_NS, RESET_MIN_NS);
       begin
-        wait (rst_n === 1'b0);
+        wait (rst_n === 1'b0 && link_rx_ready === 1'b0);
         #0.1;
         rx_watch = 1;
         ticket = post_read(addr);
@@ -1606,6 +1645,111 @@ module trough_cpc_tb;
   // ---------------------------------------------------------------------
   // test: faults
 
+  // Fault records of one bank two cycles apart. A record waits from the
+  // cycle after its check and is copied into the record register in that
+  // cycle, so the bank's place is free again for its next check and neither
+  // record is lost. The pairs start in every phase of the store's round of
+  // eight cycles, each pair in a bank of its own.
+  task automatic records_two_cycles_apart();
+    localparam int PAIRS = 8;
+    localparam int SPACING = 18;
+    txn_t lines[2 * PAIRS];
+    int taps[2 * PAIRS];
+    int base;
+    int first_record;
+    int last;
+    bit want[int];
+    bit [31:0] status;
+
+    read_counters();
+    keep_counters();
+    base = cycle + 8;
+    base += base & 1;
+    first_record = fault_seen.size();
+    for (int k = 0; k < PAIRS; k++) begin
+      scenario_bank = (scenario_bank + 1) % NUM_BANKS;
+      for (int i = 0; i < 2; i++) begin
+        int index;
+        index = 2 * k + i;
+        lines[index] = make_txn(fresh_line(scenario_bank), 0);
+        lines[index].txn = 8'(i + 1);
+        taps[index] = base + SPACING * k + 2 * i;
+        expect_at(taps[index], snp(OP_SNP_SHARED, 1, lines[index]), CLASS_UNEXPECTED, 1,
+                  $sformatf("%s of two fault records two cycles apart in bank %0d", i == 0 ? "first" : "second",
+                            scenario_bank));
+        want[taps[index] + 8] = 1;
+      end
+    end
+    last = taps[2 * PAIRS - 1];
+    at = last;
+    drain();
+    check_pulses("records two cycles apart", want, base, last + 12);
+
+    // every record, in the order of its time
+    if (fault_seen.size() - first_record != 2 * PAIRS) begin
+      fail($sformatf("records two cycles apart: %0d fault records reported, %0d expected",
+                     fault_seen.size() - first_record, 2 * PAIRS));
+    end else begin
+      for (int index = 0; index < 2 * PAIRS; index++) begin
+        record_t r;
+        r = fault_seen[first_record + index].r;
+        if (r.tag != line_tag(lines[index].line) || r.entry != line_entry(lines[index].line) ||
+            r.stamp != taps[index] + 7) begin
+          fail($sformatf("records two cycles apart: record %0d reported is %s, expected line %010h of time %0d",
+                         index, record_text(r), lines[index].line, taps[index] + 7));
+          break;
+        end
+      end
+    end
+
+    read_counters();
+    check_value("records two cycles apart: FAULTS", counter_delta(C_FAULTS), 2 * PAIRS);
+    check_value("records two cycles apart: RECORDS_WRITTEN", counter_delta(C_RECORDS_WRITTEN), 2 * PAIRS);
+    check_value("records two cycles apart: RECORDS_LOST", counter_delta(C_RECORDS_LOST), 0);
+    check_value("records two cycles apart: REPORTS_LOST", counter_delta(C_REPORTS_LOST), 0);
+    read_reg(REG_STATUS, status);
+    check_value("records two cycles apart: STATUS (no bank mark, no record lost)", status, 0);
+  endtask
+
+  // A snoop on an idle line frees and marks its entry, and a ReadShared
+  // then opens under the mark. Its events apply their updates although one
+  // of them, a SnpResp from a cluster that was not snooped, would be
+  // consistency 1 and restarts the mark. The completion comes once the mark
+  // has ended and is judged. The one snooped cluster has answered and SC
+  // is a legal grant, so it is no fault, whoever else answered.
+  task automatic completion_after_an_unsnooped_answer();
+    localparam int T = 2;
+    txn_t t;
+    txn_t stray;
+
+    write_reg(REG_CTRL, 32'h5);
+    write_reg(REG_TIMEOUT, T);
+    read_counters();
+    keep_counters();
+    t = scenario_txn(0);
+    t.txn = 8'd1;
+    stray = make_txn(t.line, 7);
+    stray.txn = 8'd9;
+    at = cycle + 8;
+    step_fault(snp(OP_SNP_SHARED, 1, stray), CLASS_UNEXPECTED, 1, "snoop on an idle line, which marks its entry");
+    step(req(OP_READ_SHARED, t), 1);
+    step(snp(OP_SNP_SHARED, 2, t), 1);
+    step(rsp(OP_SNP_RESP, 2, ST_I, t), 1);
+    step(rsp(OP_SNP_RESP, 5, ST_I, t), 1);
+
+    // The restarted mark has ended 64 (T + 1) cycles after its check.
+    step(dat(OP_COMP_DATA, ST_SC, t), 320);
+    drain();
+    read_counters();
+    check_value("completion after an unsnooped answer: FAULTS", counter_delta(C_FAULTS), 1);
+    check_value("completion after an unsnooped answer: RECORDS_WRITTEN", counter_delta(C_RECORDS_WRITTEN), 1);
+    check_value("completion after an unsnooped answer: RECORDS_LOST", counter_delta(C_RECORDS_LOST), 0);
+    if (counter_delta(C_EVENTS_MARKED) < 1)
+      fail("completion after an unsnooped answer: EVENTS_MARKED did not count the SnpResp from cluster 5");
+    write_reg(REG_CTRL, CTRL_RESET);
+    write_reg(REG_TIMEOUT, 1);
+  endtask
+
   task automatic test_faults();
     txn_t t;
     txn_t u;
@@ -1918,6 +2062,9 @@ module trough_cpc_tb;
     check_fault_counters("faults", faults, 0, 0, 0, 0);
     check_value("faults: RECORDS_WRITTEN", counter_value[C_RECORDS_WRITTEN], faults);
     check_value("faults: REPORTS_LOST", counter_value[C_REPORTS_LOST], 0);
+
+    records_two_cycles_apart();
+    completion_after_an_unsnooped_answer();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2156,6 +2303,88 @@ module trough_cpc_tb;
     fail($sformatf("%s: expected records not seen within %0d cycles", what, limit_cycles));
   endtask
 
+  // Stalled transactions on neighbouring entries of an idle bank time out
+  // on consecutive sweeper slots, so their records are two cycles apart and
+  // neither may be lost. The requests are checked within one unit of 64
+  // cycles, so they age together. A pair whose ageing falls between its two
+  // visits times out a pass apart instead, so there are two pairs half a
+  // pass apart, and at least one of them ages clear of its visits.
+  task automatic timeouts_on_neighbouring_entries(int timeout_value);
+    int bank;
+    int low;
+    int entries[4];
+    txn_t stalled[4];
+    int start;
+    int first;
+    int first_record;
+    int together;
+    int found;
+    bit [31:0] stamps[4];
+    bit [31:0] status;
+
+    scenario_bank = (scenario_bank + 1) % NUM_BANKS;
+    bank = scenario_bank;
+    low = -1;
+    for (int e = 0; e < 127 && low < 0; e++)
+      if (!entry_used.exists(bank * 256 + e) && !entry_used.exists(bank * 256 + e + 1) &&
+          !entry_used.exists(bank * 256 + e + 128) && !entry_used.exists(bank * 256 + e + 129))
+        low = e;
+    if (low < 0) begin
+      fail($sformatf("bench: no free neighbouring entries in bank %0d", bank));
+      return;
+    end
+    entries = '{low, low + 1, low + 128, low + 129};
+    read_counters();
+    keep_counters();
+
+    // checks in cycles 23 to 29 of a unit
+    start = cycle + 8;
+    start += (16 - start % 64 + 64) % 64;
+    first = expects.size();
+    first_record = fault_seen.size();
+    for (int i = 0; i < 4; i++) begin
+      stalled[i] = make_txn(line_at(bank, entries[i]), i);
+      send_at(start + 2 * i, req(OP_READ_UNIQUE, stalled[i]));
+      expect_timeout(1, stalled[i], OP_READ_UNIQUE, start + 2 * i, timeout_value,
+                     $sformatf("stalled transaction on entry %02h of bank %0d", entries[i], bank), IDLE_PASS + 32);
+    end
+    at = start + 6;
+    wait_matched(first, 64 * (timeout_value + 1) + 2 * IDLE_PASS + 200, "timeouts on neighbouring entries");
+    drain();
+
+    // both records of a pair, and in the order of their times
+    found = 0;
+    for (int i = 0; i < 4; i++)
+      for (int k = first_record; k < fault_seen.size(); k++)
+        if (fault_seen[k].r.class_id == CLASS_TIMEOUT && fault_seen[k].r.bank == bank &&
+            fault_seen[k].r.entry == entries[i]) begin
+          stamps[i] = fault_seen[k].r.stamp;
+          found++;
+        end
+    for (int k = first_record + 1; k < fault_seen.size(); k++)
+      if (fault_seen[k].r.stamp < fault_seen[k - 1].r.stamp)
+        fail($sformatf("timeouts on neighbouring entries: record of time %0d reported after one of time %0d",
+                       fault_seen[k].r.stamp, fault_seen[k - 1].r.stamp));
+    if (found == 4) begin
+      together = 0;
+      for (int pair = 0; pair < 2; pair++)
+        if (stamps[2 * pair + 1] - stamps[2 * pair] == 2 || stamps[2 * pair] - stamps[2 * pair + 1] == 2)
+          together++;
+      note($sformatf("timeouts on neighbouring entries of bank %0d: entries %02h %02h %02h %02h at times %0d %0d %0d %0d",
+                     bank, entries[0], entries[1], entries[2], entries[3], stamps[0], stamps[1], stamps[2], stamps[3]));
+      if (together == 0)
+        fail("bench: timeouts on neighbouring entries: no pair timed out on consecutive sweeper slots");
+    end
+
+    read_counters();
+    check_value("timeouts on neighbouring entries: TIMEOUTS", counter_delta(C_TIMEOUTS), 4);
+    check_value("timeouts on neighbouring entries: RECORDS_WRITTEN", counter_delta(C_RECORDS_WRITTEN), 4);
+    check_value("timeouts on neighbouring entries: RECORDS_LOST", counter_delta(C_RECORDS_LOST), 0);
+    check_value("timeouts on neighbouring entries: REPORTS_LOST", counter_delta(C_REPORTS_LOST), 0);
+    read_reg(REG_STATUS, status);
+    check_value("timeouts on neighbouring entries: STATUS (no bank mark, no record lost)", status, 0);
+  endtask
+
   task automatic test_sweep();
     localparam int T = 2;
     localparam int LONG_T = 12;
@@ -2289,6 +2518,7 @@ module trough_cpc_tb;
     wait_matched(first, 64 * (T + 1) + 1200, "stalled transactions after the busy bank went idle");
 
     drain();
+    timeouts_on_neighbouring_entries(T);
     timeouts = 0;
     foreach (expects[i])
       timeouts++;
@@ -4050,6 +4280,99 @@ module trough_cpc_tb;
   // ---------------------------------------------------------------------
   // test: reset_main
 
+  // The early island offers a TIMEOUT write and a read, then a second write
+  // and a read. rst_n falls after the island's flop has seen link_rx_ready
+  // high for the edge at which the first write's first word is offered, and
+  // just before that edge. Both sides must count every word alike, and a
+  // main reset alone leaves the link in step, so the packets after the
+  // reset are applied and answered. The first write is completed after the
+  // reset and applied over TIMEOUT's reset value, unless its second word
+  // moved while the reset was already sampled low: the packet was then
+  // complete within the reset and is lost with it. With pause set the
+  // island holds the second word back until link_rx_ready has fallen.
+  task automatic main_reset_at_an_offered_word(bit pause, bit [31:0] first_value, bit [31:0] second_value);
+    localparam real BEFORE_EDGE_NS = 0.173;
+    string where;
+    bit [31:0] write_word;
+    bit [31:0] want;
+    bit [31:0] value;
+    int limit;
+    int tickets[2];
+    int words_before;
+    bit second_in_reset;
+    real edge_at;
+    real assert_at;
+    real release_at;
+
+    where = pause ? "reset_main at an offered word, paused" : "reset_main at an offered word";
+    wait_rx_taken(rx_pushed, {where, ": link idle before the early island"});
+    wait_link_quiet(8, 4000);
+    if (pending_reads.size() > 0)
+      fail($sformatf("bench: %s: a read still waits before the early island", where));
+    limit = read_limit_cycles;
+    read_limit_cycles = 1000;
+    island_early = 1;
+    rx_out_of_step = 0;
+
+    // The island offers the first word at the next falling edge, for the
+    // rising edge after it.
+    @(negedge link_clk);
+    #0.1;
+    edge_at = $realtime - 0.1 + 3.0 * LINK_HALF_NS;
+    write_word = {PKT_WRITE, 20'h0, REG_TIMEOUT};
+    words_before = rx_taken;
+    push_packet(write_word, first_value, pause);
+    tickets[0] = post_read(REG_TIMEOUT);
+    push_packet(write_word, second_value);
+    tickets[1] = post_read(REG_TIMEOUT);
+    assert_at = edge_at - BEFORE_EDGE_NS;
+    release_at = main_release_clear(assert_at + RESET_MIN_NS);
+    second_in_reset = 0;
+    fork
+      begin
+        wait (rx_taken >= words_before + 2);
+        second_in_reset = rx_last_in_reset;
+      end
+    join_none
+    fork
+      main_reset_at(assert_at, release_at - assert_at);
+      begin
+        #(assert_at - $realtime - 0.01);
+        if (!rx_offered || rx_queue[0].data !== write_word || !rx_ready_early)
+          fail($sformatf("bench: %s: the write's first word is not offered with link_rx_ready seen high", where));
+      end
+      if (pause) begin
+        wait (rx_hold);
+        wait (link_rx_ready === 1'b0);
+        @(negedge link_clk);
+        rx_hold = 0;
+      end
+    join
+    forgive_outstanding(0);
+    wait_main_up();
+
+    wait_answer(tickets[0], value, {where, ": read after the first write"});
+    want = second_in_reset ? TIMEOUT_RESET : first_value;
+    note($sformatf("%s: the first write's second word moved %s the reset, TIMEOUT %0d expected", where,
+                   second_in_reset ? "in" : "after", want));
+    check_value($sformatf("%s: TIMEOUT after the first write, whose second word moved %s the reset", where,
+                          second_in_reset ? "in" : "after"), value, want);
+    wait_answer(tickets[1], value, {where, ": read after the second write"});
+    check_value({where, ": TIMEOUT after the second write"}, value, second_value);
+    island_early = 0;
+    read_limit_cycles = limit;
+
+    // Only a link reset brings an island that fell out of step back, and
+    // the counters are read after it.
+    if (rx_out_of_step || pending_reads.size() > 0) begin
+      note($sformatf("%s: link reset to read the counters, the link being out of step", where));
+      link_reset();
+    end
+    read_counters();
+    show_counters(where);
+    check_value({where, ": RX_ERRORS"}, counter_value[C_RX_ERRORS], 0);
+  endtask
+
   task automatic test_reset_main();
     localparam int ORPHANS = 4;
     txn_t orphans[ORPHANS];
@@ -4187,6 +4510,9 @@ module trough_cpc_tb;
     drain();
     if (capacity_seen.size() == first_record)
       fail("reset_main: no capacity record after the reset");
+
+    main_reset_at_an_offered_word(0, 32'h64, 32'h2a);
+    main_reset_at_an_offered_word(1, 32'h65, 32'h2b);
   endtask
 
   // ---------------------------------------------------------------------
@@ -4241,7 +4567,7 @@ module trough_cpc_tb;
     fork
       link_reset();
       begin
-        wait (link_rst_n === 1'b0);
+        wait (link_rst_n === 1'b0 && link_rx_ready === 1'b0);
         #0.1;
         rx_watch = 1;
         ticket = post_read(REG_TIMEOUT);
@@ -4341,7 +4667,7 @@ module trough_cpc_tb;
         main_reset_at(main_at, RESET_MIN_NS);
         link_reset_at(link_at, RESET_MIN_NS);
         begin
-          wait (link_rst_n === 1'b0);
+          wait (link_rst_n === 1'b0 && link_rx_ready === 1'b0);
           #0.1;
           rx_watch = 1;
           ticket = post_read(REG_TIMEOUT);
@@ -4967,7 +5293,11 @@ module trough_cpc_tb;
     rx_hold = 0;
     rx_gap_percent = 0;
     rx_offered = 0;
-    rx_ready_seen = 0;
+    rx_moved = 0;
+    rx_last_in_reset = 0;
+    island_early = 0;
+    rx_ready_early = 0;
+    rx_out_of_step = 0;
     rx_last_taken_ns = 0.0;
     rx_watch = 0;
     rx_watch_edge_ns = 0.0;
@@ -4980,11 +5310,11 @@ module trough_cpc_tb;
     tx_must_hold = 0;
     tx_held_word = 0;
     link_reset_flag = 0;
-    main_reset_flag = 0;
+    main_reset_edges = 0;
     idle_due = 0;
     link_checks = 0;
     link_up_cycles = 0;
-    link_reset_cycles = 0;
+    link_reset_edges = 0;
     next_ticket = 0;
     expected_seq = 0;
     packets_received = 0;

@@ -152,6 +152,37 @@ def test_conflict_rate_near_one_percent():
     assert 0.8 < 100.0 * conflicts / 200_000 < 1.2
 
 
+# entry checker
+
+def open_read_shared(checker, line, snooped):
+    """Cluster 0's ReadShared, txn 1, with SnpShared to each snooped cluster."""
+    assert checker.judge("REQ", "ReadShared", 0, 0, 0x01, "-", line) is None
+    for cluster in snooped:
+        assert checker.judge("SNP", "SnpShared", cluster, 0, 0x01, "-", line) is None
+
+
+def test_completion_before_every_snoop_was_answered():
+    checker = model.EntryChecker(16, 4)
+    (line,) = model.lines_on(1, 0x12, 16, 1, seed=7)
+    open_read_shared(checker, line, (2, 3))
+    assert checker.judge("RSP", "SnpResp", 2, 0, 0x01, "I", line) is None
+    assert checker.judge("DAT", "CompData", 0, 0, 0x01, "SC", line) == ("consistency", 3)
+
+
+def test_completion_after_an_answer_from_a_cluster_not_snooped():
+    # Under a mark, a SnpResp of the open transaction from a cluster that was
+    # not snooped is applied although it breaks a rule, and a completion judged
+    # once the mark has ended asks only that every snooped cluster answered.
+    # The checker's marks never end, so the answer is put into the entry here.
+    checker = model.EntryChecker(16, 4)
+    (line,) = model.lines_on(1, 0x13, 16, 1, seed=8)
+    open_read_shared(checker, line, (2,))
+    assert checker.judge("RSP", "SnpResp", 2, 0, 0x01, "I", line) is None
+    _, entry = checker.entry(line)
+    entry["open"]["answered"][5] = "I"
+    assert checker.judge("DAT", "CompData", 0, 0, 0x01, "SC", line) is None
+
+
 # generated files
 
 def test_workload_file_matches_generator():

@@ -80,20 +80,26 @@ output_pct = [0.0, 40.0]
 # clock-domain crossings, all in the link
 [[crossing]]
 scheme = "synchroniser"
-from = ["rst", "u_link.u_rx_fifo.read_gray", "u_link.u_rx_fifo.write_gray", "u_link.u_tx_fifo.read_gray", "u_link.u_tx_fifo.write_gray"]
-reason = "the FIFOs' Gray pointers and the main domain's reset state, each through a two-flop synchronizer into the other clock"
+from = ["rst", "u_link.main_fifo_ready", "u_link.u_rx_fifo.read_gray", "u_link.u_rx_fifo.write_gray", "u_link.u_tx_fifo.read_gray", "u_link.u_tx_fifo.write_gray"]
+reason = "the FIFOs' Gray pointers, and the main domain's reset state and its FIFO side's, each through a two-flop synchronizer into the other clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "the main reset is synchronized into both clocks, asserted at once and released through two flops"
+reason = "the main reset is synchronized into clk by flops that it sets at once, since it resets that whole domain, and into link_clk by a plain two-flop synchronizer, since the link domain keeps running through it"
 
 [[crossing]]
 scheme = "reset"
 from = ["link_rst_n"]
 modes = ["func"]
-reason = "the link reset is synchronized into both clocks, asserted at once and released through two flops"
+reason = "the link reset enters only a plain two-flop synchronizer in link_clk, since the tx read pointer keeps running through it; the main domain takes that synchronizer's output through another"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_link.u_link_resets_sync.q[1]"]
+modes = ["func"]
+reason = "the main domain takes the link domain's copy of the link reset through a plain two-flop synchronizer, so it acts at clk edges and only after the tx read pointer has stopped"
 
 [[crossing]]
 scheme = "qualified"
@@ -106,3 +112,28 @@ scheme = "qualified"
 from = ["u_link.u_rx_fifo.storage"]
 to = ["u_link.cfg_addr", "u_link.cfg_data", "u_link.cfg_type"]
 reason = "a configuration FIFO word is read in clk only once the synchronized write pointer shows it written, and stays unchanged until the read pointer passes it"
+
+# test bugs planted in a copy, each of which the bench must catch
+[[fault]]
+patch = "tests/faults/capacity_ignores_enable.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capacity_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capacity_merged.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/record_place_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/answers_equal.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/link_resets_at_once.patch"
+fails = "bench"

@@ -3,25 +3,22 @@
 #   make ci          what CI runs on every landing
 #   make model       protocol models (outside CI)
 #   make proof       formal proofs of the sweeper's slot count
-#   make signoff     release 1.1 from a clean checkout: 1.0, the ECO, the views and
-#                    own checks of the ECO layout, then its whole sign-off
-#   make signoff_1_0 release 1.0 alone, as it was signed off
+#   make signoff     the design from a clean checkout: the flow, the views,
+#                    the own checks of the layout, then its whole sign-off
 
 SHELL := /bin/bash
 .DEFAULT_GOAL := ci
 
 include tools/tools.mk
 include tools/checks.mk
-include tools/eco.mk
 include model/model.mk
 include formal/formal.mk
 
 CI_OUT := build/ci
 SIGNOFF_CONFIG := signoff/trough_cpc.toml
-ECO_CONFIG := signoff/trough_cpc_1_1.toml
 PENDING := signoff/pending
 
-.PHONY: ci test test_1_1 function function_1_1 equivalence-ci signoff signoff_1_0
+.PHONY: ci test function equivalence-ci signoff
 
 test:
 	$(PYTHON) -m pytest -q tests
@@ -29,14 +26,6 @@ test:
 # lock, design, bench, coverage and mutants: the sign-off command's own checks
 function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
-
-# the reference model's tests of release 1.1, in the patched copy
-test_1_1: eco_src
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/tests/test_collect.py
-
-# the same checks of release 1.1, on the patched copy
-function_1_1: eco_src
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function_1_1
 
 # A failed proof passes only while signoff/pending lists it, and a listed
 # item that proves must leave the list.
@@ -49,23 +38,13 @@ equivalence-ci: $(FLOW_OUT)/final.odb
 	fi
 
 # Under make -j 2 the flow starts beside the first function checks.
-ci: test test_1_1 proof sim_stamp_wrap flow function eco_ci function_1_1 equivalence-ci early
+ci: test proof sim_stamp_wrap flow function equivalence-ci early
 
 # Every step runs even after one fails, so that a miss in the flow's or
 # the own checks still leaves a sign-off report; the target fails at the end.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory flow || status=1; \
-	$(MAKE) --no-print-directory eco_flow || status=1; \
-	$(MAKE) --no-print-directory eco_equivalence || status=1; \
-	$(MAKE) --no-print-directory eco_views || status=1; \
-	$(MAKE) --no-print-directory eco_own_checks || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
-
-signoff_1_0:
 	@status=0; \
 	$(MAKE) --no-print-directory flow || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \

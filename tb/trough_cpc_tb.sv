@@ -4280,6 +4280,12 @@ module trough_cpc_tb;
   // ---------------------------------------------------------------------
   // test: reset_main
 
+  // The early island's count of words at the offered write, and whether its
+  // second word moved in the reset. They are module variables, since a
+  // process forked from the test reads and sets them.
+  int offered_words_before;
+  bit offered_second_in_reset;
+
   // The early island offers a TIMEOUT write and a read, then a second write
   // and a read. rst_n falls after the island's flop has seen link_rx_ready
   // high for the edge at which the first write's first word is offered, and
@@ -4298,8 +4304,6 @@ module trough_cpc_tb;
     bit [31:0] value;
     int limit;
     int tickets[2];
-    int words_before;
-    bit second_in_reset;
     real edge_at;
     real assert_at;
     real release_at;
@@ -4320,18 +4324,18 @@ module trough_cpc_tb;
     #0.1;
     edge_at = $realtime - 0.1 + 3.0 * LINK_HALF_NS;
     write_word = {PKT_WRITE, 20'h0, REG_TIMEOUT};
-    words_before = rx_taken;
+    offered_words_before = rx_taken;
     push_packet(write_word, first_value, pause);
     tickets[0] = post_read(REG_TIMEOUT);
     push_packet(write_word, second_value);
     tickets[1] = post_read(REG_TIMEOUT);
     assert_at = edge_at - BEFORE_EDGE_NS;
     release_at = main_release_clear(assert_at + RESET_MIN_NS);
-    second_in_reset = 0;
+    offered_second_in_reset = 0;
     fork
       begin
-        wait (rx_taken >= words_before + 2);
-        second_in_reset = rx_last_in_reset;
+        wait (rx_taken >= offered_words_before + 2);
+        offered_second_in_reset = rx_last_in_reset;
       end
     join_none
     fork
@@ -4352,11 +4356,11 @@ module trough_cpc_tb;
     wait_main_up();
 
     wait_answer(tickets[0], value, {where, ": read after the first write"});
-    want = second_in_reset ? TIMEOUT_RESET : first_value;
+    want = offered_second_in_reset ? TIMEOUT_RESET : first_value;
     note($sformatf("%s: the first write's second word moved %s the reset, TIMEOUT %0d expected", where,
-                   second_in_reset ? "in" : "after", want));
+                   offered_second_in_reset ? "in" : "after", want));
     check_value($sformatf("%s: TIMEOUT after the first write, whose second word moved %s the reset", where,
-                          second_in_reset ? "in" : "after"), value, want);
+                          offered_second_in_reset ? "in" : "after"), value, want);
     wait_answer(tickets[1], value, {where, ": read after the second write"});
     check_value({where, ": TIMEOUT after the second write"}, value, second_value);
     island_early = 0;

@@ -604,6 +604,29 @@ module trough_cpc_tb;
     open_windows = kept;
   endfunction
 
+  // fault_pulse in a main reset
+  //
+  // A fault of the cycle in which rst_n falls may still raise fault_pulse at
+  // the first clk edge after the fall, but from the second edge the pulse is
+  // low. The pulse is sampled at the falling edge, as everywhere in the bench.
+  int reset_edges;
+
+  always @(negedge rst_n)
+    if (setup_word == SETUP_DONE && epoch > 0) begin
+      repeat (2) @(posedge clk);
+      reset_edges = 2;
+      if (rst_n !== 1'b0)
+        fail("bench: rst_n rose before the second clk edge of a main reset, fault_pulse not checked");
+      while (rst_n === 1'b0) begin
+        @(negedge clk);
+        if (fault_pulse !== 1'b0)
+          fail($sformatf("fault_pulse %b after clk edge %0d of the main reset from %0.3f ns, expected low from the second edge",
+                         fault_pulse, reset_edges, main_fall_ns));
+        @(posedge clk);
+        reset_edges++;
+      end
+    end
+
   function automatic string field_diff(string name, longint got, longint want);
     if (got == want)
       return "";
@@ -4517,6 +4540,26 @@ module trough_cpc_tb;
 
     main_reset_at_an_offered_word(0, 32'h64, 32'h2a);
     main_reset_at_an_offered_word(1, 32'h65, 32'h2b);
+
+    // A malformed flit in every cycle, each in the next bank, keeps
+    // fault_pulse high at every even edge, since all banks issue at the
+    // edges E + 2k. rst_n falls in an even cycle, so that without the reset
+    // the pulse would be high again at the second edge after the fall.
+    wait_until(FIRST_TAKEN + 4);
+    start = cycle + 8;
+    start += start & 1;
+    for (int i = 0; i <= NUM_BANKS; i++)
+      expect_at(start + i, bad_parity(snp(OP_SNP_SHARED, 1, make_txn(fresh_line(i % NUM_BANKS), 0))),
+                CLASS_MALFORMED, 1, "fault stream into a main reset");
+    wait_until(start + NUM_BANKS);
+    if (fault_pulse !== 1'b1)
+      fail($sformatf("bench: reset_main: fault_pulse low in cycle %0d of the fault stream, in which rst_n falls", cycle));
+    assert_at = clear_of_edges($realtime + 0.1);
+    if (assert_at >= clk_edge_after($realtime))
+      fail("bench: reset_main: rst_n does not fall in the even cycle of the fault stream");
+    main_reset_at(assert_at, next_clk_negedge(assert_at + RESET_MIN_NS + 0.1) - assert_at);
+    forgive_outstanding(0);
+    wait_main_up();
   endtask
 
   // ---------------------------------------------------------------------

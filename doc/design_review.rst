@@ -612,3 +612,72 @@ place of the reserved-bit check were found sound by the same reading.
      - sign-off's frozen check of the ECO configuration
      - pass in run ST1: every kept item unchanged, one change allowed on the
        clock tree
+
+Release 1.2 review
+------------------
+
+Three faults of the 1.0 RTL, which the 1.1 ECO kept, were found by working
+cases through the interface and the integration notes. Each is mended at
+its cause in the RTL that release 1.2 lays out again, and a bench test
+fails on the unmended RTL. Each mend's fault is also planted again in a
+copy by the sign-off configuration, which the bench must catch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix in the design
+     - covered by
+     - result
+   * - MF-1
+     - A bank that faults in cycle c and again in cycle c + 2 (two
+       SnpShared to free entries, CTRL 0x7) loses the second record and
+       counts it in ``RECORDS_LOST``. The bank learned of the copy of its
+       waiting record from a register a cycle after the copy edge, so the
+       next record found the place taken. Sweeps that time out entries on
+       consecutive slots lose timeout records the same way.
+     - high
+     - Fault collection gives each bank its grant in the grant's own cycle.
+       The bank frees the place at the copy edge, and the request view
+       leaves out only the bank just granted.
+     - ``test=faults`` (eight pairs two cycles apart, in every phase of the
+       store's round), ``test=sweep`` (two pairs of neighbouring entries
+       timing out); planted fault ``record_place_late``
+     - pass in run FN3; both tests fail on the unmended RTL (run MB), and
+       so does the planted fault (run PF)
+   * - MF-2
+     - A completion judged after a mark ended is consistency 3 when an
+       answer from a cluster that was never snooped was applied under the
+       mark, although every snooped cluster answered. The RTL asked that
+       the snooped and answered sets be equal.
+     - medium
+     - A completion is consistency 3 only while a snooped cluster has not
+       answered. The protocol model and the reference model's entry
+       checker use the same rule.
+     - ``test=faults`` (the case of the finding, TIMEOUT 2), the reference
+       model's tests; planted fault ``answers_equal``
+     - pass in run FN3; the test fails on the unmended RTL (run MB), and
+       so does the planted fault (run PF)
+   * - MF-3
+     - With the island's flop sampling ``link_rx_ready`` 1.0 ns before its
+       edge, a fall of ``rst_n`` 173 ps before the edge that took a header
+       dropped ready after the island saw it high. The two sides disagreed
+       on the word, and every later packet was made of halves of two. A link
+       reset reached the main side's FIFO controls, configuration register
+       and the kept tx read pointer without a clock edge in the same way.
+     - high
+     - Only the main domain takes its own reset at once. Both resets enter
+       the link domain, and the link reset the main domain, through plain
+       two-flop synchronizers, so the link outputs change only at
+       ``link_clk`` edges. The tx write pointer is reset one ``clk`` edge
+       late, and after a link reset the serializer waits for the main side
+       to leave its FIFO reset (Trough-CPC design specification, section
+       Resets).
+     - ``test=reset_main`` (an island that samples ready 1.0 ns early, a
+       main reset falling inside that time, two rounds); planted fault
+       ``link_resets_at_once``
+     - pass in run FN3; the test fails on the unmended RTL (run MB), and
+       so does the planted fault (run PF)

@@ -530,7 +530,9 @@ before it are ignored and not counted. The configuration registers take their
 reset values, the counters restart from 0 and the record store is emptied.
 ``fault_pulse`` can still rise at the first ``clk`` edge after ``rst_n``
 falls, for a fault or a pulsed capacity record of the cycle in which
-``rst_n`` fell, and is low from the second edge.
+``rst_n`` fell, and is low from the second edge. A fall within a flop's
+setup time of the first edge may be seen one edge later, as in any
+synchronizer.
 
 Link reset (``link_rst_n``). The link domain's framers, the sequence number
 and both link outputs are reset. Let L be the first rising edge of

@@ -93,6 +93,18 @@ E10  00:17  130,063   ECO, final          +72.4     0          +11.9    --      
                                                                                                    pulse tree in x2 cells
 E11  00:19  130,063   ECO, final          +72.4     0          +11.9    --        0    --          E10 with the slew report: the 1.1 ECO
                                                                                                    ("eco_1_1")
+L1   14:44  131,609   final               +99.7     0          +2.9     2         0    --          release 1.2, the mended RTL, a new
+                                                                                                   layout; two unconstrained first stages
+                                                                                                   ("layout_1_2")
+L2   14:54  131,609   final               +100.3    0          +11.5    2         0    --          input delay on the reset ports
+                                                                                                   (39d63d0)
+GT1  14:53  131,609   global route        +41.2     0          -17.3    0         --   --          global route alone on L2's tree, M2 and
+                                                                                                   M4 blocked in the SRAM gaps
+L3   14:59  131,609   final               +95.0     0          +11.4    0         25   --          GT1 to the ECO round: spacing at the
+                                                                                                   corner pins
+L4   15:03  131,609   final, views        +98.6     0          +11.6    0         0    --          blockage 0.5 um clear of the pin edges
+                                                                                                   (d432c0e); views, own checks and
+                                                                                                   equivalence pass
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

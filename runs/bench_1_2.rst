@@ -1,0 +1,69 @@
+Release 1.2 bench: tests of the three mends
+===========================================
+
+Each mend of release 1.2 (Trough-CPC design review, section Release 1.2
+review) got a bench test that was run on the unmended RTL, where it must
+fail, and on the mended RTL, where it must pass. The unmended RTL is
+release 1.1's, the RTL of commit 5881072.
+
+Runs
+----
+
+=====  ===================================================  ===========================================================
+run    what                                                 result
+=====  ===================================================  ===========================================================
+MB     the twelve runs in the simulator, seed 1, on the      on the unmended RTL faults, sweep and reset_main fail, each
+       unmended and on the mended RTL                        on its new test, and the other nine pass; on the mended RTL
+                                                             all twelve pass, in 0.7 to 2.6 s each
+PF     the planted faults of the three mends, each on a      record_place_late fails faults and sweep (30 failures
+       copy of the mended RTL                                each), answers_equal fails faults (4), and
+                                                             link_resets_at_once fails reset_main (12)
+FN3a   the sign-off command's function checks on commit      design passes; every bench run stops at time 0 with a
+       845e59a, in the working copy                          null pointer at reset_main's forked process
+FN3    the same checks within CI trial T11 (commit          design, bench 16 of 16, coverage 100% of lines and
+       28bb406)                                             branches, mutants 27 of 30 and 20 of 20 in control
+=====  ===================================================  ===========================================================
+
+The failing lines on the unmended RTL:
+
+.. code-block:: text
+
+   faults:     no record for expected fault 5.1 second of two fault records two cycles apart in bank 8 ...
+               RECORDS_LOST: expected 0, seen 8
+   sweep:      no record for expected fault 4.1 stalled transaction on entry 03 of bank 9
+   faults:     fault_pulse high in cycle 24768, but no fault is expected then
+               record that no injected fault explains: class 1 code 3 ...
+   reset_main: link out of step at the rising link_clk edge at 2434.058 ns: the island saw
+               link_rx_ready 1 1.0 ns before it, and word 10000001 did not move
+
+Run FN3a failed because the sign-off simulator cannot hand a process that a
+task forks the task's automatic variables. The island test's two shared
+variables moved into the module (commit 28bb406), and the twelve runs then
+passed in both simulators before run FN3 confirmed it.
+
+Mutants
+-------
+
+Run FN3 draws another set of mutants than release 1.1's runs, since the RTL
+changed. Two survivors are 1.0's (the stamp compare stuck at 1, covered by
+the stamp-wrap run, and a sweeper slot-count bit, covered by ``make
+proof``). The third is new: the top's reset synchronizer without the
+asynchronous set of its output, which makes the main domain's reset one
+``clk`` edge late after ``rst_n`` falls. No run looked at the second edge
+after a fall, which the interface gives for ``fault_pulse``.
+
+Run MT: every main reset after power-on now checks that ``fault_pulse`` is
+low from the second ``clk`` edge after the fall, and ``reset_main`` ends with
+a stream of malformed flits, one a cycle across the banks, into a reset that
+falls in an even cycle, so that the pulse would be high at that edge without
+the reset (commit 73e7b8e). A copy of the RTL whose top synchronizer lacks
+the asynchronous set fails ``reset_main`` in both simulators:
+
+.. code-block:: text
+
+   BENCH FAIL [3693.636 ns, cycle 710] fault_pulse 1 after clk edge 2 of the main reset from
+   3691.997 ns, expected low from the second edge
+
+The twelve runs pass on the RTL in both simulators (the sign-off
+simulator's build at -O0, seed 1). A whole run of the function checks with
+this test is still to be made.

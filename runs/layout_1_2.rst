@@ -1,0 +1,107 @@
+Release 1.2 layout: the mended RTL laid out again
+=================================================
+
+Release 1.2 mends three faults of the RTL that 1.0 and 1.1 share: a bank
+lost a fault record that arrived at the edge which copied its previous one,
+a completion after an answer applied under a mark was judged consistency 3,
+and each reset reached the other clock domain's logic and outputs without a
+clock edge. The mends change the banks, fault collection and the link's
+reset paths, far more than an ECO on the routed database could take, so the
+layout is a new run of the flow on the mended RTL. Runs L1 to L4 were made
+with ``make flow`` at 8 threads in a separate working copy, each on the
+sources named below, beside the whole sign-off run of release 1.1.
+
+Runs
+----
+
+===  =====================================  ========  =======  ========  =========  ===  =======
+run  sources                                setup SS  hold FF  overflow  unconstr.  DRC  skew SS
+===  =====================================  ========  =======  ========  =========  ===  =======
+L1   commit 39d63d0 without its change to   +99.7     +2.9     2         2          0    43.7
+     constraints/async.sdc
+L2   commit 39d63d0                         +100.3    +11.5    2         0          0    45.6
+L3   L2 with M2 and M4 blocked in the SRAM  +95.0     +11.4    0         0          25   43.9
+     gaps up to the columns' edges
+L4   commit d432c0e                         +98.6     +11.6    0         0          0    44.1
+===  =====================================  ========  =======  ========  =========  ===  =======
+
+Slack and skew are in ps. Slack is the flow's final report on the extracted layout, overflow
+counts gcells over capacity after global routing, "unconstr." endpoints
+without a timing check, and DRC the router's violations after the ECO
+round. Synthesis gave 131,609 cells, 58,984 of them registers, in every
+run.
+
+The new first stages
+--------------------
+
+Both resets now enter the link domain through plain two-flop
+synchronizers, whose first stages take ``rst_n`` and ``link_rst_n`` on
+their D inputs. Run L1's constraint check found those two inputs
+unconstrained: the ports had a maximum-delay bound but no arrival, so the
+bound never reached a D input. The ports now have an input delay of 0 on
+``link_clk``, which the bound replaces, and run L2 had no unconstrained
+endpoint.
+
+Overflow at the second SRAM column
+----------------------------------
+
+Runs L1 and L2 left two gcells one track over capacity, on M2 and on M4:
+
+.. code-block:: text
+
+   overflow_item Horizontal congestion at (128.8200, 105.4500) - (129.3900, 106.0200) on Layer -
+   overflow_item Horizontal congestion at (128.8200, 106.0200) - (129.3900, 106.5900) on Layer -
+
+Both sit at the east edge of the second SRAM column (the ``u_table_a``
+macros of banks 4 to 7, placed FN with their pins on the east edge), where
+the 0.48 um gap between the tables of banks 7 and 6 meets bank 6's first
+pins. Of the 33 nets there, four are bank 6's read data leaving its corner
+pins and most of the rest are nets of fault collection that cross the
+double column of banks 0 to 3 and 4 to 7 through the gap, from cells in the
+logic channel at x = 85 to 92 um to cells at x = 131 um. Fault collection
+is spread over the die in 1.0 as well; the new netlist only moved which
+nets take the gap. Trial GT1, global routing alone on run L2's clock-tree
+database with M2 and M4 blocked in every gap between stacked SRAMs, gave
+no overflow and +41.2 ps of setup at global route against +37.2 ps.
+
+Run L3 took the blockage through detailed routing. It reached the columns'
+edges, where each upper table's first pin lies 0.048 um above the gap, and
+the router left 25 spacing violations on M4, one at each such corner. Run
+L4 stops the blockage 0.5 um short of each edge and is clean.
+
+Checks of run L4
+----------------
+
+Each was made in the same working copy on L4's layout:
+
+=====  ==============================================  ==========================================================
+run    what                                            result
+=====  ==============================================  ==========================================================
+EQ12   ``make equivalence``                            routed netlist equal to the RTL, scan_en at 0
+V12    ``make views own_checks`` (commit 558a371 for   every view check and own check passes: Liberty models
+       the Liberty check)                              within 1.0 ps of the block, SLVT 7.3% of 161,632 logic
+                                                       cells, M6 15.4% and M7 13.2% of tracks for the grid, no
+                                                       shape above M7, 56 chains of 322 to 1,077 flops shifting,
+                                                       no unknown control output after reset
+CR12   ``signoff run --only crossings``                8 of 8 (after the main side's copy of the link reset got
+                                                       its own reset entry; the first try listed it as
+                                                       unlisted)
+EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 of 21, constrained 19 of 19,
+                                                       exceptions 3 of 3
+=====  ==============================================  ==========================================================
+
+V12's first Liberty check failed by 1.6 ps: the block's earliest link
+output at SS read 190.2 ps against the model's 183.6 ps. The block's report
+had chosen its worst path with the reconvergence credit, which the check
+then takes out, and so named ``link_tx_data[18]`` while the model, which has
+no credit, named ``link_tx_data[15]``. Chosen without the credit, the block
+names the same port and the two agree within 0.3 ps.
+
+What was not run
+----------------
+
+No sign-off check of L4's timing, electrical limits, layout, DRC, LVS,
+gate-level simulation, power or IR drop has been run, nor the sign-off
+command's planted-fault check. The whole sign-off runs of 1.2 are still to
+be made. The flow's slack is an estimate: in 1.0 sign-off read setup 10.4
+ps higher and hold at FF 3.6 ps lower than the flow (runs P and PS).

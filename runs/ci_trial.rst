@@ -162,3 +162,16 @@ jobs passed, and the flow's DEF is run REL's byte for byte (59934a4f...).
 The ECO stage, its flow checks (setup +72.4 ps at SS, hold +11.9 ps at FF,
 0 router violations) and both jobs of its equivalence with the patched RTL
 passed, and its DEF equals run E11's byte for byte (9e9d5218...).
+
+T11, commit 28bb406
+-------------------
+
+A clean clone of commit 28bb406, the first of release 1.2's layout to
+reach CI, as T7. ``.ci/run`` exited 0 in 24 min 14 s. The unit tests (143),
+the formal proofs (18 of 18) and the stamp-wrap run passed. The function
+checks passed design, bench (16 of 16), coverage (3 of 3) and mutants (27
+of 30 and 20 of 20), and they are run FN3 of runs/bench_1_2.rst. The flow
+and its checks, the early sign-off run and equivalence passed, and the
+flow's DEF equals layout run L4's byte for byte (ae08dd3e...), although L4
+ran at 8 threads and the trial at 4. An earlier try on commit 845e59a was
+stopped once its function checks had failed (run FN3a).

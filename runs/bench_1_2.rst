@@ -22,6 +22,8 @@ FN3a   the sign-off command's function checks on commit      design passes; ever
        845e59a, in the working copy                          null pointer at reset_main's forked process
 FN3    the same checks within CI trial T11 (commit          design, bench 16 of 16, coverage 100% of lines and
        28bb406)                                             branches, mutants 27 of 30 and 20 of 20 in control
+FT12   ``signoff run --only faults`` on commit 6bc45df,     6 of 6: each planted fault fails the bench, and the bench
+       in the working copy                                  passes without them
 =====  ===================================================  ===========================================================
 
 The failing lines on the unmended RTL:

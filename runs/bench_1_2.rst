@@ -67,5 +67,6 @@ the asynchronous set fails ``reset_main`` in both simulators:
    3691.997 ns, expected low from the second edge
 
 The twelve runs pass on the RTL in both simulators (the sign-off
-simulator's build at -O0, seed 1). A whole run of the function checks with
-this test is still to be made.
+simulator's build at -O0, seed 1). In CI trial T12 (commit ccab66f) the
+function checks passed again, and the mutation check caught 28 of 30, with
+only 1.0's two survivors left.

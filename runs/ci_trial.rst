@@ -175,3 +175,13 @@ and its checks, the early sign-off run and equivalence passed, and the
 flow's DEF equals layout run L4's byte for byte (ae08dd3e...), although L4
 ran at 8 threads and the trial at 4. An earlier try on commit 845e59a was
 stopped once its function checks had failed (run FN3a).
+
+T12, commit ccab66f
+-------------------
+
+A clean clone of commit ccab66f, as T11, after the bench's check of
+``fault_pulse`` in a main reset. ``.ci/run`` exited 0 in 22 min 54 s: unit
+tests (143), formal proofs (18 of 18), the stamp-wrap run, design, bench (16
+of 16), coverage (3 of 3) and mutants (28 of 30, 20 of 20; the survivors are
+1.0's two), the flow and its checks, the early sign-off run and equivalence.
+The flow's DEF is L4's byte for byte (ae08dd3e...).

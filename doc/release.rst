@@ -1,14 +1,44 @@
 Trough-CPC releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 mends three faults of the RTL that 1.0 and 1.1 share
+(Trough-CPC design review, section Release 1.2 review):
+
+- A bank lost the fault or timeout record that arrived at the edge which
+  copied its previous one, so a bank faulting every second cycle lost every
+  second record. Fault collection now gives the bank its grant in the
+  grant's own cycle.
+- A completion judged after a mark had ended was consistency 3 when an
+  answer from a cluster that was never snooped had been applied under the
+  mark. Consistency 3 now asks only that every snooped cluster answered.
+- Each reset reached the logic and outputs of the domain that keeps
+  running without a clock edge, so a main reset falling just before a
+  ``link_clk`` edge put the link out of step for good. Both resets now enter
+  the link domain, and the link reset the main domain, through plain
+  synchronizers, and the link outputs change only at ``link_clk`` edges.
+
+The RTL is 1.1's with these mends, so 1.2 keeps the capacity pulse and
+revision 2 of the ID. The mends change every bank, fault collection and the
+link's resets, so the layout is a new run of the flow rather than an ECO
+(runs/layout_1_2.rst). Release 1.2 is not signed off yet: its whole
+sign-off runs are still to be made. The README gives its state and figures.
+
 Release 1.1
 -----------
 
 Release 1.1 adds capacity pulses on ``fault_pulse`` under CTRL bit 4, made as
 an ECO on 1.0's routed database (Trough-CPC design specification, section
-Release 1.1). It is not released yet: its whole sign-off runs, a
-``--record`` run and then a ``--release`` run from clean checkouts, are
-still to be made. The README gives its state and figures.
+Release 1.1). Its sources, ECO script and sign-off configuration stay in the
+tree, outside the build, and run at commit 82d24bb, the last of its line,
+where ``make signoff`` makes its whole sign-off. Its whole ``--record`` run,
+R11, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
+725476c, had passed every check but routing, the planted faults and the
+record when release 1.2's sources joined main. Its record, on a commit of
+its own after 82d24bb, and then the ``--release`` run from a clean clone of
+that commit, are still to be made.
 
 Release 1.0
 -----------

@@ -915,12 +915,12 @@ Release 1.1: capacity pulse
 
 Release 1.1 raises ``fault_pulse`` for capacity records too, when CTRL bit 4
 is set (Trough-CPC interface, sections Timing of events, Records and
-Registers). Release 1.0 was signed off and handed over, so the change is made
-as an ECO on 1.0's routed database. The 1.0 RTL, bench and flow stay as they
-are and ``make`` still rebuilds 1.0's layout from them. The RTL change and
-the bench change are patches in ``eco/``, which ``make`` applies to a copy
-under ``build/eco/src``, and the layout change is the script
-``eco/capacity_pulse.tcl`` on 1.0's final database.
+Registers). Release 1.0 had been signed off and handed over, so 1.1 made the
+change as an ECO on 1.0's routed database. Its RTL and bench changes are
+patches in ``eco/``, applied to a copy, and its layout change is the script
+``eco/capacity_pulse.tcl`` on 1.0's final database, all of which run at
+commit 82d24bb. Release 1.2 carries the change in its RTL and lays it out
+with the rest of the design.
 
 The logic
 ~~~~~~~~~

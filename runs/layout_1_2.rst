@@ -105,3 +105,6 @@ gate-level simulation, power or IR drop has been run, nor the sign-off
 command's planted-fault check. The whole sign-off runs of 1.2 are still to
 be made. The flow's slack is an estimate: in 1.0 sign-off read setup 10.4
 ps higher and hold at FF 3.6 ps lower than the flow (runs P and PS).
+
+The picture ``doc/layout.png`` is run L4's final DEF, drawn by
+flow/picture.py (``make layout_picture``).

@@ -12,101 +12,124 @@ at the SS corner, with 34 SRAM macros.
 
 ![layout](doc/layout.png)
 
+Releases
+--------
+
+| release | content | state |
+|---|---|---|
+| 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
+| 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | not signed off yet: its `--record` run R11 (a clean clone of 725476c) had passed every check but routing, the planted faults and the record when 1.2 joined main; the record and the `--release` run are to come |
+| 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree; not signed off yet |
+
+The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
+in the tree but is no longer part of the build or of CI, since 1.2 lays the
+design out again. Its make targets run at commit 82d24bb, the last of
+release 1.1's line, where `make signoff` builds 1.0's layout, the ECO and
+its whole sign-off. At this commit `make` builds release 1.2.
+
 Targets and results
 -------------------
 
-Release 1.0 is commit bece44b, signed off by run REL
-(doc/release.rst). **Release 1.1**, which adds capacity pulses on
-`fault_pulse` under CTRL bit 4, is made as an ECO on 1.0's routed database
-and is **not signed off yet**: its whole sign-off runs are still to be
-made. The figures below are those of the 1.1 ECO layout of commit
-9aeb6ac, from these runs (runs/eco_1_1.rst): **E11** the ECO stage,
-`make eco_layout`, with its flow checks and own checks; **EQ11**
-`make eco_equivalence`; **V11** `make eco_views`; **ST2** and **SL1** the
-sign-off command's timing and layout checks of the ECO configuration
-(`signoff run --only`); **FN2** the function checks of that configuration
-in a clean clone; **T7** and **T10** the CI trials (runs/ci_trial.rst). Where 1.1 has no figure yet, the 1.0 figure of run
-REL stands and is marked so. Slack, skew and power rest on SRAM views that
-are typical only (derated 10%), so they are estimates where a path meets an
-SRAM.
+The figures below are those of release 1.2's layout, run **L4**
+(`make flow` on commit d432c0e; runs/layout_1_2.rst), with **V12** its
+views and own checks (`make views own_checks`, with the Liberty check of
+commit 558a371), **EQ12** `make equivalence`, **CR12**, **EA12** and
+**FT12** the sign-off command's crossings, early (sdc, constrained,
+exceptions) and faults checks, and **FN3** its function checks (design,
+bench, coverage, mutants) in CI trial **T11** of commit 28bb406, repeated in
+trial **T12** of commit ccab66f (runs/bench_1_2.rst, runs/ci_trial.rst).
+No sign-off run of the 1.2 layout's timing, electrical, layout, DRC, LVS,
+gate-level or power checks has been made yet; where a target needs one,
+the flow's estimate is given and the 1.0 figure of run REL is marked as
+such. Slack, skew and power rest on SRAM views that are typical only
+(derated 10%), so they are estimates where a path meets an SRAM.
 
-| target | required | 1.1 (ECO) | run |
+| target | required | 1.2 | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | +84.1 ps in func (1.0: +90.4), +502.3 ps in shift; slack check 42 of 42 | ST2 |
-| hold at FF and SS | >= 0 | +8.3 ps (FF), +26.3 ps (SS), as 1.0 (within 0.01 ps) | ST2 |
-| `clk` insertion | <= 380 ps | 324.1 (SS), 249.8 (TT), 213.3 (FF) ps, as 1.0 | E11, own check |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 54.8 (SS), 42.1 (TT), 39.9 (FF) ps, as 1.0 | E11, own check |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 298.6 ps of 320 | ST2 |
-| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN2 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control | FN2, T7, T10 |
-| planted faults of the capacity pulse | each fails a check | 3 of 3 fail the bench | FN2 |
-| SLVT share | <= 28% of cells | 7.6% of 162,251 logic cells | E11, own check |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | E11, own check |
-| static IR drop, power | <= 3% per rail | 1.0: 1.45% (VDD), 1.12% (VSS) at 278.9 mW; 1.1 not run yet | REL |
-| ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 | ST2 (frozen) |
-| frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the new register's clock pin | 7 of 7 | ST2 (frozen) |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | E11 |
-| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), 1.0's | E11 |
-| equivalence, routed netlist to the patched RTL | proved | proved in two jobs through the patched RTL's synthesis | EQ11 |
-| abstract pins against 1.0 | equal | 544 of 544 equal; obstructions differ on M2 to M7 | V11 |
-| Liberty models against the block | within 5 ps at SS, TT and FF | within 0.9 ps | V11 |
-| shapes above M7 in GDS and LEF | none | none | V11, own check |
-| scan chains | <= about 1,100 flops | 56 chains of 316 to 1,086 flops, all shifting in the netlist simulation | E11, own check |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | flow estimate +98.6 ps; sign-off not run (1.0: +90.4 ps) | L4 |
+| hold at FF and SS | >= 0 | flow estimate +11.6 ps (FF), +23.6 ps (SS); sign-off not run (1.0: +8.3 ps at FF) | L4 |
+| `clk` insertion | <= 380 ps | 324.9 (SS), 253.5 (TT), 217.3 (FF) ps | L4, V12 |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 44.1 (SS), 34.4 (TT), 30.7 (FF) ps | L4, V12 |
+| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN3, T12 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | FN3, T12 |
+| planted faults (three of the capacity pulse, one for each mend) | each fails a check | 6 of 6 fail the bench (the sign-off command's faults check) | FT12 |
+| SLVT share | <= 28% of cells | 7.3% of 161,632 logic cells | V12 |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | V12 |
+| static IR drop, power | <= 3% per rail | not run (1.0: 1.45% and 1.12% at 278.9 mW) | REL |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | L4 |
+| unconstrained endpoints | 0 | 0 | L4 |
+| clock-domain crossings | each listed and of its scheme | 8 of 8 | CR12 |
+| constraints on the placed design | sdc, constrained, exceptions pass | 21 of 21, 19 of 19, 3 of 3 | EA12 |
+| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | L4 |
+| equivalence, routed netlist to the RTL | proved | proved, scan_en at 0 | EQ12 |
+| Liberty models against the block | within 5 ps at SS, TT and FF | within 1.0 ps | V12 |
+| shapes above M7 in GDS and LEF | none | none | V12 |
+| scan chains | <= about 1,100 flops | 56 chains of 322 to 1,077 flops, all shifting in the netlist simulation | V12 |
+| control outputs after reset | none unknown | none, over 610 `clk` and 213 `link_clk` cycles | V12 |
 
 State
 -----
 
-Closed for 1.1: the RTL patch (eco/rtl.patch), the ECO stage on the 1.0
-routed database with its start check, the ECO's sign-off configuration
-(signoff/trough_cpc_1_1.toml) with its frozen table, goals and planted
-faults, equivalence of the ECO netlist with the patched RTL, the 1.1 views
-and their checks, the own checks of the ECO layout, the specification's
-1.1 section, review findings EC-3 to EC-5, and the integration notes of
-1.1. `make` still rebuilds 1.0's layout byte for byte (DEF sha256
-59934a4f...), from which the ECO starts.
+Every figure comes from the commits named with its run; the commits since
+change records and documents only.
 
-Closed as well: the bench and reference-model patch (eco/bench.patch)
-with the interface's 1.1 text and review findings EC-1 and EC-2; the
-function checks of the ECO configuration (design, bench, coverage,
-mutants, faults).
+Closed for 1.2: the three RTL mends, each at its cause (a bank's fault
+record place freed at the copy edge; consistency 3 only while a snooped
+cluster has not answered, in the RTL and both models; both resets reaching
+the running domain at its own clock edges, with the tx FIFO ordering that
+this needs); a bench test for each that fails on the unmended RTL; the
+interface, specification and integration notes of the new reset timing;
+review findings MF-1 to MF-3; the sign-off configuration's reset crossings
+and planted faults; the new layout, run L4, with its flow checks, views,
+own checks, equivalence, crossings and constraint checks; and a bench
+check of `fault_pulse` in a main reset for the one new surviving mutant.
 
-Open for 1.1: gatesim, power, IR drop and the goals of the ECO
-configuration, which only a whole run makes here; the whole `--record` run
-and then the `--release` run from clean checkouts, each about four hours.
+Open for 1.2: every sign-off check beyond the function checks (timing,
+electrical, layout, DRC, LVS, gatesim, power and IR drop), then the whole `--record` run and the `--release` run from
+clean checkouts, each about four hours.
 
-CI trial T10, `.ci/run` from a clean clone of c6df289 in a bare
-environment, passed in 24 min 58 s, with 1.0's flow DEF byte for byte and
-the ECO's DEF equal to run E11's.
+Open for 1.1: the rest of run R11 (routing, the planted faults and the
+record), its record on a commit after 82d24bb, and the `--release` run
+from a clean clone of that commit.
 
-Weaknesses of 1.0 (doc/release.rst) stand for 1.1. The ECO adds these. The
-flow's setup slack at SS fell from +80.0 to +72.4 ps and sign-off's from
-+90.4 to +84.1 ps, on a round-robin path of fault collection whose gate
-enable now also feeds the pulse tree. The link inputs' setup slack in the
-Liberty models fell by 40.2 ps at SS, to 733.5 ps. Chain 54 is one flop
-longer, and its test patterns change.
+Weaknesses found and not mended (no change was made for them):
+- The bench's and the reference model's fault collection keep the newer
+  of two fault records where the interface keeps the older, so neither
+  predicts `RECORDS_LOST`; the tests of the record mend check the counter
+  directly.
+- The reference model's entry checker skips a rule-breaking update under a
+  mark, which the interface applies. Its marks never end, so no result of
+  it shows this.
+- With `+seed=2`, runs `faults` and `reset_link` fail on 1.1's bench and
+  RTL as on 1.2's, from the bench's own choice of lines (an unplanned
+  timeout, a conflict from background lines). Sign-off runs seed 1; seeds 3
+  to 7 pass in the runs that the new tests touched.
+- After a link reset, a report packet starts at edge L + 4 at the earliest,
+  a link cycle or two later than before, since the serializer waits for the
+  main side's FIFO reset to end.
+
+Weaknesses of 1.0 and 1.1 (doc/release.rst) stand where they concern the
+design; those of the ECO itself do not apply to the new layout.
 
 Using it
 --------
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: what CI runs (unit tests, the formal proofs, the bench's stamp-wrap run, the sign-off command's lock, design, bench, coverage and mutant checks of 1.0 and of 1.1, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, equivalence of the routed netlist with the RTL, and the 1.1 ECO stage with its flow checks, its equivalence with the patched RTL and the reference model's 1.1 tests) |
+| `make ci` | the test command: what CI runs (unit tests, the formal proofs, the bench's stamp-wrap run, the sign-off command's lock, design, bench, coverage and mutant checks, the flow at full size through detailed routing, the early sign-off on the placed design, the floorplan and flow checks, and equivalence of the routed netlist with the RTL) |
 | `make model` | the Murphi protocol models (outside CI; needs Debian's rumur) |
 | `make proof` | formal proofs of the sweeper's slot count and its conditions (SymbiYosys) |
 | `make flow` | synthesis, floorplan, grid, placement, clock tree, routing and the ECO stage |
 | `make views` | GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC of each mode, track usage and a manifest under build/views, with their checks |
 | `make own_checks` | the project's own checks of the final layout: clock insertion and skew at each corner, SLVT share, floorplan, grid tracks, no shape above M7, a four-state simulation with no unknown control output after reset, and a shift through all 56 scan chains |
-| `make eco_flow`, `make eco_equivalence` | the 1.1 ECO: the patched copy under build/eco/src and its synthesis, the ECO stage on 1.0's final database, its flow checks, and its equivalence with the patched RTL |
-| `make eco_views`, `make eco_own_checks` | the 1.1 views under build/eco/views, with their checks and the abstract compared with 1.0's, and the own checks of the ECO layout |
-| `make signoff` | release 1.1 from a clean checkout: 1.0's flow, the ECO, the 1.1 views and own checks, then the whole sign-off run of signoff/trough_cpc_1_1.toml (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that record) |
-| `make signoff_1_0` | release 1.0 alone, as run REL signed it off |
+| `make signoff` | the flow, the views and own checks, then the whole sign-off run of signoff/trough_cpc.toml (`SIGNOFF_ARGS=--record` records its figures in runs/signoff.csv, and `SIGNOFF_ARGS=--release` applies the release bars and compares the figures with that record) |
 
-The project needs the sign-off command `signoff` (its configurations are
-`signoff/trough_cpc_1_1.toml` for 1.1 and `signoff/trough_cpc.toml` for 1.0,
-with the locked limits beside them), `patch`, OpenROAD, Yosys, SymbiYosys with Yices,
-Verilator (5.046 here), KLayout, Python 3.11 with numpy and pytest, and the tools that
-`tools/README.rst` lists with their versions and the step each runs. `build/`
-holds every result and is rebuilt by `make`.
+The project needs the sign-off command `signoff` (its configuration is
+`signoff/trough_cpc.toml`, with the locked limits beside it), `patch`,
+OpenROAD, Yosys, SymbiYosys with Yices, Verilator (5.046 here), KLayout,
+Python 3.11 with numpy and pytest, and the tools that `tools/README.rst`
+lists with their versions and the step each runs. `build/` holds every
+result and is rebuilt by `make`.
 
 Documents
 ---------
@@ -119,5 +142,6 @@ Documents
 | doc/models.rst | the protocol models and what they found |
 | doc/integration.rst | notes for chip integration |
 | doc/release.rst | the release notes: what each release contains, the run that signed it off, its known weaknesses and how it came about |
-| eco/ | the 1.1 ECO: the RTL patch, the bench and reference-model patch, the ECO script, the planted faults and the ECO's design file |
+| eco/ | the 1.1 ECO, outside the build: the RTL patch, the bench and reference-model patch, the ECO script, the planted faults and the ECO's design file |
+| tests/faults/ | the planted test bugs of the sign-off configuration |
 | runs/ | the run table and a record of each run that decided something |

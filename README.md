@@ -70,8 +70,9 @@ such. Slack, skew and power rest on SRAM views that are typical only
 State
 -----
 
-Every figure comes from the commits named with its run; the commits since
-change records and documents only.
+Each figure comes from the commit named with its run. The last commit
+that changes an input of a check is ccab66f (trial T12); the commits after
+it change records and documents only.
 
 Closed for 1.2: the three RTL mends, each at its cause (a bank's fault
 record place freed at the copy edge; consistency 3 only while a snooped
@@ -84,9 +85,9 @@ and planted faults; the new layout, run L4, with its flow checks, views,
 own checks, equivalence, crossings and constraint checks; and a bench
 check of `fault_pulse` in a main reset for the one new surviving mutant.
 
-Open for 1.2: every sign-off check beyond the function checks (timing,
-electrical, layout, DRC, LVS, gatesim, power and IR drop), then the whole `--record` run and the `--release` run from
-clean checkouts, each about four hours.
+Open for 1.2: the sign-off checks not run yet (timing, electrical,
+layout, DRC, LVS, gatesim, power and IR drop), then the whole `--record`
+run and the `--release` run from clean checkouts, each about four hours.
 
 Open for 1.1: the rest of run R11 (routing, the planted faults and the
 record), its record on a commit after 82d24bb, and the `--release` run

@@ -6,9 +6,12 @@ Release 1.1
 
 Release 1.1 adds capacity pulses on ``fault_pulse`` under CTRL bit 4, made as
 an ECO on 1.0's routed database (Trough-CPC design specification, section
-Release 1.1). It is not released yet: its whole sign-off runs, a
-``--record`` run and then a ``--release`` run from clean checkouts, are
-still to be made. The README gives its state and figures.
+Release 1.1). It is not released yet. Its whole ``--record`` run, R11,
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 725476c,
+ended in SIGNOFF PASS (the run record "Whole sign-off run R11, release
+1.1"), and the commit that adds that record is the release candidate: the
+``--release`` run from a clean clone of it is still to be made. The README
+gives its state and figures.
 
 Release 1.0
 -----------

@@ -93,6 +93,9 @@ E10  00:17  130,063   ECO, final          +72.4     0          +11.9    --      
                                                                                                    pulse tree in x2 cells
 E11  00:19  130,063   ECO, final          +72.4     0          +11.9    --        0    --          E10 with the slew report: the 1.1 ECO
                                                                                                    ("eco_1_1")
+R11  19:44  130,029   ECO, sign-off       +84.1     0          +8.3     0         0    --          1.1 --record run: make signoff from a
+                                                                                                   clean clone of 725476c: SIGNOFF PASS
+                                                                                                   ("signoff_record_1_1")
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

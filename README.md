@@ -18,14 +18,18 @@ Targets and results
 Release 1.0 is commit bece44b, signed off by run REL
 (doc/release.rst). **Release 1.1**, which adds capacity pulses on
 `fault_pulse` under CTRL bit 4, is made as an ECO on 1.0's routed database
-and is **not signed off yet**: its whole sign-off runs are still to be
+and is **not released yet**. Its whole `--record` run, **R11**, ended in
+SIGNOFF PASS from a clean clone of commit 725476c
+(runs/signoff_record_1_1.rst), and this commit adds its record; the
+`--release` run from a clean clone of this commit is still to be
 made. The figures below are those of the 1.1 ECO layout of commit
 9aeb6ac, from these runs (runs/eco_1_1.rst): **E11** the ECO stage,
 `make eco_layout`, with its flow checks and own checks; **EQ11**
 `make eco_equivalence`; **V11** `make eco_views`; **ST2** and **SL1** the
 sign-off command's timing and layout checks of the ECO configuration
 (`signoff run --only`); **FN2** the function checks of that configuration
-in a clean clone; **T7** and **T10** the CI trials (runs/ci_trial.rst). Where 1.1 has no figure yet, the 1.0 figure of run
+in a clean clone; **T7** and **T10** the CI trials (runs/ci_trial.rst); and **R11** the whole
+`--record` run. Where 1.1 has no figure yet, the 1.0 figure of run
 REL stands and is marked so. Slack, skew and power rest on SRAM views that
 are typical only (derated 10%), so they are estimates where a path meets an
 SRAM.
@@ -42,7 +46,7 @@ SRAM.
 | planted faults of the capacity pulse | each fails a check | 3 of 3 fail the bench | FN2 |
 | SLVT share | <= 28% of cells | 7.6% of 162,251 logic cells | E11, own check |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | E11, own check |
-| static IR drop, power | <= 3% per rail | 1.0: 1.45% (VDD), 1.12% (VSS) at 278.9 mW; 1.1 not run yet | REL |
+| static IR drop, power | <= 3% per rail | 1.45% at 279.0 mW | R11 |
 | ECO cells added, removed, moved; nets routed again | 27, 0, 0; 81 (the ECO's plan) | 27, 0, 0; 81 | ST2 (frozen) |
 | frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the new register's clock pin | 7 of 7 | ST2 (frozen) |
 | global-route overflow, router DRC | 0, 0 | 0, 0 | E11 |
@@ -70,9 +74,10 @@ with the interface's 1.1 text and review findings EC-1 and EC-2; the
 function checks of the ECO configuration (design, bench, coverage,
 mutants, faults).
 
-Open for 1.1: gatesim, power, IR drop and the goals of the ECO
-configuration, which only a whole run makes here; the whole `--record` run
-and then the `--release` run from clean checkouts, each about four hours.
+Closed for 1.1 by run R11 as well: gatesim (24 of 24), power, IR drop, the
+goals of the ECO configuration (8 of 8) and every other check of the whole
+sign-off. Open for 1.1: the `--release` run from a clean clone of this
+commit, about four hours.
 
 CI trial T10, `.ci/run` from a clean clone of c6df289 in a bare
 environment, passed in 24 min 58 s, with 1.0's flow DEF byte for byte and

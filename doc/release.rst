@@ -31,14 +31,13 @@ Release 1.1
 
 Release 1.1 adds capacity pulses on ``fault_pulse`` under CTRL bit 4, made as
 an ECO on 1.0's routed database (Trough-CPC design specification, section
-Release 1.1). Its sources, ECO script and sign-off configuration stay in the
-tree, outside the build, and run at commit 82d24bb, the last of its line,
-where ``make signoff`` makes its whole sign-off. Its whole ``--record`` run,
-R11, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit
-725476c, had passed every check but routing, the planted faults and the
-record when release 1.2's sources joined main. Its record, on a commit of
-its own after 82d24bb, and then the ``--release`` run from a clean clone of
-that commit, are still to be made.
+Release 1.1). It is not released yet. Its whole ``--record`` run, R11,
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 725476c,
+ended in SIGNOFF PASS (the run record "Whole sign-off run R11, release
+1.1"), and commit 04a4cec, which adds that record, is the release
+candidate. The ``--release`` run from a clean clone of 04a4cec is still to
+be made. Its sources, ECO script and sign-off configuration stay in the
+tree, outside the build, and run at that commit.
 
 Release 1.0
 -----------

@@ -919,7 +919,7 @@ Registers). Release 1.0 had been signed off and handed over, so 1.1 made the
 change as an ECO on 1.0's routed database. Its RTL and bench changes are
 patches in ``eco/``, applied to a copy, and its layout change is the script
 ``eco/capacity_pulse.tcl`` on 1.0's final database, all of which run at
-commit 82d24bb. Release 1.2 carries the change in its RTL and lays it out
+commit 04a4cec. Release 1.2 carries the change in its RTL and lays it out
 with the rest of the design.
 
 The logic

@@ -105,6 +105,9 @@ L3   14:59  131,609   final               +95.0     0          +11.4    0       
 L4   15:03  131,609   final, views        +98.6     0          +11.6    0         0    --          blockage 0.5 um clear of the pin edges
                                                                                                    (d432c0e); views, own checks and
                                                                                                    equivalence pass
+R11  19:44  130,029   ECO, sign-off       +84.1     0          +8.3     0         0    --          1.1 --record run: make signoff from a
+                                                                                                   clean clone of 725476c: SIGNOFF PASS
+                                                                                                   ("signoff_record_1_1")
 ===  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

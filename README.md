@@ -18,14 +18,14 @@ Releases
 | release | content | state |
 |---|---|---|
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
-| 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | not signed off yet: its `--record` run R11 (a clean clone of 725476c) had passed every check but routing, the planted faults and the record when 1.2 joined main; the record and the `--release` run are to come |
+| 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | not released yet: its `--record` run R11, from a clean clone of 725476c, ended in SIGNOFF PASS, and commit 04a4cec holds its record; the `--release` run from a clean clone of 04a4cec is to come |
 | 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree; not signed off yet |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
-design out again. Its make targets run at commit 82d24bb, the last of
-release 1.1's line, where `make signoff` builds 1.0's layout, the ECO and
-its whole sign-off. At this commit `make` builds release 1.2.
+design out again. Its make targets run at commit 04a4cec, release 1.1's
+candidate, where `make signoff` builds 1.0's layout, the ECO and its whole
+sign-off. At this commit `make` builds release 1.2.
 
 Targets and results
 -------------------
@@ -89,9 +89,10 @@ Open for 1.2: the sign-off checks not run yet (timing, electrical,
 layout, DRC, LVS, gatesim, power and IR drop), then the whole `--record`
 run and the `--release` run from clean checkouts, each about four hours.
 
-Open for 1.1: the rest of run R11 (routing, the planted faults and the
-record), its record on a commit after 82d24bb, and the `--release` run
-from a clean clone of that commit.
+Open for 1.1: the `--release` run from a clean clone of commit 04a4cec.
+Its `--record` run R11 passed every check (runs/signoff_record_1_1.rst):
+setup +84.1 ps, hold +8.3 ps at FF, IR drop 1.45% at 279.0 mW, gatesim 24
+of 24, the ECO's goals 8 of 8 and its three planted faults.
 
 Weaknesses found and not mended (no change was made for them):
 - The bench's and the reference model's fault collection keep the newer

@@ -88,6 +88,9 @@ CR12   ``signoff run --only crossings``                8 of 8 (after the main si
                                                        unlisted)
 EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 of 21, constrained 19 of 19,
                                                        exceptions 3 of 3
+ST12   ``signoff run --only slack,electrical`` (8 jobs,  slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
+       commit 41d2738, 1 h 12 min)                     shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
+                                                       electrical 13 of 13, worst slew 267.3 ps of 320
 =====  ==============================================  ==========================================================
 
 V12's first Liberty check failed by 1.6 ps: the block's earliest link
@@ -100,11 +103,11 @@ names the same port and the two agree within 0.3 ps.
 What was not run
 ----------------
 
-No sign-off check of L4's timing, electrical limits, layout, DRC, LVS,
-gate-level simulation, power or IR drop has been run, nor the sign-off
-command's planted-fault check. The whole sign-off runs of 1.2 are still to
-be made. The flow's slack is an estimate: in 1.0 sign-off read setup 10.4
-ps higher and hold at FF 3.6 ps lower than the flow (runs P and PS).
+No sign-off check of L4's clock tree, layout, DRC, LVS, gate-level
+simulation, power or IR drop has been run. The whole sign-off runs of 1.2
+are still to be made. Sign-off read setup 18.0 ps higher than the flow and
+hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
+and PS); the worst hold at FF is an SRAM address input of bank 0.
 
 The picture ``doc/layout.png`` is run L4's final DEF, drawn by
 flow/picture.py (``make layout_picture``).

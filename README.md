@@ -35,19 +35,19 @@ The figures below are those of release 1.2's layout, run **L4**
 views and own checks (`make views own_checks`, with the Liberty check of
 commit 558a371), **EQ12** `make equivalence`, **CR12**, **EA12** and
 **FT12** the sign-off command's crossings, early (sdc, constrained,
-exceptions) and faults checks, and **FN3** its function checks (design,
+exceptions) and faults checks, **ST12** its slack and electrical checks, and **FN3** its function checks (design,
 bench, coverage, mutants) in CI trial **T11** of commit 28bb406, repeated in
 trial **T12** of commit ccab66f (runs/bench_1_2.rst, runs/ci_trial.rst).
-No sign-off run of the 1.2 layout's timing, electrical, layout, DRC, LVS,
-gate-level or power checks has been made yet; where a target needs one,
-the flow's estimate is given and the 1.0 figure of run REL is marked as
-such. Slack, skew and power rest on SRAM views that are typical only
+No sign-off run of the 1.2 layout's clock, layout, DRC, LVS, gate-level
+or power checks has been made yet; where a target needs one, the 1.0
+figure of run REL is given and marked as such. Slack, skew and power rest on SRAM views that are typical only
 (derated 10%), so they are estimates where a path meets an SRAM.
 
 | target | required | 1.2 | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | flow estimate +98.6 ps; sign-off not run (1.0: +90.4 ps) | L4 |
-| hold at FF and SS | >= 0 | flow estimate +11.6 ps (FF), +23.6 ps (SS); sign-off not run (1.0: +8.3 ps at FF) | L4 |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | +116.6 ps in func, +473.5 ps in shift; slack check 42 of 42 (flow estimate +98.6 ps) | ST12 |
+| hold at FF and SS | >= 0 | +8.3 ps (FF), +23.6 ps (SS) (flow estimate +11.6 ps at FF) | ST12 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 267.3 ps of 320 | ST12 |
 | `clk` insertion | <= 380 ps | 324.9 (SS), 253.5 (TT), 217.3 (FF) ps | L4, V12 |
 | `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 44.1 (SS), 34.4 (TT), 30.7 (FF) ps | L4, V12 |
 | throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN3, T12 |
@@ -82,12 +82,13 @@ this needs); a bench test for each that fails on the unmended RTL; the
 interface, specification and integration notes of the new reset timing;
 review findings MF-1 to MF-3; the sign-off configuration's reset crossings
 and planted faults; the new layout, run L4, with its flow checks, views,
-own checks, equivalence, crossings and constraint checks; and a bench
+own checks, equivalence, crossings, constraint, slack and electrical
+checks; and a bench
 check of `fault_pulse` in a main reset for the one new surviving mutant.
 
-Open for 1.2: the sign-off checks not run yet (timing, electrical,
-layout, DRC, LVS, gatesim, power and IR drop), then the whole `--record`
-run and the `--release` run from clean checkouts, each about four hours.
+Open for 1.2: the sign-off checks not run yet (clocks, layout, DRC, LVS,
+gatesim, power and IR drop), then the whole `--record` run and the
+`--release` run from clean checkouts, each about four hours.
 
 Open for 1.1: the `--release` run from a clean clone of commit 04a4cec.
 Its `--record` run R11 passed every check (runs/signoff_record_1_1.rst):

@@ -88,8 +88,8 @@ CR12   ``signoff run --only crossings``                8 of 8 (after the main si
                                                        unlisted)
 EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 of 21, constrained 19 of 19,
                                                        exceptions 3 of 3
-ST12   ``signoff run --only slack,electrical`` (8 jobs,  slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
-       commit 41d2738, 1 h 12 min)                     shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
+ST12   ``signoff run --only slack,electrical``         slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
+       (8 jobs, commit 41d2738, 1 h 12 min)            shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
                                                        electrical 13 of 13, worst slew 267.3 ps of 320
 =====  ==============================================  ==========================================================
 

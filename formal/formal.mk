@@ -13,16 +13,19 @@ FORMAL_TIMEOUT ?= 900
 
 # file:task:expected status:property that must fail or be covered. A flipped
 # store breaks both the sweep and the entry that the sweeper hands on, and
-# abc pdr names either one, so those tasks take either (joined by +).
+# abc pdr names either one, so those tasks take either (joined by +). The
+# same holds where a condition is removed: the mutant then differs from the
+# reference in both outputs, and pdr named entry_equal once in 15 runs of
+# no_empty_after_reset (a CI run of commit acd8218 missed on it).
 FORMAL_TASKS ?= \
   sweeper_mutant:proof_pdr:PASS \
   sweeper_mutant:proof_induction:PASS \
   sweeper_mutant:forced_sweep:PASS:forced_sweep \
   sweeper_mutant:netlist:PASS \
   sweeper_mutant:store_flip:FAIL:sweep_equal+entry_equal \
-  sweeper_mutant:rtl_assertions_only:FAIL:sweep_equal \
-  sweeper_mutant:no_alternation:FAIL:sweep_equal \
-  sweeper_mutant:no_empty_after_reset:FAIL:sweep_equal \
+  sweeper_mutant:rtl_assertions_only:FAIL:sweep_equal+entry_equal \
+  sweeper_mutant:no_alternation:FAIL:sweep_equal+entry_equal \
+  sweeper_mutant:no_empty_after_reset:FAIL:sweep_equal+entry_equal \
   sweeper_mutant:netlist_store_flip:FAIL:sweep_equal+entry_equal \
   queue_reset:proof:PASS \
   queue_reset:count_kept:FAIL:empty_after_reset \

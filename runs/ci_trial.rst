@@ -185,3 +185,19 @@ tests (143), formal proofs (18 of 18), the stamp-wrap run, design, bench (16
 of 16), coverage (3 of 3) and mutants (28 of 30, 20 of 20; the survivors are
 1.0's two), the flow and its checks, the early sign-off run and equivalence.
 The flow's DEF is L4's byte for byte (ae08dd3e...).
+
+CI of commit acd8218
+--------------------
+
+Not a trial: the project's CI on commit acd8218 failed after 1241 s. Its
+formal proofs passed 17 of 18. The task that removes the empty-after-reset
+condition from the sweeper's miter failed as it must, but abc pdr named
+``entry_equal`` where the task expected ``sweep_equal``; the same had
+happened to the store-flip tasks in T9. With a condition removed the
+mutant differs from the reference in both outputs, so either name shows
+the condition to be needed. Fifteen local runs of that task named
+``sweep_equal`` 14 times and ``entry_equal`` once, and twelve runs of each
+of the other two condition tasks named ``sweep_equal``. The three condition
+tasks now take either name, as the store-flip tasks do, and ``make proof``
+passed 18 of 18 after the change. The bench (16 of 16), coverage (3 of 3)
+and mutants (2 of 2) passed in that CI run.

@@ -31,13 +31,15 @@ Release 1.1
 
 Release 1.1 adds capacity pulses on ``fault_pulse`` under CTRL bit 4, made as
 an ECO on 1.0's routed database (Trough-CPC design specification, section
-Release 1.1). It is not released yet. Its whole ``--record`` run, R11,
-``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 725476c,
-ended in SIGNOFF PASS (the run record "Whole sign-off run R11, release
-1.1"), and commit 04a4cec, which adds that record, is the release
-candidate. The ``--release`` run from a clean clone of 04a4cec is still to
-be made. Its sources, ECO script and sign-off configuration stay in the
-tree, outside the build, and run at that commit.
+Release 1.1). Release 1.1 is commit 04a4cec, signed off by run RL11:
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit,
+with build/ on an empty folder, which ended in **SIGNOFF PASS** with
+``release`` true and nothing pending (the run record "Whole sign-off run
+RL11, release 1.1"). Its figures equal those of its ``--record`` run R11
+(the run record "Whole sign-off run R11, release 1.1"), from a clean clone
+of commit 725476c, which 04a4cec adds to. The views that run RL11 made are
+the released ones. Its sources, ECO script and sign-off configuration stay
+in the tree, outside the build, and run at that commit.
 
 Release 1.0
 -----------

@@ -91,7 +91,21 @@ EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 o
 ST12   ``signoff run --only slack,electrical``         slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
        (8 jobs, commit 41d2738, 1 h 12 min)            shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
                                                        electrical 13 of 13, worst slew 267.3 ps of 320
+PC12   ``signoff run --only size,structure,equiv,      size 2 of 2, structure 6 of 6, equiv 6 of 6, rtl 7 of 7,
+       rtl,placement,macros,grid,routing,power,ir,     placement 4 of 4, grid 7 of 7, gatesim 24 of 24,
+       corners,parasitics,clocks,gatesim,goals``       parasitics 3 of 3, corners 11 of 11, power 4 of 4,
+       (3 jobs, commit d4201ba, L4's layout rebuilt    macros 11 of 11; ir, routing, clocks and goals did not
+       byte for byte, beside run RL11)                 finish: the run was stopped after 3 h 50 min
 =====  ==============================================  ==========================================================
+
+Run PC12 ran on a new build of L4's layout from a clean build folder
+(``make flow`` at 4 threads, whose DEF is L4's byte for byte, ae08dd3e...,
+then ``make views``). It ran beside the release run RL11 of 1.1 under a
+guard that stops it when the machine's free memory falls below 5 GB, and
+the guard stopped it at 3 h 50 min, during the IR-drop analysis. Its
+report file was therefore not written: the power check's figure was not
+read, and the IR-drop, routing, clock and goal checks of the 1.2 layout
+have not run.
 
 V12's first Liberty check failed by 1.6 ps: the block's earliest link
 output at SS read 190.2 ps against the model's 183.6 ps. The block's report
@@ -103,9 +117,9 @@ names the same port and the two agree within 0.3 ps.
 What was not run
 ----------------
 
-No sign-off check of L4's clock tree, layout, DRC, LVS, gate-level
-simulation, power or IR drop has been run. The whole sign-off runs of 1.2
-are still to be made. Sign-off read setup 18.0 ps higher than the flow and
+No sign-off check of L4's clock tree, routing, DRC, LVS or IR drop has
+been run, and the power check passed without its figure being read (run
+PC12). The whole sign-off runs of 1.2 are still to be made. Sign-off read setup 18.0 ps higher than the flow and
 hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
 and PS); the worst hold at FF is an SRAM address input of bank 0.
 

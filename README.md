@@ -18,13 +18,13 @@ Releases
 | release | content | state |
 |---|---|---|
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
-| 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | not released yet: its `--record` run R11, from a clean clone of 725476c, ended in SIGNOFF PASS, and commit 04a4cec holds its record; the `--release` run from a clean clone of 04a4cec is to come |
+| 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | signed off: commit 04a4cec, run RL11 (doc/release.rst) |
 | 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree; not signed off yet |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
-design out again. Its make targets run at commit 04a4cec, release 1.1's
-candidate, where `make signoff` builds 1.0's layout, the ECO and its whole
+design out again. Its make targets run at commit 04a4cec, release 1.1,
+where `make signoff` builds 1.0's layout, the ECO and its whole
 sign-off. At this commit `make` builds release 1.2.
 
 Targets and results
@@ -38,9 +38,12 @@ commit 558a371), **EQ12** `make equivalence`, **CR12**, **EA12** and
 exceptions) and faults checks, **ST12** its slack and electrical checks, and **FN3** its function checks (design,
 bench, coverage, mutants) in CI trial **T11** of commit 28bb406, repeated in
 trial **T12** of commit ccab66f (runs/bench_1_2.rst, runs/ci_trial.rst).
-No sign-off run of the 1.2 layout's clock, layout, DRC, LVS, gate-level
-or power checks has been made yet; where a target needs one, the 1.0
-figure of run REL is given and marked as such. Slack, skew and power rest on SRAM views that are typical only
+**PC12** is a partial sign-off run on a rebuild of L4's layout (commit
+d4201ba, the DEF L4's byte for byte), stopped before its IR-drop, routing,
+clock and goal checks ended (runs/layout_1_2.rst). No sign-off run of the
+1.2 layout's clock, routing, DRC, LVS or IR-drop checks has ended yet;
+where a target needs one, the 1.0 figure of run REL is given and marked as
+such. Slack, skew and power rest on SRAM views that are typical only
 (derated 10%), so they are estimates where a path meets an SRAM.
 
 | target | required | 1.2 | run |
@@ -62,6 +65,7 @@ figure of run REL is given and marked as such. Slack, skew and power rest on SRA
 | constraints on the placed design | sdc, constrained, exceptions pass | 21 of 21, 19 of 19, 3 of 3 | EA12 |
 | outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | L4 |
 | equivalence, routed netlist to the RTL | proved | proved, scan_en at 0 | EQ12 |
+| gate-level simulation of the routed netlist | every sign-off run passes | 24 of 24 | PC12 |
 | Liberty models against the block | within 5 ps at SS, TT and FF | within 1.0 ps | V12 |
 | shapes above M7 in GDS and LEF | none | none | V12 |
 | scan chains | <= about 1,100 flops | 56 chains of 322 to 1,077 flops, all shifting in the netlist simulation | V12 |
@@ -71,8 +75,11 @@ State
 -----
 
 Each figure comes from the commit named with its run. The last commit
-that changes an input of a check is ccab66f (trial T12); the commits after
-it change records and documents only.
+that changes an input of a check is d4201ba, which lets three formal
+tasks of the sweeper take either failed output (runs/ci_trial.rst, CI of
+commit acd8218); the last that changes an input of the design, bench or
+layout is ccab66f (trial T12). The commits after d4201ba change records
+and documents only.
 
 Closed for 1.2: the three RTL mends, each at its cause (a bank's fault
 record place freed at the copy edge; consistency 3 only while a snooped
@@ -86,12 +93,15 @@ own checks, equivalence, crossings, constraint, slack and electrical
 checks; and a bench
 check of `fault_pulse` in a main reset for the one new surviving mutant.
 
-Open for 1.2: the sign-off checks not run yet (clocks, layout, DRC, LVS,
-gatesim, power and IR drop), then the whole `--record` run and the
-`--release` run from clean checkouts, each about four hours.
+Open for 1.2: the sign-off checks that have not ended yet (clocks,
+routing, DRC, LVS and IR drop; run PC12 passed size, structure, equiv,
+rtl, placement, grid, gatesim 24 of 24, parasitics, corners, power and
+macros, without its power figure being read), then the whole `--record`
+run and the `--release` run from clean checkouts, each about five hours.
 
-Open for 1.1: the `--release` run from a clean clone of commit 04a4cec.
-Its `--record` run R11 passed every check (runs/signoff_record_1_1.rst):
+Closed for 1.1: release 1.1 is commit 04a4cec, signed off by the
+`--release` run RL11 from a clean clone of it (runs/signoff_release_1_1.rst):
+SIGNOFF PASS, 30 checks passed, figures equal to its `--record` run R11's:
 setup +84.1 ps, hold +8.3 ps at FF, IR drop 1.45% at 279.0 mW, gatesim 24
 of 24, the ECO's goals 8 of 8 and its three planted faults.
 

@@ -23,8 +23,14 @@ Release 1.2 mends three faults of the RTL that 1.0 and 1.1 share
 The RTL is 1.1's with these mends, so 1.2 keeps the capacity pulse and
 revision 2 of the ID. The mends change every bank, fault collection and the
 link's resets, so the layout is a new run of the flow rather than an ECO
-(runs/layout_1_2.rst). Release 1.2 is not signed off yet: its whole
-sign-off runs are still to be made. The README gives its state and figures.
+(runs/layout_1_2.rst). Its ``--record`` run RC12, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 6827a37 with build/ on
+an empty folder, laid it out again from the committed files and ended in
+**SIGNOFF PASS** with nothing pending (the run record "Whole sign-off run
+RC12, release 1.2"). The commit that holds that record is the release
+candidate. Release 1.2 is not signed off yet: the ``--release`` run from a
+clean clone of that commit is still to be made. The README gives its state
+and figures.
 
 Release 1.1
 -----------

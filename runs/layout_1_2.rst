@@ -96,6 +96,9 @@ PC12   ``signoff run --only size,structure,equiv,      size 2 of 2, structure 6 
        corners,parasitics,clocks,gatesim,goals``       parasitics 3 of 3, corners 11 of 11, power 4 of 4,
        (3 jobs, commit d4201ba, L4's layout rebuilt    macros 11 of 11; ir, routing, clocks and goals did not
        byte for byte, beside run RL11)                 finish: the run was stopped after 3 h 50 min
+PC12B  ``signoff run --only routing,clocks,drc,lvs``   lvs 7 of 7; stopped after 43 min by the memory guard
+       (2 jobs, commit 6827a37, the same build,        (free memory under 8 GB), before routing, clocks or drc
+       beside run RC12)                                ended
 =====  ==============================================  ==========================================================
 
 Run PC12 ran on a new build of L4's layout from a clean build folder
@@ -117,10 +120,12 @@ names the same port and the two agree within 0.3 ps.
 What was not run
 ----------------
 
-No sign-off check of L4's clock tree, routing, DRC, LVS or IR drop has
-been run, and the power check passed without its figure being read (run
-PC12). The whole sign-off runs of 1.2 are still to be made. Sign-off read setup 18.0 ps higher than the flow and
-hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
+Runs PC12 and PC12B did not finish the clock, routing, DRC and IR-drop
+checks of L4's layout, and PC12 passed the power check without its figure
+being read. The whole sign-off run RC12 ran every check on the same layout
+(the run record "Whole sign-off run RC12, release 1.2").
+
+Sign-off read setup 18.0 ps higher than the flow and hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
 and PS); the worst hold at FF is an SRAM address input of bank 0.
 
 The picture ``doc/layout.png`` is run L4's final DEF, drawn by

@@ -111,6 +111,9 @@ R11   19:44  130,029   ECO, sign-off       +84.1     0          +8.3     0      
 RL11  02:48  130,029   ECO, sign-off       +84.1     0          +8.3     0         0    --          1.1 --release run: make signoff from a
                                                                                                     clean clone of 04a4cec: SIGNOFF PASS,
                                                                                                     release 1.1 ("signoff_release_1_1")
+RC12  10:00  131,609   final, sign-off     +116.6    0          +8.3     0         0    --          1.2 --record run: make signoff from a
+                                                                                                    clean clone of 6827a37: SIGNOFF PASS
+                                                                                                    ("signoff_record_1_2")
 ====  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

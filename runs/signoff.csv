@@ -5,19 +5,19 @@ trough_cpc,bench_lost_events,0
 trough_cpc,bench_max_detect_latency_cycles,9
 trough_cpc,bench_window_end_ns,24476
 trough_cpc,bench_window_start_ns,15781
-trough_cpc,cell_area_um2,33710.2
+trough_cpc,cell_area_um2,33670.2
 trough_cpc,core_area_um2,86179.2
 trough_cpc,die_area_um2,87487.1
-trough_cpc,excepted_endpoints,824
+trough_cpc,excepted_endpoints,832
 trough_cpc,exceptions,10
-trough_cpc,hold_slack_ns,0.008269
+trough_cpc,hold_slack_ns,0.008256
 trough_cpc,max_delays_ns,0.8695
 trough_cpc,period_ns,0.8695
-trough_cpc,power_mw,278.943
-trough_cpc,setup_slack_ns,0.090422
-trough_cpc,synth_cells,129875
-trough_cpc,timed_endpoints,244144
-trough_cpc,wire_length_um,1.98964e+06
+trough_cpc,power_mw,280.01
+trough_cpc,setup_slack_ns,0.116624
+trough_cpc,synth_cells,131575
+trough_cpc,timed_endpoints,244078
+trough_cpc,wire_length_um,2.0459e+06
 trough_cpc_1_1,bench_cycles,29773
 trough_cpc_1_1,bench_events_per_cycle,4
 trough_cpc_1_1,bench_lost_events,0

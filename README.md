@@ -19,7 +19,7 @@ Releases
 |---|---|---|
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
 | 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | signed off: commit 04a4cec, run RL11 (doc/release.rst) |
-| 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree; not signed off yet |
+| 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree: its `--record` run RC12 ended in SIGNOFF PASS; not signed off until its `--release` run passes |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
@@ -30,56 +30,51 @@ sign-off. At this commit `make` builds release 1.2.
 Targets and results
 -------------------
 
-The figures below are those of release 1.2's layout, run **L4**
-(`make flow` on commit d432c0e; runs/layout_1_2.rst), with **V12** its
-views and own checks (`make views own_checks`, with the Liberty check of
-commit 558a371), **EQ12** `make equivalence`, **CR12**, **EA12** and
-**FT12** the sign-off command's crossings, early (sdc, constrained,
-exceptions) and faults checks, **ST12** its slack and electrical checks, and **FN3** its function checks (design,
-bench, coverage, mutants) in CI trial **T11** of commit 28bb406, repeated in
-trial **T12** of commit ccab66f (runs/bench_1_2.rst, runs/ci_trial.rst).
-**PC12** is a partial sign-off run on a rebuild of L4's layout (commit
-d4201ba, the DEF L4's byte for byte), stopped before its IR-drop, routing,
-clock and goal checks ended (runs/layout_1_2.rst). No sign-off run of the
-1.2 layout's clock, routing, DRC, LVS or IR-drop checks has ended yet;
-where a target needs one, the 1.0 figure of run REL is given and marked as
-such. Slack, skew and power rest on SRAM views that are typical only
-(derated 10%), so they are estimates where a path meets an SRAM.
+The figures below are those of release 1.2's whole sign-off run **RC12**,
+`make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 6827a37
+with build/ on an empty folder (runs/signoff_record_1_2.rst). It laid the
+design out again from the committed files (its DEF is that of the layout
+run L4, runs/layout_1_2.rst, byte for byte), made the views and own checks,
+and ended in **SIGNOFF PASS**. Slack, skew and power rest on SRAM views
+that are typical only (derated 10%), so they are estimates where a path
+meets an SRAM.
 
 | target | required | 1.2 | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | +116.6 ps in func, +473.5 ps in shift; slack check 42 of 42 (flow estimate +98.6 ps) | ST12 |
-| hold at FF and SS | >= 0 | +8.3 ps (FF), +23.6 ps (SS) (flow estimate +11.6 ps at FF) | ST12 |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 267.3 ps of 320 | ST12 |
-| `clk` insertion | <= 380 ps | 324.9 (SS), 253.5 (TT), 217.3 (FF) ps | L4, V12 |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 44.1 (SS), 34.4 (TT), 30.7 (FF) ps | L4, V12 |
-| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 | FN3, T12 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | FN3, T12 |
-| planted faults (three of the capacity pulse, one for each mend) | each fails a check | 6 of 6 fail the bench (the sign-off command's faults check) | FT12 |
-| SLVT share | <= 28% of cells | 7.3% of 161,632 logic cells | V12 |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | V12 |
-| static IR drop, power | <= 3% per rail | not run (1.0: 1.45% and 1.12% at 278.9 mW) | REL |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | L4 |
-| unconstrained endpoints | 0 | 0 | L4 |
-| clock-domain crossings | each listed and of its scheme | 8 of 8 | CR12 |
-| constraints on the placed design | sdc, constrained, exceptions pass | 21 of 21, 19 of 19, 3 of 3 | EA12 |
-| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | L4 |
-| equivalence, routed netlist to the RTL | proved | proved, scan_en at 0 | EQ12 |
-| gate-level simulation of the routed netlist | every sign-off run passes | 24 of 24 | PC12 |
-| Liberty models against the block | within 5 ps at SS, TT and FF | within 1.0 ps | V12 |
-| shapes above M7 in GDS and LEF | none | none | V12 |
-| scan chains | <= about 1,100 flops | 56 chains of 322 to 1,077 flops, all shifting in the netlist simulation | V12 |
-| control outputs after reset | none unknown | none, over 610 `clk` and 213 `link_clk` cycles | V12 |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | +116.6 ps in func, +473.5 ps in shift; slack check 42 of 42 (flow estimate +98.6 ps) | RC12 |
+| hold at FF and SS | >= 0 | +8.3 ps (FF), +23.6 ps (SS) (flow estimate +11.6 ps at FF) | RC12 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 267.3 ps of 320 | RC12 |
+| `clk` insertion | <= 380 ps | 324.9 (SS), 253.5 (TT), 217.3 (FF) ps; sign-off's clock check 16 of 16 (port skew 13.7 ps at SS, clock slew 32.0 ps at TT) | RC12 |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 44.1 (SS), 34.4 (TT), 30.7 (FF) ps | RC12 |
+| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 (bench 16 of 16) | RC12 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | RC12 |
+| planted faults (three of the capacity pulse, one for each mend) | each fails a check | 6 of 6 fail the bench (the sign-off command's faults check) | RC12 |
+| SLVT share | <= 28% of cells | 7.3% of 161,632 logic cells | RC12 |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | RC12 |
+| static IR drop, power | <= 3% per rail | 1.45% (VDD) and 1.12% (VSS) at 280.0 mW | RC12 |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | RC12 |
+| DRC, LVS | clean | 0 violations on 183 of 912 windows (drc 3 of 3); LVS 7 of 7 | RC12 |
+| routing, unconstrained endpoints | routing check passes, 0 | routing check 6 of 6: 0 of 164,644 nets open, 0 shorts; 0 unconstrained | RC12 |
+| clock-domain crossings | each listed and of its scheme | 8 of 8 | RC12 |
+| constraints | sdc, constrained, exceptions pass | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | RC12 |
+| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | RC12 |
+| equivalence, routed netlist to the RTL | proved | equiv check 6 of 6 | RC12 |
+| gate-level simulation of the routed netlist | every sign-off run passes | 24 of 24 | RC12 |
+| Liberty models against the block | within 5 ps at SS, TT and FF | within 1.0 ps | RC12 |
+| shapes above M7 in GDS and LEF | none | none | RC12 |
+| scan chains | <= about 1,100 flops | 56 chains of 322 to 1,077 flops, all shifting in the netlist simulation | RC12 |
+| control outputs after reset | none unknown | none, over 610 `clk` and 213 `link_clk` cycles | RC12 |
 
 State
 -----
 
-Each figure comes from the commit named with its run. The last commit
-that changes an input of a check is d4201ba, which lets three formal
-tasks of the sweeper take either failed output (runs/ci_trial.rst, CI of
-commit acd8218); the last that changes an input of the design, bench or
-layout is ccab66f (trial T12). The commits after d4201ba change records
-and documents only.
+Each figure comes from run RC12 of commit 6827a37. The commit that holds
+RC12's record changes runs/signoff.csv, which only the record check reads.
+Before it, the last commit that changes an input of a check is d4201ba,
+which lets three formal tasks of the sweeper take either failed output (runs/ci_trial.rst, CI of commit
+acd8218); the last that changes an input of the design, bench or layout
+is ccab66f (trial T12). The commits after d4201ba change records and
+documents only.
 
 Closed for 1.2: the three RTL mends, each at its cause (a bank's fault
 record place freed at the copy edge; consistency 3 only while a snooped
@@ -90,14 +85,13 @@ interface, specification and integration notes of the new reset timing;
 review findings MF-1 to MF-3; the sign-off configuration's reset crossings
 and planted faults; the new layout, run L4, with its flow checks, views,
 own checks, equivalence, crossings, constraint, slack and electrical
-checks; and a bench
-check of `fault_pulse` in a main reset for the one new surviving mutant.
+checks; a bench check of `fault_pulse` in a main reset for the one new
+surviving mutant; and the whole `--record` run RC12, whose sign-off ended
+in SIGNOFF PASS with 28 checks passed.
 
-Open for 1.2: the sign-off checks that have not ended yet (clocks,
-routing, DRC, LVS and IR drop; run PC12 passed size, structure, equiv,
-rtl, placement, grid, gatesim 24 of 24, parasitics, corners, power and
-macros, without its power figure being read), then the whole `--record`
-run and the `--release` run from clean checkouts, each about five hours.
+Open for 1.2: the `--release` run from a clean clone of the commit that
+holds run RC12's record, about five and a half hours; release 1.2 is that
+commit once the run passes.
 
 Closed for 1.1: release 1.1 is commit 04a4cec, signed off by the
 `--release` run RL11 from a clean clone of it (runs/signoff_release_1_1.rst):

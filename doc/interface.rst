@@ -561,21 +561,23 @@ Let F be the first rising edge of ``link_clk`` at which ``rst_n`` or
 F + 1, and so is ``link_tx_valid`` when the reset is ``link_rst_n``. Both
 outputs change only right after rising edges of ``link_clk``, so a word
 offered at edge F or F + 1 moves if valid and ready are high, and both sides
-count it. At power-up they are unknown until edge F + 1. Neither goes high
-for a new packet until both domains are out of reset. Either reset loses a
-register answer that waits or is queued for the link, and the complete
-configuration packets that wait to be applied (up to four, not counted). A
-link reset reaches the main domain at the second or third rising edge of
-``clk`` after edge F + 1, and a write that takes effect before that edge is
-applied. A reset of one domain alone has these effects on the other:
+count it. At power-up they are unknown until edge F + 1. A report packet
+can still start right after edge F or F + 1, and after edge F + 1 neither
+goes high for a new packet until both domains are out of reset. Either
+reset loses a register answer that waits or is queued for the link, and the
+complete configuration packets that wait to be applied (up to four, not
+counted). A link reset reaches the main domain at the second or third
+rising edge of ``clk`` after edge F + 1, and a write that takes effect
+before that edge is applied. A reset of one domain alone has these effects on the other:
 
 - Main reset alone: the link domain keeps its state. A report packet that has
   started is sent whole. A configuration packet whose first word was taken
   and whose last word is taken after edge F + 1 is completed after the main
   domain leaves reset, and then applied. One whose last word is taken at edge
   F + 1 or earlier is complete in the reset and is lost with the others.
-  Records queued for the link are lost. The island needs no
-  resynchronization.
+  Records queued for the link are lost, except one whose report packet
+  starts right after edge F or F + 1, which is sent whole. The island needs
+  no resynchronization.
 - Link reset alone: the main domain keeps its tables, configuration and
   counters. Every record queued for the link or being sent counts in
   ``REPORTS_LOST``, exactly. A record already read from the store for

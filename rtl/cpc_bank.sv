@@ -893,8 +893,8 @@ module cpc_bank
 
   // ---------------------------------------------------------------------
   // fault record: one waits for the collector, and a fault that finds it
-  // waiting is lost. The grant comes in the cycle that copies the record,
-  // so the place is free for a record that arrives at that edge.
+  // waiting is lost. The grant comes a cycle before the copy, and fault
+  // collection stages the record at its edge, so the place is free there.
 
   logic fault_new;
   logic fault_open;

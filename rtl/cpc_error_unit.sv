@@ -17,6 +17,7 @@ module cpc_error_unit
   input  logic                     store_valid,
   input  logic [RECORD_W-1:0]      store_record,
   output logic                     store_slot,
+  output logic                     store_slot_next,
 
   input  logic [INC_W-1:0]         inc_done,
   input  logic [INC_W-1:0]         inc_marked,
@@ -85,9 +86,11 @@ module cpc_error_unit
       store_slot <= 1'b0;
     end else begin
       slot <= slot + 3'd1;
-      store_slot <= slot != 3'd6;
+      store_slot <= store_slot_next;
     end
   end
+
+  assign store_slot_next = slot != 3'd6;
 
   // record store
   logic [STORE_INDEX_W:0]   write_pointer;

@@ -36,6 +36,7 @@ module cpc_fault_collect
 
   input  logic [31:0]                                 cycle,
   input  logic                                        store_slot,
+  input  logic                                        store_slot_next,
   output logic                                        store_valid,
   output logic [RECORD_W-1:0]                         store_record,
 
@@ -60,33 +61,26 @@ module cpc_fault_collect
   localparam int FIELD_TIME_LSB = 68;
   localparam int FIELD_COUNT_LSB = 64;
 
+  // the banks above a grant, or above the lowest of several, as a prefix OR
+  // in log steps, since it lies on the path from the banks' fault_valid to
+  // their grants
+  function automatic logic [NUM_BANKS-1:0] banks_after(input logic [NUM_BANKS-1:0] grant);
+    logic [NUM_BANKS-1:0] after;
+    after = grant << 1;
+    for (int step = 1; step < NUM_BANKS; step = step * 2) begin
+      after = after | (after << step);
+    end
+    return after;
+  endfunction
+
   // lowest request at or above the bank after the last grant
   function automatic logic [NUM_BANKS-1:0] round_robin(
     input logic [NUM_BANKS-1:0] request,
     input logic [NUM_BANKS-1:0] after_last
   );
-    logic [NUM_BANKS-1:0] pick;
-    logic [NUM_BANKS-1:0] grant;
-    logic found;
-    pick = (|(request & after_last)) ? (request & after_last) : request;
-    found = 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      grant[bank] = pick[bank] & ~found;
-      found = found | pick[bank];
-    end
-    return grant;
-  endfunction
-
-  // the banks above a grant
-  function automatic logic [NUM_BANKS-1:0] banks_after(input logic [NUM_BANKS-1:0] grant);
-    logic [NUM_BANKS-1:0] after;
-    logic passed;
-    passed = 1'b0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      after[bank] = passed;
-      passed = passed | grant[bank];
-    end
-    return after;
+    logic [NUM_BANKS-1:0] masked;
+    masked = request & after_last;
+    return (|masked) ? (masked & ~banks_after(masked)) : (request & ~banks_after(request));
   endfunction
 
   function automatic logic [INC_W-1:0] count_ones(input logic [NUM_BANKS-1:0] bits);
@@ -107,36 +101,47 @@ module cpc_fault_collect
 
   // fault records
   //
-  // The request view is the banks' fault_valid one cycle old. A record is
-  // copied at the edge after its grant, and the grant goes to the bank in
-  // its own cycle, so the bank frees its place at that edge and can load its
-  // next record there. The view need only leave out the bank just granted.
-  // It is registered with that grant taken out, and the round robin's pick
-  // over it is registered beside it, so that the record selection starts
-  // from flops.
-  logic [NUM_BANKS-1:0] fault_after;
+  // We decide each copy a cycle ahead, from the banks' fault_valid, and give
+  // the bank its grant then. At the end of that cycle the record's fields are
+  // staged here and the bank frees its place, so a record that the bank loads
+  // at the same edge is kept. The output register takes the staged record in
+  // the next cycle, which needs the store's next slot and the capacity take's
+  // start to be known a cycle ahead as well.
   logic [NUM_BANKS-1:0] fault_request;
+  logic [NUM_BANKS-1:0] fault_after;
   logic [NUM_BANKS-1:0] fault_pick;
-  logic [NUM_BANKS-1:0] after_next;
-  logic [NUM_BANKS-1:0] request_next;
+  logic [NUM_BANKS-1:0] after_pick;
   logic fault_move;
+  logic [NUM_BANKS-1:0] after_next;
+  logic [NUM_BANKS-1:0] pick_next;
+  logic store_valid_next;
+  logic move_next;
+  logic cap_start;
+  logic store_load;
 
-  assign fault_move = out_free & ~cap_moving & (|fault_request);
-  assign fault_grant = fault_move ? fault_pick : '0;
-  assign request_next = fault_valid & ~fault_grant;
-  assign after_next = fault_move ? banks_after(fault_grant) : fault_after;
+  assign after_next = fault_move ? after_pick : fault_after;
+  assign pick_next = round_robin(fault_valid, after_next);
+  assign store_valid_next = out_free ? store_load : store_valid;
+  assign move_next = (~store_valid_next | store_slot_next) & ~cap_start & (|fault_valid);
+  assign fault_grant = move_next ? pick_next : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       fault_request <= '0;
       fault_after <= '0;
       fault_pick <= '0;
+      after_pick <= '0;
+      fault_move <= 1'b0;
     end else begin
-      fault_request <= request_next;
+      fault_request <= fault_valid;
       fault_after <= after_next;
-      fault_pick <= round_robin(request_next, after_next);
+      fault_pick <= pick_next;
+      after_pick <= banks_after(pick_next);
+      fault_move <= move_next;
     end
   end
+
+  record_staged_finds_room: assert property (@(posedge clk) disable iff (rst) fault_move |-> out_free);
 
   // A bank stamps its record with the low bits of the cycle count of the
   // check, which time_low gives one cycle ahead (on time_low_n, inverted for
@@ -148,9 +153,8 @@ module cpc_fault_collect
   // 24 cycles.
   //
   // The compare of the low bits is made a cycle ahead for every bank, against
-  // time_low, which reads the low bits of the next cycle. A bank's record
-  // fields don't change in the cycle before it is asked, so the flag is exact
-  // whenever the bank is granted.
+  // time_low, which reads the low bits of the next cycle. It sees the fields
+  // that are staged at the same edge, so the flag is exact for every copy.
   logic [FAULT_TIME_W-1:0] time_low;
   logic [EPOCH_W-1:0] epoch_before;
   logic [NUM_BANKS-1:0] fault_late;
@@ -187,7 +191,6 @@ module cpc_fault_collect
   logic [NUM_BANKS-1:0] cap_after;
   logic [NUM_BANKS-1:0] cap_request;
   logic [NUM_BANKS-1:0] cap_grant;
-  logic cap_start;
 
   assign cap_request = ~cap_seen_n & cap_took_n;
   assign cap_grant = round_robin(cap_request, cap_after);
@@ -237,38 +240,39 @@ module cpc_fault_collect
 
   // record selection
   //
-  // The output register loads only when a record moves, and a capacity take
-  // excludes a fault grant, so the fault fields are selected by the round
-  // robin before it is gated, and the capacity take picks between the kinds.
-  logic [COMMON_W-1:0] fault_common_pick;
-  logic [COMMON_W-1:0] cap_common_pick;
-  logic [2:0] fault_code_pick;
-  logic [2:0] fault_class_pick;
-  logic [FAULT_TIME_W-1:0] fault_time_pick;
+  // A fault record's fields are selected by the next pick and staged at the
+  // edge of its grant, its bank and late flag by the registered pick. The
+  // output register loads only when a record moves, and a capacity take
+  // excludes a fault copy, so the capacity take picks between the kinds.
+  logic [COMMON_W-1:0] fault_common_next;
+  logic [2:0] fault_code_next;
+  logic [2:0] fault_class_next;
+  logic [FAULT_TIME_W-1:0] fault_time_next;
   logic fault_late_pick;
   logic [BANK_BITS-1:0] fault_bank_pick;
+  logic [COMMON_W-1:0] cap_common_pick;
   logic [1:0] cap_code_pick;
   logic [7:0] cap_count_pick;
   logic [TIME_W-1:0] cap_time_pick;
   logic [BANK_BITS-1:0] cap_bank_pick;
 
   always_comb begin
-    fault_common_pick = '0;
-    cap_common_pick = '0;
-    fault_code_pick = '0;
-    fault_class_pick = '0;
-    fault_time_pick = '0;
+    fault_common_next = '0;
+    fault_code_next = '0;
+    fault_class_next = '0;
+    fault_time_next = '0;
     fault_late_pick = 1'b0;
     fault_bank_pick = '0;
+    cap_common_pick = '0;
     cap_code_pick = '0;
     cap_count_pick = '0;
     cap_time_pick = '0;
     cap_bank_pick = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      fault_common_pick = fault_common_pick | (fault_pick[bank] ? fault_fields[bank][COMMON_W-1:0] : '0);
-      fault_code_pick = fault_code_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_CODE_LSB +: 3] : '0);
-      fault_class_pick = fault_class_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_CLASS_LSB +: 3] : '0);
-      fault_time_pick = fault_time_pick | (fault_pick[bank] ? fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] : '0);
+      fault_common_next = fault_common_next | (pick_next[bank] ? fault_fields[bank][COMMON_W-1:0] : '0);
+      fault_code_next = fault_code_next | (pick_next[bank] ? fault_fields[bank][FIELD_CODE_LSB +: 3] : '0);
+      fault_class_next = fault_class_next | (pick_next[bank] ? fault_fields[bank][FIELD_CLASS_LSB +: 3] : '0);
+      fault_time_next = fault_time_next | (pick_next[bank] ? fault_fields[bank][FIELD_TIME_LSB +: FAULT_TIME_W] : '0);
       fault_late_pick = fault_late_pick | (fault_pick[bank] & fault_late[bank]);
       fault_bank_pick = fault_bank_pick | (fault_pick[bank] ? BANK_BITS'(bank) : '0);
       cap_common_pick = cap_common_pick | (cap_taken[bank] ? cap_fields[bank][COMMON_W-1:0] : '0);
@@ -278,6 +282,45 @@ module cpc_fault_collect
       cap_bank_pick = cap_bank_pick | (cap_taken[bank] ? BANK_BITS'(bank) : '0);
     end
   end
+
+  // staged fault record, held inverted like the output register
+  logic [COMMON_W-1:0] staged_common_n;
+  logic [2:0] staged_code_n;
+  logic [2:0] staged_class_n;
+  logic [FAULT_TIME_W-1:0] staged_time_n;
+  logic [COMMON_W-1:0] fault_common_pick;
+  logic [2:0] fault_code_pick;
+  logic [2:0] fault_class_pick;
+  logic [FAULT_TIME_W-1:0] fault_time_pick;
+  logic [2:0] staged_clk;
+
+  for (genvar g = 0; g < 3; g++) begin : gen_staged_gate
+    cpc_clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (move_next),
+      .scan_en (scan_en),
+      .gclk    (staged_clk[g])
+    );
+  end
+
+  always_ff @(posedge staged_clk[0]) begin
+    staged_common_n[31:0] <= ~fault_common_next[31:0];
+  end
+
+  always_ff @(posedge staged_clk[1]) begin
+    staged_common_n[COMMON_W-1:32] <= ~fault_common_next[COMMON_W-1:32];
+  end
+
+  always_ff @(posedge staged_clk[2]) begin
+    staged_code_n <= ~fault_code_next;
+    staged_class_n <= ~fault_class_next;
+    staged_time_n <= ~fault_time_next;
+  end
+
+  assign fault_common_pick = ~staged_common_n;
+  assign fault_code_pick = ~staged_code_n;
+  assign fault_class_pick = ~staged_class_n;
+  assign fault_time_pick = ~staged_time_n;
 
   // A fault record counts 1, and a capacity record has class 8.
   logic [EPOCH_W-1:0] fault_epoch;
@@ -297,7 +340,6 @@ module cpc_fault_collect
   assign class_pick = cap_moving ? CLASS_CAPACITY : {1'b0, fault_class_pick};
 
   // output register
-  logic store_load;
   logic [3:0] store_clk;
 
   assign store_load = out_free & (cap_moving | fault_move);

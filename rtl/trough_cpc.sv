@@ -284,6 +284,7 @@ module trough_cpc
 
   // fault collection
   logic                     store_slot;
+  logic                     store_slot_next;
   logic                     store_valid;
   logic [RECORD_W-1:0]      store_record;
   logic [INC_W-1:0]         inc_done;
@@ -317,6 +318,7 @@ module trough_cpc
     .bank_marked      (bank_marked),
     .cycle            (cycle),
     .store_slot       (store_slot),
+    .store_slot_next  (store_slot_next),
     .store_valid      (store_valid),
     .store_record     (store_record),
     .fault_pulse      (fault_pulse),
@@ -349,6 +351,7 @@ module trough_cpc
     .store_valid      (store_valid),
     .store_record     (store_record),
     .store_slot       (store_slot),
+    .store_slot_next  (store_slot_next),
     .inc_done         (inc_done),
     .inc_marked       (inc_marked),
     .inc_conflict     (inc_conflict),

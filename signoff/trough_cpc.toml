@@ -131,6 +131,10 @@ patch = "tests/faults/record_place_late.patch"
 fails = "bench"
 
 [[fault]]
+patch = "tests/faults/record_grant_in_copy_cycle.patch"
+fails = "bench"
+
+[[fault]]
 patch = "tests/faults/answers_equal.patch"
 fails = "bench"
 

@@ -1773,6 +1773,137 @@ module trough_cpc_tb;
     write_reg(REG_TIMEOUT, 1);
   endtask
 
+  // Fault records of two banks in one cycle, and a second record of the
+  // higher bank two cycles later. A record of bank 15 first sets the round
+  // robin, so the lower bank is copied first and the higher bank's older
+  // record one cycle after, which frees its place for the newer record.
+  // Where that cycle is a read slot with the lower bank's record held, the
+  // copy slips a cycle and the newer record finds the place taken and is lost.
+  task automatic records_behind_another_bank();
+    localparam int ROUNDS = 16;
+    localparam int SPACING = 114;
+    localparam int LEAD = 20;
+    txn_t leader[ROUNDS];
+    txn_t lower[ROUNDS];
+    txn_t higher[ROUNDS];
+    txn_t behind[ROUNDS];
+    int taps[ROUNDS];
+    bit kept[ROUNDS];
+    bit [39:0] record_lines[$];
+    int record_times[$];
+    string record_names[$];
+    int first;
+    int lost;
+    int first_record;
+    int reported;
+    int ticket;
+    bit want[int];
+    bit [31:0] status;
+
+    read_counters();
+    keep_counters();
+    first_record = fault_seen.size();
+
+    // The bench counts cycle n from edge E as the block's time base does, so
+    // a tap's cycle modulo 8 is its phase against the read slots (3 modulo
+    // 8). Taps are even so that each event issues four cycles after its tap;
+    // SPACING is 2 modulo 8, so the rounds take phases 0, 2, 4 and 6 in turn.
+    first = cycle + LEAD + 40;
+    first += (8 - first % 8) % 8;
+    lost = 0;
+    for (int k = 0; k < ROUNDS; k++) begin
+      int c;
+      c = first + SPACING * k;
+      taps[k] = c;
+      kept[k] = (c + 9) % 8 != 3;
+      if (!kept[k])
+        lost++;
+
+      leader[k] = make_txn(fresh_line(NUM_BANKS - 1), 0);
+      leader[k].txn = 8'd9;
+      lower[k] = make_txn(fresh_line(k % 7), 0);
+      lower[k].txn = 8'd1;
+      higher[k] = make_txn(fresh_line(7 + k % 8), 0);
+      higher[k].txn = 8'd1;
+      behind[k] = make_txn(fresh_line(7 + k % 8), 0);
+      behind[k].txn = 8'd2;
+
+      expect_at(c - LEAD, snp(OP_SNP_SHARED, 1, leader[k]), CLASS_UNEXPECTED, 1,
+                "snoop in bank 15 ahead of two banks' records");
+      expect_at(c, snp(OP_SNP_SHARED, 1, lower[k]), CLASS_UNEXPECTED, 1,
+                $sformatf("snoop in bank %0d beside a response in bank %0d", k % 7, 7 + k % 8));
+      expect_at(c, rsp(OP_SNP_RESP, 1, ST_I, higher[k]), CLASS_UNEXPECTED, 1,
+                $sformatf("response in bank %0d beside a snoop in bank %0d", 7 + k % 8, k % 7));
+
+      // The lost record is only sent, so that the scoreboard waits for no
+      // record of it. Its pulse is checked with the others below.
+      if (kept[k])
+        expect_at(c + 2, snp(OP_SNP_SHARED, 1, behind[k]), CLASS_UNEXPECTED, 1,
+                  $sformatf("snoop in bank %0d two cycles behind its first fault", 7 + k % 8));
+      else
+        send_at(c + 2, snp(OP_SNP_SHARED, 1, behind[k]));
+      want[c - LEAD + 8] = 1;
+      want[c + 8] = 1;
+      want[c + 10] = 1;
+
+      // records in the order written
+      record_lines.push_back(leader[k].line);
+      record_times.push_back(c - LEAD + 7);
+      record_names.push_back("bank 15 record");
+      record_lines.push_back(lower[k].line);
+      record_times.push_back(c + 7);
+      record_names.push_back("lower bank's record");
+      record_lines.push_back(higher[k].line);
+      record_times.push_back(c + 7);
+      record_names.push_back("higher bank's older record");
+      if (kept[k]) begin
+        record_lines.push_back(behind[k].line);
+        record_times.push_back(c + 9);
+        record_names.push_back("higher bank's newer record");
+      end
+    end
+    hold_pulses(first - LEAD, taps[ROUNDS - 1] + 14);
+
+    // STATUS after the first round, which loses no record
+    wait_until(first + 16);
+    ticket = post_read(REG_STATUS);
+    wait_rx_taken(rx_pushed, "STATUS read after the first round");
+    if (cycle + 5 >= taps[1] + 9)
+      fail("bench: STATUS read after the first round takes effect after the second round's loss");
+    wait_answer(ticket, status, "STATUS");
+    check_value("records behind another bank: STATUS after the first round (no bank mark, no record lost)",
+                status, 0);
+
+    at = taps[ROUNDS - 1] + 2;
+    drain();
+    check_pulses("records behind another bank", want, first - LEAD, taps[ROUNDS - 1] + 14);
+
+    // every kept record, in order
+    reported = fault_seen.size() - first_record;
+    for (int index = 0; index < reported && index < record_lines.size(); index++) begin
+      record_t r;
+      r = fault_seen[first_record + index].r;
+      if (r.tag != line_tag(record_lines[index]) || r.entry != line_entry(record_lines[index]) ||
+          r.stamp != record_times[index]) begin
+        fail($sformatf("records behind another bank: record %0d reported is %s, expected the %s, line %010h of time %0d",
+                       index, record_text(r), record_names[index], record_lines[index], record_times[index]));
+        break;
+      end
+    end
+    if (reported != record_lines.size())
+      fail($sformatf("records behind another bank: %0d fault records reported, %0d expected", reported,
+                     record_lines.size()));
+
+    read_counters();
+    check_value("records behind another bank: FAULTS", counter_delta(C_FAULTS), 4 * ROUNDS);
+    check_value("records behind another bank: RECORDS_WRITTEN", counter_delta(C_RECORDS_WRITTEN),
+                record_lines.size());
+    check_value("records behind another bank: RECORDS_LOST", counter_delta(C_RECORDS_LOST), lost);
+    check_value("records behind another bank: REPORTS_LOST", counter_delta(C_REPORTS_LOST), 0);
+    read_reg(REG_STATUS, status);
+    check_value("records behind another bank: STATUS (no bank mark, a record lost)", status, 2);
+  endtask
+
   task automatic test_faults();
     txn_t t;
     txn_t u;
@@ -2088,6 +2219,7 @@ module trough_cpc_tb;
 
     records_two_cycles_apart();
     completion_after_an_unsnooped_answer();
+    records_behind_another_bank();
   endtask
 
   // ---------------------------------------------------------------------

@@ -633,21 +633,30 @@ copy by the sign-off configuration, which the bench must catch.
      - covered by
      - result
    * - MF-1
-     - A bank that faults in cycle c and again in cycle c + 2 (two
-       SnpShared to free entries, CTRL 0x7) loses the second record and
-       counts it in ``RECORDS_LOST``. The bank learned of the copy of its
-       waiting record from a register a cycle after the copy edge, so the
-       next record found the place taken. Sweeps that time out entries on
-       consecutive slots lose timeout records the same way.
+     - A bank lost a fault record that arrived while its older record still
+       waited for a copy in the same or the next cycle. Two SnpShared to
+       free entries of one bank in cycles c and c + 2 (CTRL 0x7) lost the
+       second record, counted in ``RECORDS_LOST``, whenever the first was
+       copied in cycle c + 8 or, behind another bank's record, in cycle
+       c + 9. The bank learned of the copy of its waiting record only in or
+       after the copy cycle, while the interface frees the place from the
+       cycle after the copy. Sweeps that time out entries on consecutive
+       slots lost timeout records the same way.
      - high
-     - Fault collection gives each bank its grant in the grant's own cycle.
-       The bank frees the place at the copy edge, and the request view
-       leaves out only the bank just granted.
+     - Fault collection decides each copy a cycle ahead and gives the bank
+       its grant in that cycle. At its end the record's fields are staged
+       in fault collection and the bank frees its place, so a record that
+       loads at that edge is kept. The store's next slot and the capacity
+       take's start are known a cycle ahead for this.
      - ``test=faults`` (eight pairs two cycles apart, in every phase of the
-       store's round), ``test=sweep`` (two pairs of neighbouring entries
-       timing out); planted fault ``record_place_late``
-     - pass in run FN3; both tests fail on the unmended RTL (run MB), and
-       so does the planted fault (run PF)
+       store's round, and sixteen rounds of a second record two cycles
+       behind two banks' records, in four phases of the round, four of
+       which lose it at a read slot as the interface says), ``test=sweep``
+       (two pairs of neighbouring entries timing out); planted faults
+       ``record_place_late`` and ``record_grant_in_copy_cycle``
+     - pass in run FN4, where both planted faults fail the bench; the
+       sixteen rounds fail on the RTL before the staging (run MB2), and the
+       pairs' tests on release 1.1's RTL (run MB)
    * - MF-2
      - A completion judged after a mark ended is consistency 3 when an
        answer from a cluster that was never snooped was applied under the

@@ -7,10 +7,11 @@ Release 1.2
 Release 1.2 mends three faults of the RTL that 1.0 and 1.1 share
 (Trough-CPC design review, section Release 1.2 review):
 
-- A bank lost the fault or timeout record that arrived at the edge which
-  copied its previous one, so a bank faulting every second cycle lost every
-  second record. Fault collection now gives the bank its grant in the
-  grant's own cycle.
+- A bank lost the fault or timeout record that arrived while its previous
+  one waited for a copy in the same or the next cycle, so a bank faulting
+  every second cycle lost every second record. Fault collection now decides
+  each copy a cycle ahead and stages the record, so the bank's place is free
+  from the cycle after the copy.
 - A completion judged after a mark had ended was consistency 3 when an
   answer from a cluster that was never snooped had been applied under the
   mark. Consistency 3 now asks only that every snooped cluster answered.

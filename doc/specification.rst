@@ -584,13 +584,18 @@ valids into ``fault_pulse`` and takes waiting fault records round-robin, and
 capacity records round-robin only when no fault record waits, both starting
 at bank 0 after a reset. It rebuilds a fault record's full time from the low
 bits and the current count, which is exact while the record waits fewer than
-32 cycles. The round robin's pick is computed a cycle ahead from the next
-request view and registered, and so is, for every bank, the compare of the
-low bits that chooses between the current and the previous high bits. The
-record selection therefore starts from flops. A waiting bank sees at most one grant to each other bank, one
-capacity take in flight and one busy store cycle in eight, so at 20 banks it
-is taken within 24 cycles. A capacity record's time follows the cycle count
-in fault collection until its bank shows the record, and then holds.
+32 cycles. Each copy is decided a cycle ahead, from the banks' fault valids,
+the store's next slot and the capacity take's start, and the bank gets its
+grant in that cycle. At the end of it the record's fields are staged in fault
+collection and the bank frees its place, so a record of the copy cycle's
+time is kept, as the interface asks. The output register takes the staged
+record in the copy cycle. The pick is registered beside the stage, and so
+is, for every bank, the compare of the low bits that chooses between the
+current and the previous high bits. A waiting bank sees at most one grant
+to each other bank, one capacity take in flight and one busy store cycle in
+eight, so at 20 banks it is taken within 24 cycles. A capacity record's time
+follows the cycle count in fault collection until its bank shows the record,
+and then holds.
 
 A bank gives its counter pulses in the cycle of the event's record time, and
 its drop count one cycle before the drop's time. Fault collection registers

@@ -4,7 +4,7 @@
 The checks read the reports of the flow's last stage (build/flow/reports):
 final_SS.rpt and final_FF.rpt from flow/report.tcl, final_clock.rpt from
 flow/clock_report.tcl, 5_1_grt.rpt from flow/global_route.tcl and
-6_eco_route.rpt from flow/eco.tcl. A check fails
+6_eco_route.rpt from flow/hold.tcl. A check fails
 unless signoff/pending lists its key as a row `KEY  reason` (a key
 without a colon, since these are the project's own checks).
 

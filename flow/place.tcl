@@ -5,8 +5,12 @@ source [file join [file dirname [info script]] setup.tcl]
 read_stage 3_1_place_gp
 read_constraints
 
+# Routability-driven as well: after the fault collection change, the
+# placement of run L5 crowded repair cells of bank 8 into the corner of its
+# table's pin edge at the core's top, whose gcell row lies mostly outside
+# the core, and global routing left one M4 edge a track over there.
 estimate_parasitics -placement
-global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) {*}[tool_options global_placement]
+global_placement -timing_driven -routability_driven -skip_initial_place -density $::env(PLACE_DENSITY) {*}[tool_options global_placement]
 
 # Every port gets a buffer of its own, which later repairs must keep, so
 # that the block's edge sees one known input pin and one known driver.

@@ -34,7 +34,7 @@ CELL_LIBS_SLOW = $(LIB_SS_LVT) $(LIB_SS_SLVT)
 SC_LEFS = $(SC_LEF_LVT) $(SC_LEF_SLVT)
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE platform synth floorplan pdn place_gp place cts cts_clock grt route eco reports flow \
+.PHONY: FORCE platform synth floorplan pdn place_gp place cts cts_clock grt route eco hold reports flow \
         check_floorplan check_flow track_report early layout_picture views check_views equivalence pnr_script
 FORCE:
 
@@ -105,10 +105,12 @@ $(eval $(call pnr_stage,4_cts,$(FLOW_OUT)/3_place.odb,$(FLOW)/cts.tcl $(FLOW)/sc
 $(eval $(call pnr_stage,5_1_grt,$(FLOW_OUT)/4_cts.odb,$(FLOW)/global_route.tcl,))
 $(eval $(call pnr_stage,5_2_route,$(FLOW_OUT)/5_1_grt.odb,$(FLOW)/route.tcl,))
 
-# The ECO round writes the final database, DEF and netlist.
+$(eval $(call pnr_stage,6_eco,$(FLOW_OUT)/5_2_route.odb,$(FLOW)/eco.tcl,))
+
+# The last hold repair, at FF alone, writes the final database, DEF and netlist.
 $(FLOW_OUT)/final.odb: $(STAMP_DIR)/final.sha
-	$(LAYPNR_RUN) -log logs/6_eco.log $(FLOW)/eco.tcl
-$(STAMP_DIR)/final.sha: $(FLOW_OUT)/5_2_route.odb $(FLOW)/eco.tcl $(PNR_COMMON) FORCE
+	$(LAYPNR_RUN) -log logs/6_hold.log $(FLOW)/hold.tcl
+$(STAMP_DIR)/final.sha: $(FLOW_OUT)/6_eco.odb $(FLOW)/hold.tcl $(PNR_COMMON) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^),)
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
@@ -118,7 +120,8 @@ place: $(FLOW_OUT)/3_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 grt: $(FLOW_OUT)/5_1_grt.odb
 route: $(FLOW_OUT)/5_2_route.odb
-eco: $(FLOW_OUT)/final.odb
+eco: $(FLOW_OUT)/6_eco.odb
+hold: $(FLOW_OUT)/final.odb
 
 # clock tree figures at SS, TT and FF, after the tree and at the end
 cts_clock: $(REPORTS)/4_cts_clock.rpt

@@ -21,17 +21,18 @@ Release 1.2 mends three faults of the RTL that 1.0 and 1.1 share
   the link domain, and the link reset the main domain, through plain
   synchronizers, and the link outputs change only at ``link_clk`` edges.
 
+The interface (section Resets) also gives the report packet that can still
+start right after the first or second ``link_clk`` edge of a reset.
+
 The RTL is 1.1's with these mends, so 1.2 keeps the capacity pulse and
-revision 2 of the ID. The mends change every bank, fault collection and the
-link's resets, so the layout is a new run of the flow rather than an ECO
-(runs/layout_1_2.rst). Its ``--record`` run RC12, ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone of commit 6827a37 with build/ on
-an empty folder, laid it out again from the committed files and ended in
-**SIGNOFF PASS** with nothing pending (the run record "Whole sign-off run
-RC12, release 1.2"). The commit that holds that record is the release
-candidate. Release 1.2 is not signed off yet: the ``--release`` run from a
-clean clone of that commit is still to be made. The README gives its state
-and figures.
+revision 2 of the ID. The mends change every bank, fault collection, the
+error unit's slot output and the link's resets, so the layout is a new run
+of the flow rather than an ECO. The flow now makes its last hold repair in
+a session with the fast corner alone, and places for routability as well as
+timing (runs/layout_1_2.rst, run L7). Release 1.2 is not signed off yet:
+its ``--record`` run and then its ``--release`` run, each from a clean
+clone with build/ on an empty folder, are still to be made. The README
+gives its state and figures.
 
 Release 1.1
 -----------

@@ -35,7 +35,7 @@ dispatch             ``cpc_dispatch``           south band   one-hot bank select
 bank queue           ``cpc_bank_queue``         channel      ``QUEUE_DEPTH`` events, inside each bank
 bank pipeline        ``cpc_bank``               channel      issue, read, check and write on tables A and B
 sweeper              ``cpc_sweeper``            channel      timeout sweep, inside each bank
-fault collection     ``cpc_fault_collect``      west strip   ``fault_pulse``, per-bank fault registers, counters
+fault collection     ``cpc_fault_collect``      channel 0    ``fault_pulse``, per-bank fault registers, counters
 error unit           ``cpc_error_unit``         west strip   record store, registers, report reads
 link                 ``cpc_link``               west strip   framers and both asynchronous FIFOs
 top                  ``trough_cpc``             centre       reset synchronizer, clear controller, cycle counter, time base
@@ -759,10 +759,11 @@ runs/.
   columns' pins face the channel between them. Each channel holds the logic of
   the four banks whose macros line it, each bank beside its own two macros.
   Columns of neighbouring pairs stand back to back.
-- The west strip holds the error unit with its two macros stacked, the link,
-  both FIFOs, fault collection and the ``fault_pulse`` register. Link, fault
-  and scan pins are on the west edge, 72 + 2K pins, 184 at K = 56, about 1.1 um
-  apart.
+- The west strip holds the error unit with its two macros stacked, the link
+  and both FIFOs. Fault collection, with the ``fault_pulse`` register, is
+  placed at the top of channel 0, the westmost, east of the record store, where
+  part of the error unit's logic lies too. Link, fault and scan pins are on
+  the west edge, 72 + 2K pins, 184 at K = 56, about 1.1 um apart.
 - Four macros make a column 168 um tall, which leaves 16 um of the 184 um above
   the band for keep-outs and spacing.
 

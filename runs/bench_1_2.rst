@@ -70,3 +70,46 @@ The twelve runs pass on the RTL in both simulators (the sign-off
 simulator's build at -O0, seed 1). In CI trial T12 (commit ccab66f) the
 function checks passed again, and the mutation check caught 28 of 30, with
 only 1.0's two survivors left.
+
+Records behind another bank
+---------------------------
+
+The record mend above freed a bank's place at the edge that copied its
+older record. A bank whose older record is copied one cycle later, behind
+another bank's record, still lost the record of that copy cycle's time,
+which the interface keeps. Fault collection now decides each copy a cycle
+ahead, stages the record's fields and gives the bank its grant in that
+cycle (commit 29309ab). Test ``faults`` got sixteen rounds of the case: two
+banks' records of one cycle, then a second record of the higher bank two
+cycles later, in four phases of the store's round.
+
+=====  ===================================================  ===========================================================
+run    what                                                 result
+=====  ===================================================  ===========================================================
+MB2    the twelve runs in the simulator, seed 1, on the      on the RTL before the staging (commit 64687f7) ``faults``
+       RTL before and after the staging, with the new        fails on the new rounds only, with 17 failures, and the
+       bench                                                 other eleven pass; after it all twelve pass in 2 to 3 s
+                                                             each
+PF2    the planted faults of the record mend, each on a      ``record_grant_in_copy_cycle`` (the previous fault
+       copy of the new RTL, in the simulator                 collection) fails ``faults`` on the new rounds only;
+                                                             ``record_place_late`` fails ``faults``, ``sweep``,
+                                                             ``capacity`` and ``storm``
+FN4    ``signoff run --only lock,design,bench,coverage,      design 14 of 14, bench 16 of 16 (4.000 events a cycle,
+       mutants,faults`` on a clean clone of commit 29309ab   0 lost, latency 9), coverage 100% of lines and branches,
+                                                             mutants 28 of 30 and 20 of 20 in control (1.0's two
+                                                             survivors), faults 7 of 7
+=====  ===================================================  ===========================================================
+
+The failing lines of MB2 on the RTL before the staging:
+
+.. code-block:: text
+
+   records behind another bank: STATUS after the first round (no bank mark, no record lost): expected 0, seen 2
+   no record for expected fault 5.1 snoop in bank 7 two cycles behind its first fault (SNP SnpShared ...)
+   records behind another bank: 48 fault records reported, 60 expected
+   records behind another bank: RECORDS_LOST: expected 4, seen 16
+
+In the four rounds whose copy cycle c + 9 is the store's read slot, the
+interface itself loses the second record, and the test expects exactly
+those four. ``storm`` keeps two more of its records than before (571
+against 573 lost), with the same checks passing.

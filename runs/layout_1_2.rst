@@ -69,6 +69,86 @@ edges, where each upper table's first pin lies 0.048 um above the gap, and
 the router left 25 spacing violations on M4, one at each such corner. Run
 L4 stops the blockage 0.5 um short of each edge and is clean.
 
+The staged fault collection laid out again
+-------------------------------------------
+
+Release 1.2's record mend was completed by staging each fault record in
+fault collection a cycle ahead of its copy (commit 29309ab), which adds 90
+registers there (73 staged field bits, 16 bits of the registered pick's
+mask and the copy flag) and an output of the error unit. The layout was
+made again with the flow. Runs L5 and L6 were made with ``make flow`` at 8
+threads in the working copy, and L7 from a clean clone of commit 240af23
+(``make -k flow views own_checks``, then ``make equivalence``).
+
+===  =====================================  ========  =======  ========  =========  ===  =======
+run  sources                                setup SS  hold FF  overflow  unconstr.  DRC  skew SS
+===  =====================================  ========  =======  ========  =========  ===  =======
+L5   commit 29309ab, the flow of L4         +75.1     -0.4     1         0          0    42.5
+L6   L5 with the last hold repair made at   +75.1     +12.0    1         0          0    42.5
+     FF alone
+L7   commit 240af23: L6 with                +66.1     +12.0    0         0          0    45.6
+     routability-driven placement
+===  =====================================  ========  =======  ========  =========  ===  =======
+
+Synthesis gave 131,575 cells, 59,074 of them registers, in each run. Its
+estimate of the fault collection path from the banks' ``fault_valid``
+through the round robin to the grants stood at the module's budget while
+the round robin and the mask of banks after a grant were linear chains;
+both are prefix ORs in log steps in commit 29309ab, and the latest path of
+the estimate lies in the banks' sweep logic. In L7 the worst setup ends are
+bank table writes and a capacity round-robin register, none on the new
+paths.
+
+Hold at FF read alone
+~~~~~~~~~~~~~~~~~~~~~
+
+L5's flow report, which reads FF alone, gave hold -0.4 ps at
+``u_error_unit.snapshot[274]/SI``, the first flop of chain 53, where the
+ECO round's session, with SS and FF loaded, had read +9.7 ps on the same
+extraction:
+
+.. code-block:: text
+
+   FF alone:      0.0  171.7 v input external delay    12.9  hold62356/Y (HB1xp67)   -0.4  slack (VIOLATED)
+   SS and FF:     0.0  181.8 v input external delay    15.5  hold62356/Y (HB1xp67)   +9.7  slack (MET)
+
+With both corners loaded, the input's virtual clock, which follows the
+clock tree, and the port's driving cell took slow-corner delays at FF, so
+the round repaired paths from inputs against a figure 10 ps too kind. The
+slew repair that follows the hold repair had also put a BUFx2 behind the
+hold cell there. The last hold repair is now a stage of its own
+(flow/hold.tcl), in a session with FF alone, after the ECO round and before
+the fill. In L6 it found 70 endpoints short of the 10 ps margin and brought
+hold at FF to +12.0 ps. In L7 the worst FF hold read the same alone as
+with both corners (+11.4 ps), and the stage only padded endpoints that
+laypnr's repair keeps above its own coupling margin.
+
+Overflow at the core's top edge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L5 and L6 left one gcell edge one track over the derated capacity on M4:
+
+.. code-block:: text
+
+   violation type: Horizontal congestion
+     comment: capacity:23 usage:24 congestion:1
+     bbox = (215.4600, 233.1300) - (216.0300, 233.7000) on Layer -
+
+The gcell row at y = 233.13 um lies mostly above the core's top edge
+(233.28 um), and x = 215.5 um is the east edge of bank 8's table A, whose
+pins face the channel. Of the 24 nets there, three are fault collection's,
+which in L5 sat at the top of the first channel rather than in the west
+strip, one is a clock leaf, and most of the others join the rebuffer and
+remapped cells that repair put in the channel's top corner to bank 8's
+flops and table pins. A trial of global routing with no derating in that row
+(run GT2) gave 22 edges over, since the region setting takes tracks away
+rather than giving them back, and was dropped. Run L7 places with
+routability as well as timing, which spreads the cells of such corners. It
+routed with no overflow; the tightest area, at the same corner, is 120% of
+what detailed routing can fill, and 2.0% of the die is above 100% (2.7% in
+L4). Setup at SS came out 9 ps lower than L6's, and the clock tree's
+insertion at SS 13.9 ps higher.
+
 Checks of run L4
 ----------------
 

@@ -114,6 +114,15 @@ RL11  02:48  130,029   ECO, sign-off       +84.1     0          +8.3     0      
 RC12  10:00  131,609   final, sign-off     +116.6    0          +8.3     0         0    --          1.2 --record run: make signoff from a
                                                                                                     clean clone of 6827a37: SIGNOFF PASS
                                                                                                     ("signoff_record_1_2")
+L5    11:20  131,575   final               +75.1     0          -0.4     1         0    --          staged fault collection (29309ab):
+                                                                                                    hold at FF alone short, one M4 edge
+                                                                                                    over ("layout_1_2")
+L6    12:07  131,575   final               +75.1     0          +12.0    1         0    --          last hold repair at FF alone
+GT2   12:14  131,575   global route        --        --         --       22        --   --          L5's tree, no derating in the top
+                                                                                                    gcell row: dropped
+L7    12:26  131,575   final, views        +66.1     0          +12.0    0         0    --          routability-driven placement
+                                                                                                    (240af23); views, own checks and
+                                                                                                    equivalence pass
 ====  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

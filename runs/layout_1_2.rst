@@ -69,6 +69,65 @@ edges, where each upper table's first pin lies 0.048 um above the gap, and
 the router left 25 spacing violations on M4, one at each such corner. Run
 L4 stops the blockage 0.5 um short of each edge and is clean.
 
+Checks of run L4
+----------------
+
+Each was made in the same working copy on L4's layout:
+
+=====  ==============================================  ==========================================================
+run    what                                            result
+=====  ==============================================  ==========================================================
+EQ12   ``make equivalence``                            routed netlist equal to the RTL, scan_en at 0
+V12    ``make views own_checks`` (commit 558a371 for   every view check and own check passes: Liberty models
+       the Liberty check)                              within 1.0 ps of the block, SLVT 7.3% of 161,632 logic
+                                                       cells, M6 15.4% and M7 13.2% of tracks for the grid, no
+                                                       shape above M7, 56 chains of 322 to 1,077 flops shifting,
+                                                       no unknown control output after reset
+CR12   ``signoff run --only crossings``                8 of 8 (after the main side's copy of the link reset got
+                                                       its own reset entry; the first try listed it as
+                                                       unlisted)
+EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 of 21, constrained 19 of 19,
+                                                       exceptions 3 of 3
+ST12   ``signoff run --only slack,electrical``         slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
+       (8 jobs, commit 41d2738, 1 h 12 min)            shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
+                                                       electrical 13 of 13, worst slew 267.3 ps of 320
+PC12   ``signoff run --only size,structure,equiv,      size 2 of 2, structure 6 of 6, equiv 6 of 6, rtl 7 of 7,
+       rtl,placement,macros,grid,routing,power,ir,     placement 4 of 4, grid 7 of 7, gatesim 24 of 24,
+       corners,parasitics,clocks,gatesim,goals``       parasitics 3 of 3, corners 11 of 11, power 4 of 4,
+       (3 jobs, commit d4201ba, L4's layout rebuilt    macros 11 of 11; ir, routing, clocks and goals did not
+       byte for byte, beside run RL11)                 finish: the run was stopped after 3 h 50 min
+PC12B  ``signoff run --only routing,clocks,drc,lvs``   lvs 7 of 7; stopped after 43 min by the memory guard
+       (2 jobs, commit 6827a37, the same build,        (free memory under 8 GB), before routing, clocks or drc
+       beside run RC12)                                ended
+=====  ==============================================  ==========================================================
+
+Run PC12 ran on a new build of L4's layout from a clean build folder
+(``make flow`` at 4 threads, whose DEF is L4's byte for byte, ae08dd3e...,
+then ``make views``). It ran beside the release run RL11 of 1.1 under a
+guard that stops it when the machine's free memory falls below 5 GB, and
+the guard stopped it at 3 h 50 min, during the IR-drop analysis. Its
+report file was therefore not written: the power check's figure was not
+read, and the IR-drop, routing, clock and goal checks of the 1.2 layout
+have not run.
+
+V12's first Liberty check failed by 1.6 ps: the block's earliest link
+output at SS read 190.2 ps against the model's 183.6 ps. The block's report
+had chosen its worst path with the reconvergence credit, which the check
+then takes out, and so named ``link_tx_data[18]`` while the model, which has
+no credit, named ``link_tx_data[15]``. Chosen without the credit, the block
+names the same port and the two agree within 0.3 ps.
+
+What was not run
+----------------
+
+Runs PC12 and PC12B did not finish the clock, routing, DRC and IR-drop
+checks of L4's layout, and PC12 passed the power check without its figure
+being read. The whole sign-off run RC12 ran every check on the same layout
+(the run record "Whole sign-off run RC12, release 1.2").
+
+Sign-off read setup 18.0 ps higher than the flow and hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
+and PS); the worst hold at FF is an SRAM address input of bank 0.
+
 The staged fault collection laid out again
 -------------------------------------------
 
@@ -149,64 +208,45 @@ what detailed routing can fill, and 2.0% of the die is above 100% (2.7% in
 L4). Setup at SS came out 9 ps lower than L6's, and the clock tree's
 insertion at SS 13.9 ps higher.
 
-Checks of run L4
+Checks of run L7
 ----------------
 
-Each was made in the same working copy on L4's layout:
+Each was made on L7's build in its clean clone, commit 240af23 (the
+commits after it change documents and records only), and FN4 on commit
+29309ab, whose RTL and bench are the same:
 
-=====  ==============================================  ==========================================================
-run    what                                            result
-=====  ==============================================  ==========================================================
-EQ12   ``make equivalence``                            routed netlist equal to the RTL, scan_en at 0
-V12    ``make views own_checks`` (commit 558a371 for   every view check and own check passes: Liberty models
-       the Liberty check)                              within 1.0 ps of the block, SLVT 7.3% of 161,632 logic
-                                                       cells, M6 15.4% and M7 13.2% of tracks for the grid, no
-                                                       shape above M7, 56 chains of 322 to 1,077 flops shifting,
-                                                       no unknown control output after reset
-CR12   ``signoff run --only crossings``                8 of 8 (after the main side's copy of the link reset got
-                                                       its own reset entry; the first try listed it as
-                                                       unlisted)
-EA12   ``make early`` (sign-off on the placed DEF)     lock, placement, sdc 21 of 21, constrained 19 of 19,
-                                                       exceptions 3 of 3
-ST12   ``signoff run --only slack,electrical``         slack 42 of 42: setup +116.6 ps in func and +473.5 ps in
-       (8 jobs, commit 41d2738, 1 h 12 min)            shift at SS, hold +8.3 ps at FF and +23.6 ps at SS;
-                                                       electrical 13 of 13, worst slew 267.3 ps of 320
-PC12   ``signoff run --only size,structure,equiv,      size 2 of 2, structure 6 of 6, equiv 6 of 6, rtl 7 of 7,
-       rtl,placement,macros,grid,routing,power,ir,     placement 4 of 4, grid 7 of 7, gatesim 24 of 24,
-       corners,parasitics,clocks,gatesim,goals``       parasitics 3 of 3, corners 11 of 11, power 4 of 4,
-       (3 jobs, commit d4201ba, L4's layout rebuilt    macros 11 of 11; ir, routing, clocks and goals did not
-       byte for byte, beside run RL11)                 finish: the run was stopped after 3 h 50 min
-PC12B  ``signoff run --only routing,clocks,drc,lvs``   lvs 7 of 7; stopped after 43 min by the memory guard
-       (2 jobs, commit 6827a37, the same build,        (free memory under 8 GB), before routing, clocks or drc
-       beside run RC12)                                ended
-=====  ==============================================  ==========================================================
+=======  ==============================================  ==========================================================
+run      what                                            result
+=======  ==============================================  ==========================================================
+L7       ``make -k flow views own_checks``, then         every flow, view and own check passes: Liberty models
+         ``make equivalence``                            within 2.1 ps of the block, SLVT 6.4% of 162,676 logic
+                                                         cells, M6 15.4% and M7 13.2% of tracks for the grid, no
+                                                         shape above M7, 56 chains of 322 to 1,082 flops
+                                                         shifting, no unknown control output after reset; the
+                                                         routed netlist equals the RTL with scan_en at 0
+EA13     ``make early`` (sign-off on the placed DEF)     placement 2 of 2, sdc 21 of 21, constrained 19 of 19,
+                                                         exceptions 3 of 3
+PC13     ``signoff run --only clocks,drc,lvs,routing``   lvs 7 of 7; stopped after 16 min, before the other
+         (3 jobs)                                        checks ended, to start R13A and P13B
+R13A     ``signoff run --only bench,size,placement,      bench 16 of 16, size 2 of 2, placement 4 of 4, power
+         slack,electrical,power,constrained,             4 of 4 (278.8 mW), electrical 13 of 13 (worst slew
+         exceptions --record`` (4 jobs, 3 h 24 min)      267.2 ps of 320), slack 42 of 42 (setup +73.8 ps in
+                                                         func and +462.6 ps in shift at SS, hold +11.4 ps at FF
+                                                         and +29.4 ps at SS), constrained 19 of 19, exceptions 3
+                                                         of 3; 18 figures written to runs/signoff.csv
+P13B     ``signoff run --only clocks,drc,crossings,      equiv 6 of 6, crossings 8 of 8, gatesim 24 of 24, drc
+         equiv,gatesim`` (4 jobs, beside R13A,           3 of 3 (0 violations on 183 of 912 windows), clocks 16
+         3 h 17 min)                                     of 16 (insertion 306.6 ps and skew 42.7 ps at SS, port
+                                                         skew 17.6 ps, clock slew 32.6 ps)
+=======  ==============================================  ==========================================================
 
-Run PC12 ran on a new build of L4's layout from a clean build folder
-(``make flow`` at 4 threads, whose DEF is L4's byte for byte, ae08dd3e...,
-then ``make views``). It ran beside the release run RL11 of 1.1 under a
-guard that stops it when the machine's free memory falls below 5 GB, and
-the guard stopped it at 3 h 50 min, during the IR-drop analysis. Its
-report file was therefore not written: the power check's figure was not
-read, and the IR-drop, routing, clock and goal checks of the 1.2 layout
-have not run.
+R13A's record renews every recorded figure but the routing check's wire
+length, which stays RC12's from L4's layout (2,045,896 um); routing was left
+out because its check took 5.9 h in RC12. L7's global route is 0.45%
+shorter than L4's (2,453,786 against 2,464,939 um, GRT-0018). Sign-off read
+setup 7.7 ps higher than the flow and hold at FF 0.6 ps lower. The routing,
+IR-drop, antenna, macro, grid, corner, parasitic, structure, rtl and goal
+checks have not run on L7.
 
-V12's first Liberty check failed by 1.6 ps: the block's earliest link
-output at SS read 190.2 ps against the model's 183.6 ps. The block's report
-had chosen its worst path with the reconvergence credit, which the check
-then takes out, and so named ``link_tx_data[18]`` while the model, which has
-no credit, named ``link_tx_data[15]``. Chosen without the credit, the block
-names the same port and the two agree within 0.3 ps.
-
-What was not run
-----------------
-
-Runs PC12 and PC12B did not finish the clock, routing, DRC and IR-drop
-checks of L4's layout, and PC12 passed the power check without its figure
-being read. The whole sign-off run RC12 ran every check on the same layout
-(the run record "Whole sign-off run RC12, release 1.2").
-
-Sign-off read setup 18.0 ps higher than the flow and hold at FF 3.3 ps lower (run ST12), as in 1.0 (10.4 ps and 3.6 ps, runs P
-and PS); the worst hold at FF is an SRAM address input of bank 0.
-
-The picture ``doc/layout.png`` is run L4's final DEF, drawn by
+The picture ``doc/layout.png`` is run L7's final DEF, drawn by
 flow/picture.py (``make layout_picture``).

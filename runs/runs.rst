@@ -123,6 +123,13 @@ GT2   12:14  131,575   global route        --        --         --       22     
 L7    12:26  131,575   final, views        +66.1     0          +12.0    0         0    --          routability-driven placement
                                                                                                     (240af23); views, own checks and
                                                                                                     equivalence pass
+EA13  12:50  131,575   placed, sign-off    --        --         --       --        --   --          make early on L7: sdc, constrained and
+                                                                                                    exceptions pass
+R13A  16:16  131,541   final, sign-off     +73.8     0          +11.4    0         0    --          L7: --only bench,size,placement,slack,
+                                                                                                    electrical,power,constrained,
+                                                                                                    exceptions --record: all pass
+P13B  16:21  131,541   final, sign-off     --        --         --       --        0    --          L7: --only clocks,drc,crossings,equiv,
+                                                                                                    gatesim: all pass ("layout_1_2")
 ====  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

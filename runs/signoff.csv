@@ -5,18 +5,18 @@ trough_cpc,bench_lost_events,0
 trough_cpc,bench_max_detect_latency_cycles,9
 trough_cpc,bench_window_end_ns,24476
 trough_cpc,bench_window_start_ns,15781
-trough_cpc,cell_area_um2,33670.2
+trough_cpc,cell_area_um2,33748.3
 trough_cpc,core_area_um2,86179.2
 trough_cpc,die_area_um2,87487.1
 trough_cpc,excepted_endpoints,832
 trough_cpc,exceptions,10
-trough_cpc,hold_slack_ns,0.008256
+trough_cpc,hold_slack_ns,0.011372
 trough_cpc,max_delays_ns,0.8695
 trough_cpc,period_ns,0.8695
-trough_cpc,power_mw,280.01
-trough_cpc,setup_slack_ns,0.116624
-trough_cpc,synth_cells,131575
-trough_cpc,timed_endpoints,244078
+trough_cpc,power_mw,278.768
+trough_cpc,setup_slack_ns,0.073758
+trough_cpc,synth_cells,131541
+trough_cpc,timed_endpoints,244440
 trough_cpc,wire_length_um,2.0459e+06
 trough_cpc_1_1,bench_cycles,29773
 trough_cpc_1_1,bench_events_per_cycle,4

@@ -180,7 +180,7 @@ hold cell there. The last hold repair is now a stage of its own
 the fill. In L6 it found 70 endpoints short of the 10 ps margin and brought
 hold at FF to +12.0 ps. In L7 the worst FF hold read the same alone as
 with both corners (+11.4 ps), and the stage only padded endpoints that
-laypnr's repair keeps above its own coupling margin.
+the hold repair keeps above its own margin for coupling.
 
 Overflow at the core's top edge
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -29,10 +29,38 @@ revision 2 of the ID. The mends change every bank, fault collection, the
 error unit's slot output and the link's resets, so the layout is a new run
 of the flow rather than an ECO. The flow now makes its last hold repair in
 a session with the fast corner alone, and places for routability as well as
-timing (runs/layout_1_2.rst, run L7). Release 1.2 is not signed off yet:
-its ``--record`` run and then its ``--release`` run, each from a clean
-clone with build/ on an empty folder, are still to be made. The README
-gives its state and figures.
+timing (runs/layout_1_2.rst, run L7).
+
+Release 1.2 is commit ae4c2c5, signed off by run RL12:
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of that commit,
+with build/ on an empty folder, which laid the design out again from the
+committed RTL and scripts and ended in **SIGNOFF PASS** with ``release``
+true and nothing pending (the run record "Whole sign-off run RL12, release
+1.2"). Its flow DEF and routed netlist are run L7's byte for byte, and its
+record check found its figures equal to those of run R13A in
+runs/signoff.csv, which ae4c2c5 holds, and its wire length 0.48% under the
+record's, which is still run RC12's from layout L4. The views that run RL12 made are the
+released ones. Their manifest, ``manifest.json`` (written by
+flow/manifest.py), names commit ae4c2c5 and a clean tree:
+
+==================  ===================================  =============  ==================
+view                file                                 bytes          sha256, first 16
+==================  ===================================  =============  ==================
+gds                 ``trough_cpc.gds``                     359,470,484  726cbf46dd992730
+lef                 ``trough_cpc.lef``                       1,465,232  f0fc00ad6caf56ce
+netlist             ``trough_cpc.v``                        39,914,537  d5fae456c734cbdf
+liberty_SS          ``trough_cpc_SS.lib``                    1,532,220  6e55c0b3a0ba8ae0
+liberty_TT          ``trough_cpc_TT.lib``                    1,537,193  c34e9fbe134880f0
+liberty_FF          ``trough_cpc_FF.lib``                    1,506,054  4277dd3799902e26
+spef_SS             ``trough_cpc_SS.spef``                 324,001,581  482297a72f21923a
+spef_TT             ``trough_cpc_TT.spef``                 324,001,581  482297a72f21923a
+spef_FF             ``trough_cpc_FF.spef``                 324,001,581  482297a72f21923a
+sdc_func            ``trough_cpc_func.sdc``                    289,589  dea024511883d7e5
+sdc_shift           ``trough_cpc_shift.sdc``                   289,702  543e27828885fa7d
+track_usage         ``track_usage.rpt``                            605  5314e10efe0e80e0
+==================  ===================================  =============  ==================
+
+The README gives the release's figures.
 
 Release 1.1
 -----------

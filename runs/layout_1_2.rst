@@ -246,7 +246,9 @@ out because its check took 5.9 h in RC12. L7's global route is 0.45%
 shorter than L4's (2,453,786 against 2,464,939 um, GRT-0018). Sign-off read
 setup 7.7 ps higher than the flow and hold at FF 0.6 ps lower. The routing,
 IR-drop, antenna, macro, grid, corner, parasitic, structure, rtl and goal
-checks have not run on L7.
+checks did not run in these runs; the release run RL12, whose flow rebuilt
+L7's DEF and netlist byte for byte, ran them with every other check (the
+run record "Whole sign-off run RL12, release 1.2").
 
 The picture ``doc/layout.png`` is run L7's final DEF, drawn by
 flow/picture.py (``make layout_picture``).

@@ -130,6 +130,9 @@ R13A  16:16  131,541   final, sign-off     +73.8     0          +11.4    0      
                                                                                                     exceptions --record: all pass
 P13B  16:21  131,541   final, sign-off     --        --         --       --        0    --          L7: --only clocks,drc,crossings,equiv,
                                                                                                     gatesim: all pass ("layout_1_2")
+RL12  21:17  131,541   final, sign-off     +73.8     0          +11.4    0         0    --          1.2 --release run: make signoff from a
+                                                                                                    clean clone of ae4c2c5: SIGNOFF PASS,
+                                                                                                    release 1.2 ("signoff_release_1_2")
 ====  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

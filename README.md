@@ -19,7 +19,7 @@ Releases
 |---|---|---|
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
 | 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | signed off: commit 04a4cec, run RL11 (doc/release.rst) |
-| 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | this tree: laid out again (run L7) once the record mend was completed; not signed off until its `--release` run passes |
+| 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | signed off: commit ae4c2c5, run RL12 (doc/release.rst) |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
@@ -30,77 +30,73 @@ sign-off. At this commit `make` builds release 1.2.
 Targets and results
 -------------------
 
-The figures below are those of release 1.2's layout run **L7**, made with
-`make -k flow views own_checks` and `make equivalence` from a clean clone of
-commit 240af23 with build/ on an empty folder (runs/layout_1_2.rst), and of
-the sign-off command's partial runs on that build: **FN4** (function and
-planted-fault checks, commit 29309ab, the same RTL and bench),
-**EA13** (`make early` on L7's placement), **PC13** (LVS), **R13A** (the
-checks with recorded figures except routing, with `--record`) and **P13B**
-(clocks, DRC, crossings, equivalence and gate-level simulation). Slack,
-skew and power rest on SRAM views that are typical only (derated 10%), so
-they are estimates where a path meets an SRAM. A check that none of these
-ran on L7 says so.
+The figures below are those of release 1.2's `--release` run **RL12**:
+`make signoff SIGNOFF_ARGS=--release` from a clean clone of commit
+ae4c2c5 with build/ on an empty folder, which laid the design out again
+from the committed RTL and scripts, made the views and the own checks, and
+ran the whole sign-off of signoff/trough_cpc.toml with the release bars
+(runs/signoff_release_1_2.rst). Its flow DEF and routed netlist are layout
+run L7's byte for byte (runs/layout_1_2.rst), so the flow figures are L7's
+too. Slack, skew and power rest on SRAM views that are typical only
+(derated 10%), so they are estimates where a path meets an SRAM.
 
 | target | required | 1.2 | run |
 |---|---|---|---|
-| main clock at SS, setup | 869.5 ps, WNS >= 0 | +73.8 ps in func, +462.6 ps in shift; slack check 42 of 42 (flow estimate +66.1 ps) | R13A, L7 |
-| hold at FF and SS | >= 0 | +11.4 ps (FF), +29.4 ps (SS) (flow estimate +12.0 ps at FF) | R13A, L7 |
-| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 267.2 ps of 320 | R13A |
-| `clk` insertion | <= 380 ps | 348.7 (SS), 270.5 (TT), 229.0 (FF) ps in the flow; sign-off's clock check 16 of 16 (insertion 306.6 ps and skew 42.7 ps at SS, port skew 17.6 ps, clock slew 32.6 ps) | L7, P13B |
-| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 45.6 (SS), 35.2 (TT), 31.0 (FF) ps in the flow | L7 |
-| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 (bench 16 of 16) | R13A, FN4 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | FN4 |
-| planted faults (three of the capacity pulse, four of the mends) | each fails a check | 7 of 7 fail the bench (the sign-off command's faults check) | FN4 |
-| SLVT share | <= 28% of cells | 6.4% of 162,676 logic cells | L7 |
-| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2% | L7 |
-| static IR drop, power | <= 3% per rail | power 278.8 mW (power check 4 of 4); IR drop not run on L7 | R13A |
-| global-route overflow, router DRC | 0, 0 | 0, 0 | L7 |
-| DRC, LVS | clean | 0 violations on 183 of 912 windows (drc 3 of 3); LVS 7 of 7 | P13B, PC13 |
-| routing, unconstrained endpoints | routing check passes, 0 | routing check not run on L7; 0 unconstrained, 0 unrouted nets and 0 wiring faults in the flow | L7 |
-| clock-domain crossings | each listed and of its scheme | 8 of 8 | P13B |
-| constraints | sdc, constrained, exceptions pass | sdc 21 of 21 (placed), constrained 19 of 19 and exceptions 3 of 3 (placed and routed) | EA13, R13A |
-| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | R13A |
-| equivalence, routed netlist to the RTL | proved | equiv check 6 of 6; the flow's own check proves it too | P13B, L7 |
-| gate-level simulation of the routed netlist | every sign-off run passes | 24 of 24 | P13B |
-| Liberty models against the block | within 5 ps at SS, TT and FF | within 2.1 ps | L7 |
-| shapes above M7 in GDS and LEF | none | none | L7 |
-| scan chains | <= about 1,100 flops | 56 chains of 322 to 1,082 flops, all shifting in the netlist simulation | L7 |
-| control outputs after reset | none unknown | none, over 610 `clk` and 213 `link_clk` cycles | L7 |
+| main clock at SS, setup | 869.5 ps, WNS >= 0 | +73.8 ps in func, +462.6 ps in shift; slack check 42 of 42 (flow +66.1 ps) | RL12 |
+| hold at FF and SS | >= 0 | +11.4 ps (FF), +29.4 ps (SS) (flow +12.0 ps at FF) | RL12 |
+| slew, load and fanout limits, port buffers | library and SDC limits | none over (electrical check 13 of 13); worst slew 267.2 ps of 320 | RL12 |
+| `clk` insertion | <= 380 ps | 348.7 (SS), 270.5 (TT), 229.0 (FF) ps in the flow; sign-off's clock check 16 of 16 (insertion 306.6 ps and skew 42.7 ps at SS, port skew 17.6 ps, clock slew 32.6 ps) | RL12 |
+| `clk` skew, registers and 34 SRAM clock pins | <= 60 ps | 45.6 (SS), 35.2 (TT), 31.0 (FF) ps in the flow | RL12 |
+| throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 (bench 16 of 16) | RL12 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | RL12 |
+| planted faults (three of the capacity pulse, four of the mends) | each fails a check | 7 of 7 fail the bench (faults check) | RL12 |
+| SLVT share | <= 28% of cells | 6.4% of 162,676 logic cells | RL12 |
+| power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2%; grid check 7 of 7 | RL12 |
+| static IR drop, power | <= 3% per rail | IR drop 1.45% on VDD (10.1 mV) and 1.12% on VSS (7.9 mV) (ir check 2 of 2); power 278.8 mW (power check 4 of 4) | RL12 |
+| global-route overflow, router DRC | 0, 0 | 0, 0 | RL12 |
+| DRC, LVS | clean | 0 violations on 183 of 912 windows (drc 3 of 3); LVS 7 of 7 | RL12 |
+| routing, unconstrained endpoints | routing check passes, 0 | routing check 6 of 6 (0 opens, shorts or rule violations, nothing above M7; 2,036,071 um of wire); 0 unconstrained endpoints (constrained 19 of 19) | RL12 |
+| clock-domain crossings | each listed and of its scheme | 8 of 8 | RL12 |
+| constraints | sdc, constrained, exceptions pass | sdc 21 of 21, constrained 19 of 19, exceptions 3 of 3 | RL12 |
+| outline | die at most 87,490 um2 | 373.30 x 234.36 um (87,487 um2), as 1.0 | RL12 |
+| equivalence, routed netlist to the RTL | proved | equiv check 6 of 6, rtl check 7 of 7 (27 of 179,805 compare points rest on random cycles); the project's own proof on the same netlist too | RL12, L7 |
+| gate-level simulation of the routed netlist | every sign-off run passes | 24 of 24 | RL12 |
+| Liberty models against the block | within 5 ps at SS, TT and FF | within 2.1 ps | RL12 |
+| shapes above M7 in GDS and LEF | none | none | RL12 |
+| scan chains | <= about 1,100 flops | 56 chains of 322 to 1,082 flops, all shifting in the netlist simulation | RL12 |
+| control outputs after reset | none unknown | none, over 610 `clk` and 213 `link_clk` cycles | RL12 |
 
 State
 -----
 
-Each figure comes from the runs named beside it, all on the RTL and bench
-of commit 29309ab and the flow of commit 240af23. The commits after 240af23
-change records, documents, the layout picture and runs/signoff.csv (run
-R13A's figures), which only the record check reads.
+Each figure comes from run RL12, of commit ae4c2c5, whose RTL and bench are
+those of commit 29309ab and whose flow is that of commit 240af23. The
+commits after ae4c2c5 change records and documents only.
 
-Closed for 1.2: the three RTL mends, each at its cause (a bank's fault
-record staged in fault collection a cycle ahead of its copy, so the bank's
-place is free from the cycle after the copy; consistency 3 only while a
-snooped cluster has not answered, in the RTL and both models; both resets
-reaching the running domain at its own clock edges, with the tx FIFO
-ordering that this needs); a bench test for each that fails on the RTL
-before its mend, and for the record mend sixteen rounds of a record behind
-another bank's copy; the interface, specification and integration notes of
-the new reset timing, and the interface's report packets in the first two
-link edges of a reset; review findings MF-1 to MF-3; the sign-off
-configuration's reset crossings and planted faults (four of the mends); the
-flow's last hold repair at FF alone and its routability-driven placement;
-the new layout, run L7, with its flow checks, views, own checks and
-equivalence; and the sign-off command's checks of runs FN4, EA13, PC13,
-R13A and P13B, each of whose checks passed.
+Closed for 1.2: release 1.2 is commit ae4c2c5, signed off by the
+`--release` run RL12 from a clean clone of it
+(runs/signoff_release_1_2.rst): SIGNOFF PASS, 29 checks passed,
+nothing pending, and its figures within the record of run R13A. It holds
+the three RTL mends, each at its cause (a bank's fault record staged in
+fault collection a cycle ahead of its copy, so the bank's place is free
+from the cycle after the copy; consistency 3 only while a snooped cluster
+has not answered, in the RTL and both models; both resets reaching the
+running domain at its own clock edges, with the tx FIFO ordering that this
+needs); a bench test for each that fails on the RTL before its mend, and
+for the record mend sixteen rounds of a record behind another bank's copy;
+the interface, specification and integration notes of the new reset
+timing, and the interface's report packets in the first two link edges of
+a reset; review findings MF-1 to MF-3; the sign-off configuration's reset
+crossings and planted faults (four of the mends); the flow's last hold
+repair at FF alone and its routability-driven placement; and the new
+layout, run L7, which RL12 rebuilt byte for byte.
 
-Open for 1.2: the `--release` run (`make signoff SIGNOFF_ARGS=--release`,
-about six and a half hours) from a clean clone of the commit that holds
-R13A's record; release 1.2 is that commit once the run passes. The
-routing, IR-drop, antenna, macro, grid, corner, parasitic, structure, rtl
-and goal checks have not run on L7, and the record of the routing check's
-wire length is still RC12's, from L4's layout (L7's global route is 0.45%
-shorter than L4's). Run RC12, the whole `--record` run of commit 6827a37,
-judged L4's layout, which the staged fault collection replaced, so its
-figures no longer describe this tree (runs/signoff_record_1_2.rst).
+Open for 1.2: nothing. Run RC12, the whole `--record` run of commit
+6827a37, judged an earlier layout of 1.2 (L4), which the staged fault
+collection replaced, so its figures do not describe this release
+(runs/signoff_record_1_2.rst). The wire length in runs/signoff.csv is
+still RC12's, from L4; RL12's routing check measured 2,036,071 um on L7 and
+its record check held it within its tolerance.
 
 Closed for 1.1: release 1.1 is commit 04a4cec, signed off by the
 `--release` run RL11 from a clean clone of it (runs/signoff_release_1_1.rst):

@@ -32,6 +32,10 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "IQ", "L", "H", "CON", "SN"}
 # Fill goes in after routing and covers every free site, so a final layout
 # is measured without it, as the placed one is.
 FILL = re.compile(r"^(FILLER|DECAP)")
+# K, the scan chain count that Trough-CPC interface, Ports, and Trough-CPC
+# design specification, Modes and scan, give. It is typed in rather than
+# read from the design, so that the layout is held to the specification.
+SCAN_CHAINS = 56
 
 
 class Results:
@@ -242,6 +246,19 @@ def check_layers(layout, platform, results):
                  else "; ".join(faults))
 
 
+def check_scan_ports(layout, settings, chains, results):
+    """The layout's scan ports and the chain count that the flow stitched
+    against the specification's K."""
+    names = [name.replace("\\", "") for name in layout["pins"]]
+    inputs = sum(1 for name in names if re.match(r"^scan_in\[\d+\]$", name))
+    outputs = sum(1 for name in names if re.match(r"^scan_out\[\d+\]$", name))
+    stitched = settings["chains"]
+    ok = inputs == outputs == stitched == chains
+    results.item("scan ports", ok,
+                 f"{inputs} scan_in and {outputs} scan_out ports and {stitched} chains stitched, "
+                 f"{'as' if ok else 'where'} the specification's K is {chains}")
+
+
 def check_chains(layout, settings, results):
     masters = {name: master for name, (master, _) in layout["components"].items()}
     pins_of = defaultdict(dict)
@@ -395,6 +412,8 @@ def main(argv=None):
     parser.add_argument("--settings", required=True, help="floorplan.json from the floorplan stage")
     parser.add_argument("--platform", required=True, help="platform.mk from flow/platform.py")
     parser.add_argument("--macro-lefs", nargs="+", required=True)
+    parser.add_argument("--chains", type=int, default=SCAN_CHAINS,
+                        help=f"the scan chain count K (default {SCAN_CHAINS}, the specification's)")
     args = parser.parse_args(argv)
 
     results = Results()
@@ -410,6 +429,7 @@ def main(argv=None):
         check_macros(layout, settings, sizes, results)
         check_pins(layout, results)
         check_layers(layout, platform, results)
+        check_scan_ports(layout, settings, args.chains, results)
         check_chains(layout, settings, results)
     except (OSError, KeyError, ValueError, seven_metal.PlatformError) as error:
         print(f"FAIL check could not run: {error!r}")

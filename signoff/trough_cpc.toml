@@ -141,3 +141,7 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/link_resets_at_once.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/scan_chains_55.patch"
+fails = "bench"

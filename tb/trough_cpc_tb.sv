@@ -7,7 +7,10 @@ module trough_cpc_tb;
 
   localparam int NUM_BANKS = cpc_pkg::NUM_BANKS;
   localparam int QUEUE_DEPTH = cpc_pkg::QUEUE_DEPTH;
-  localparam int SCAN_CHAINS = cpc_pkg::SCAN_CHAINS;
+  // K, the scan chain count, as Trough-CPC interface, Ports, gives it. It is
+  // typed in rather than taken from the design package, so that the bench's
+  // scan nets and its CONFIG value are the specification's.
+  localparam int SCAN_CHAINS = 56;
   localparam real LINK_HALF_NS = 1.25;
   localparam real RESET_MIN_NS = 10.0;
   localparam int CLEAR_CYCLES = 260;

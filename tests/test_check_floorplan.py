@@ -47,7 +47,7 @@ MACROS = [("table_a", "fakeram_256x64", 1.0, 1.0, "FN"), ("table_b", "fakeram_25
           ("record_lo", "fakeram7_128x64", 55.0, 1.0, "FN"), ("record_hi", "fakeram7_128x64", 55.0, 25.0, "FN")]
 
 
-def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4, settings=None):
+def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4, settings=None, chains=["--chains", "2"]):
     um = 1000
     components = [(name, master, x, y, orient) for name, master, x, y, orient in macros]
     components += [(f"logic_{n}", "AND2x2_ASAP7_75t_L", 20.0, 1.0 + 12 * n, "N") for n in range(logic)]
@@ -89,7 +89,7 @@ def layout(tmp_path, macros=MACROS, pins=None, fill=10, logic=4, settings=None):
     (tmp_path / "platform.mk").write_text(f"TECH_LEF := {CASES / 'tech_seven_metal.lef'}\n"
                                           f"SC_LEF_LVT := {tmp_path / 'cells.lef'}\nMAX_ROUTING_LAYER := M7\n")
     return ["--def", str(tmp_path / "final.def"), "--settings", str(tmp_path / "floorplan.json"),
-            "--platform", str(tmp_path / "platform.mk"), "--macro-lefs", str(tmp_path / "macros.lef")]
+            "--platform", str(tmp_path / "platform.mk"), "--macro-lefs", str(tmp_path / "macros.lef"), *chains]
 
 
 def test_final_layout_passes_with_fill_left_out(tmp_path, capsys):
@@ -99,6 +99,7 @@ def test_final_layout_passes_with_fill_left_out(tmp_path, capsys):
     assert "PASS starting utilization: 62.13% of the frozen core" in output
     assert "PASS utilization: 65.2% placed" in output
     assert "PASS scan chains: 2 chains of 3 to 3 flops, 6 flops" in output
+    assert "PASS scan ports: 2 scan_in and 2 scan_out ports and 2 chains stitched, as the specification's K is 2" in output
 
 
 @pytest.mark.parametrize("change, message", [
@@ -110,6 +111,10 @@ def test_final_layout_passes_with_fill_left_out(tmp_path, capsys):
     ({"logic": 1}, "FAIL utilization: 58.0% placed"),
     ({"settings": {"utilization_start": 0.6258}}, "FAIL starting utilization: 62.58% of the frozen core"),
     ({"settings": {"utilization_start": 0.6144}}, "FAIL starting utilization: 61.44% of the frozen core"),
+    ({"chains": ["--chains", "3"]},
+     "FAIL scan ports: 2 scan_in and 2 scan_out ports and 2 chains stitched, where the specification's K is 3"),
+    ({"chains": []},
+     "FAIL scan ports: 2 scan_in and 2 scan_out ports and 2 chains stitched, where the specification's K is 56"),
 ])
 def test_each_fault_fails(tmp_path, capsys, change, message):
     assert check_floorplan.main(layout(tmp_path, **change)) == 1

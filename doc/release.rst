@@ -1,6 +1,28 @@
 Trough-CPC releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 adds tests of the scan chain count K and changes no RTL,
+constraint or layout script, so its layout is release 1.2's, which make
+rebuilds from the same files (runs/layout_1_2.rst, run L7). Each test that
+K concerns now types in K = 56 from Trough-CPC interface, section Ports,
+rather than taking it from the design package:
+
+- The bench's scan nets are K bits wide, and it expects K in CONFIG bits
+  [23:16] after the main reset and after a write to CONFIG.
+- A unit test (tests/test_ports.py) elaborates the RTL and holds
+  ``scan_in`` and ``scan_out`` to K bits. It also patches a copy to 55
+  chains and sees that copy fail.
+- The floorplan check holds the layout's ``scan_in`` and ``scan_out``
+  ports, and the number of chains that the flow stitched, to K.
+- The sign-off configuration plants a design package of 55 chains
+  (tests/faults/scan_chains_55.patch), which the bench must fail.
+
+The runs in which each of these tests failed on that package are recorded
+in "Tests of the scan chain count, release 1.3" (runs/tests_1_3.rst).
+
 Release 1.2
 -----------
 

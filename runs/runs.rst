@@ -133,6 +133,12 @@ P13B  16:21  131,541   final, sign-off     --        --         --       --     
 RL12  21:17  131,541   final, sign-off     +73.8     0          +11.4    0         0    --          1.2 --release run: make signoff from a
                                                                                                     clean clone of ae4c2c5: SIGNOFF PASS,
                                                                                                     release 1.2 ("signoff_release_1_2")
+FP13  08:31  131,583   placed              --        --         --       --        --   55,580      6a2494f patched to 55 scan chains: the
+                                                                                                    floorplan check fails its scan ports
+                                                                                                    ("tests_1_3")
+BF13  08:49  --        sign-off            --        --         --       --        --   --          --only design,bench,faults with the
+                                                                                                    1.3 tests: all pass, faults 8 of 8
+                                                                                                    ("tests_1_3")
 ====  =====  ========  ==================  ========  =========  =======  ========  ===  ==========  =====================================
 
 The commits 90259ad, 37ede50, e91e6fe, 15cf0c7, 7e03211 and 1625135 named

@@ -20,12 +20,14 @@ Releases
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
 | 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | signed off: commit 04a4cec, run RL11 (doc/release.rst) |
 | 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | signed off: commit ae4c2c5, run RL12 (doc/release.rst) |
+| 1.3 | tests that hold the scan chain count K to the specification's 56 (the bench's CONFIG value, the ports of the elaborated RTL, the floorplan check, a planted fault); RTL and layout as 1.2 | open: its release run RL13 |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
 design out again. Its make targets run at commit 04a4cec, release 1.1,
 where `make signoff` builds 1.0's layout, the ECO and its whole
-sign-off. At this commit `make` builds release 1.2.
+sign-off. At this commit `make` builds release 1.3, whose RTL, scripts and
+layout are release 1.2's.
 
 Targets and results
 -------------------
@@ -50,6 +52,7 @@ too. Slack, skew and power rest on SRAM views that are typical only
 | throughput, events lost, latency | >= 3.99 events a cycle, 0, <= 9 cycles | 4.000, 0, 9 (bench 16 of 16) | RL12 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% and 100%; 28 of 30 (one equivalent and one set aside besides), 20 of 20 in control; the survivors are 1.0's two | RL12 |
 | planted faults (three of the capacity pulse, four of the mends) | each fails a check | 7 of 7 fail the bench (faults check) | RL12 |
+| planted faults with 1.3's tests (those seven and a design package of 55 scan chains) | each fails a check | 8 of 8 fail the bench (faults check) | BF13 |
 | SLVT share | <= 28% of cells | 6.4% of 162,676 logic cells | RL12 |
 | power grid share of tracks | M6 <= 20%, M7 <= 30% | M6 15.4%, M7 13.2%; grid check 7 of 7 | RL12 |
 | static IR drop, power | <= 3% per rail | IR drop 1.45% on VDD (10.1 mV) and 1.12% on VSS (7.9 mV) (ir check 2 of 2); power 278.8 mW (power check 4 of 4) | RL12 |
@@ -69,9 +72,21 @@ too. Slack, skew and power rest on SRAM views that are typical only
 State
 -----
 
-Each figure comes from run RL12, of commit ae4c2c5, whose RTL and bench are
-those of commit 29309ab and whose flow is that of commit 240af23. The
-commits after ae4c2c5 change records and documents only.
+Each figure but BF13's comes from run RL12, of commit ae4c2c5, whose RTL
+and bench are those of commit 29309ab and whose flow is that of commit
+240af23. The commits after ae4c2c5 change tests, records and documents
+only: no RTL, constraint or layout script. BF13 ran the design, bench and
+faults checks with release 1.3's tests (runs/tests_1_3.rst).
+
+Open for 1.3: its `--release` run, RL13, from a clean clone of release
+1.3's commit. Release 1.3 holds tests of the scan chain count K = 56
+(Trough-CPC interface, section Ports), each of which fails on a design
+package of 55 chains (runs/tests_1_3.rst): the bench's scan nets are K
+bits wide and it expects K in CONFIG bits [23:16]; tests/test_ports.py
+holds the elaborated RTL's `scan_in` and `scan_out` to K bits; the
+floorplan check holds the layout's scan ports and stitched chains to K;
+and the sign-off configuration plants the 55-chain package as a fault
+that the bench must fail.
 
 Closed for 1.2: release 1.2 is commit ae4c2c5, signed off by the
 `--release` run RL12 from a clean clone of it

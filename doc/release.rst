@@ -23,6 +23,11 @@ rather than taking it from the design package:
 The runs in which each of these tests failed on that package are recorded
 in "Tests of the scan chain count, release 1.3" (runs/tests_1_3.rst).
 
+Release 1.3 is not signed off: two ``--release`` runs of its candidate,
+commit 7412ee2, were stopped before their end with no verdict (the run
+record "Release runs of 1.3 that did not end"). Each rebuilt release
+1.2's layout, and every check that ended in them passed.
+
 Release 1.2
 -----------
 

@@ -20,7 +20,7 @@ Releases
 | 1.0 | the block | signed off: commit bece44b, run REL (doc/release.rst) |
 | 1.1 | capacity pulses on `fault_pulse` under CTRL bit 4, as an ECO on 1.0's routed database | signed off: commit 04a4cec, run RL11 (doc/release.rst) |
 | 1.2 | three RTL faults of 1.0 and 1.1 mended (lost fault records, a false consistency 3, resets crossing into the running domain without an edge), laid out again | signed off: commit ae4c2c5, run RL12 (doc/release.rst) |
-| 1.3 | tests that hold the scan chain count K to the specification's 56 (the bench's CONFIG value, the ports of the elaborated RTL, the floorplan check, a planted fault); RTL and layout as 1.2 | open: its release run RL13 |
+| 1.3 | tests that hold the scan chain count K to the specification's 56 (the bench's CONFIG value, the ports of the elaborated RTL, the floorplan check, a planted fault); RTL and layout as 1.2 | open: its release run (runs RL13a and RL13b were stopped before their end) |
 
 The 1.1 ECO (eco/, tools/eco.mk and signoff/trough_cpc_1_1.toml) is kept
 in the tree but is no longer part of the build or of CI, since 1.2 lays the
@@ -78,15 +78,29 @@ and bench are those of commit 29309ab and whose flow is that of commit
 only: no RTL, constraint or layout script. BF13 ran the design, bench and
 faults checks with release 1.3's tests (runs/tests_1_3.rst).
 
-Open for 1.3: its `--release` run, RL13, from a clean clone of release
-1.3's commit. Release 1.3 holds tests of the scan chain count K = 56
-(Trough-CPC interface, section Ports), each of which fails on a design
-package of 55 chains (runs/tests_1_3.rst): the bench's scan nets are K
-bits wide and it expects K in CONFIG bits [23:16]; tests/test_ports.py
-holds the elaborated RTL's `scan_in` and `scan_out` to K bits; the
-floorplan check holds the layout's scan ports and stitched chains to K;
-and the sign-off configuration plants the 55-chain package as a fault
-that the bench must fail.
+Closed for 1.3: tests of the scan chain count K = 56 (Trough-CPC
+interface, section Ports), each of which fails on a design package of 55
+chains (runs/tests_1_3.rst): the bench's scan nets are K bits wide and it
+expects K in CONFIG bits [23:16]; tests/test_ports.py holds the elaborated
+RTL's `scan_in` and `scan_out` to K bits; the floorplan check holds the
+layout's scan ports and stitched chains to K; and the sign-off
+configuration plants the 55-chain package as an eighth fault, which the
+bench fails (BF13).
+
+Open for 1.3: its `--release` run, so release 1.3 is not signed off. Two
+runs of `make signoff SIGNOFF_ARGS=--release` from a clean clone of
+release 1.3's candidate, commit 7412ee2, RL13a and RL13b, were stopped
+before their end with no verdict (runs/signoff_release_1_3.rst). Each rebuilt layout
+L7 and passed the flow, view and own checks, the floorplan check's new
+scan ports item among them, and every sign-off check that ended in them
+passed; the exceptions, constrained, clocks, sdc, routing, faults and
+record checks ended in neither. On this machine the sign-off run's
+timing analyses and constraint audits run one at a time, and a whole
+release run takes about 8 h by an estimate from RL13b's pace, against
+RL12's 4 h 26 min. A weakness of the new tests stands: the simulator and
+Verilator connect the bench's 56-bit scan nets to 55-bit ports without
+an error, so the bench sees a wrong K through CONFIG and not through the
+port width, which the unit test and the floorplan check hold instead.
 
 Closed for 1.2: release 1.2 is commit ae4c2c5, signed off by the
 `--release` run RL12 from a clean clone of it
